@@ -45,7 +45,8 @@ VIEWS           = $(SRAM_LEF) $(SRAM_LIB) $(LAYER_RC)
 
 .PHONY: all synth synth-lanes floorplan pdn gplace place cts route final \
         views ci-flow check-utilisation check-floorplan check-clocks \
-        check-timing timing-place timing-cts check-floorplan-placed image clean-flow FORCE
+        check-timing timing-place timing-cts check-floorplan-placed check-clocks-routed \
+        image clean-flow FORCE
 
 # The default builds through the trial clock tree and runs every report on
 # it. Routing and the final views are built by 'make final'.
@@ -131,7 +132,7 @@ $(PDN_ODB): $(BUILD_DIR)/3.inputs.sha $(FLOORPLAN_ODB)
 
 $(BUILD_DIR)/4.inputs.sha: FORCE
 	@$(STAMP) $@ --files flow/4_1_gplace.tcl flow/scan_stitch.tcl $(COMMON_TCL) $(SDC_FILES) \
-	    --settings PLACE_DENSITY MAX_CHAIN_FLOPS SYNC_FIRST_STAGES SCAN_CHAINS CLOCK_ROOTS PORT_BUFFER \
+	    --settings PLACE_DENSITY NORTH_STRIP_CELLS MACRO_HALO_UM MAX_CHAIN_FLOPS SYNC_FIRST_STAGES SCAN_CHAINS CLOCK_ROOTS PORT_BUFFER \
 	    MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER TOOL_VERSIONS
 
 $(GPLACE_ODB) $(SCAN_CHAIN_LIST) &: $(BUILD_DIR)/4.inputs.sha $(PDN_ODB)
@@ -189,14 +190,14 @@ $(CTS_ODB): $(BUILD_DIR)/5.inputs.sha $(PLACE_ODB)
 $(BUILD_DIR)/6.inputs.sha: FORCE
 	@$(STAMP) $@ --files flow/6_route.tcl $(COMMON_TCL) $(SDC_FILES) \
 	    --settings MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER \
-	    GR_ADJUST_MET1 GR_ADJUST_MET2 GR_ADJUST_MET3 GR_ADJUST_MET4 TOOL_VERSIONS
+	    GR_ADJUST_MET1 GR_ADJUST_MET2 GR_ADJUST_MET3 GR_ADJUST_MET4 FILL_CELLS DECAP_CELLS TOOL_VERSIONS
 
 $(ROUTE_ODB): $(BUILD_DIR)/6.inputs.sha $(CTS_ODB)
 	$(OPENROAD_RUN) flow/6_route.tcl 2>&1 | tee $(LOG_DIR)/6_route.log
 
 $(BUILD_DIR)/7.inputs.sha: FORCE
 	@$(STAMP) $@ --files flow/7_finish.tcl flow/stream_gds.py $(COMMON_TCL) \
-	    --settings FILL_CELLS DECAP_CELLS CELL_GDS SRAM_GDS LAYER_MAP TOOL_VERSIONS
+	    --settings CELL_GDS SRAM_GDS LAYER_MAP TOOL_VERSIONS
 
 $(FINAL_ODB): $(BUILD_DIR)/7.inputs.sha $(ROUTE_ODB)
 	$(OPENROAD_RUN) flow/7_finish.tcl 2>&1 | tee $(LOG_DIR)/7_finish.log
@@ -205,6 +206,14 @@ $(FINAL_GDS): $(FINAL_ODB)
 	klayout -zz -r flow/stream_gds.py -rd def=$(BUILD_DIR)/7_final.def \
 	    -rd gds=$@ -rd lefs="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" \
 	    -rd cell_gds="$(CELL_GDS) $(SRAM_GDS)" -rd layer_map=$(LAYER_MAP) 2>&1 | tee $(LOG_DIR)/7_gds.log
+
+# Routed parasitics for the own clock measurement
+EXTRACT_DIR     = $(BUILD_DIR)/spef
+
+$(EXTRACT_DIR)/ss.spef: $(FINAL_ODB) flow/extract.tcl
+	mkdir -p $(EXTRACT_DIR)
+	EXTRACT_ODB=$(FINAL_ODB) EXTRACT_DIR=$(EXTRACT_DIR) \
+	    $(OPENROAD_RUN) flow/extract.tcl 2>&1 | tee $(LOG_DIR)/7_extract.log
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -243,6 +252,10 @@ timing-cts: $(CTS_TIMING)
 check-clocks: $(CTS_ODB)
 	CLOCK_ODB=$(CTS_ODB) CLOCK_REPORT=$(REPORT_DIR)/5_cts_sinks.txt \
 	    $(OPENROAD_RUN) flow/clock_report.tcl 2>&1 | tee $(REPORT_DIR)/5_cts_clocks.txt
+
+check-clocks-routed: $(EXTRACT_DIR)/ss.spef
+	CLOCK_ODB=$(FINAL_ODB) CLOCK_SPEF=$(EXTRACT_DIR)/ss.spef CLOCK_REPORT=$(REPORT_DIR)/7_final_sinks.txt \
+	    $(OPENROAD_RUN) flow/clock_report.tcl 2>&1 | tee $(REPORT_DIR)/7_final_clocks.txt
 
 # Placement picture for the run records
 runs/placement.png: $(PLACE_ODB)
@@ -297,6 +310,50 @@ ci-early: $(GPLACE_ODB)
 ci-scan: $(GPLACE_ODB) $(SCAN_CHAIN_LIST)
 	$(PYTHON) sim/scan_shift_sim.py --odb $(GPLACE_ODB) --chains $(SCAN_CHAIN_LIST) \
 	    --out build/scan/gplace
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+SIGNOFF_DIR    = build/signoff-steps
+SIGNOFF_STEPS  = signoff-command signoff-clocks signoff-scan signoff-occ signoff-reset signoff-utilisation
+
+.PHONY: signoff signoff-command signoff-clocks signoff-scan signoff-occ signoff-reset signoff-utilisation
+
+# Builds to GDS, then runs the sign-off command and the own checks. Every
+# step runs even when another fails, and the last line counts them.
+signoff: $(FINAL_GDS)
+	rm -rf $(SIGNOFF_DIR)
+	mkdir -p $(SIGNOFF_DIR)
+	-$(MAKE) -k --no-print-directory $(addsuffix -mark,$(SIGNOFF_STEPS))
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	    if [ -f $(SIGNOFF_DIR)/$$step.pass ]; then passed=$$((passed + 1)); echo "signoff: $$step passed"; \
+	    else failed=$$((failed + 1)); echo "signoff: $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+%-mark:
+	$(MAKE) --no-print-directory $*
+	touch $(SIGNOFF_DIR)/$*.pass
+
+# SIGNOFF OPEN, with every failure on the pending list, exits 0 as well
+signoff-command: $(FINAL_GDS)
+	$(SIGNOFF) run signoff/iprx.toml -j $(THREADS) 2>&1 | tee $(SIGNOFF_DIR)/signoff.log
+
+signoff-clocks: check-clocks-routed
+
+signoff-scan: $(FINAL_ODB)
+	$(PYTHON) sim/scan_shift_sim.py --odb $(FINAL_ODB) --chains $(SCAN_CHAIN_LIST) --out build/scan/final
+
+signoff-occ:
+	$(PYTHON) sim/occ_sim.py --out build/sims/occ
+
+signoff-reset:
+	$(PYTHON) sim/reset_sim.py --out build/sims/reset
+
+signoff-utilisation: check-utilisation
 
 clean-flow:
 	rm -rf $(BUILD_DIR)

@@ -122,7 +122,7 @@ The findings and their fixes are listed below.
      - medium
      - Utilisation is defined on the synthesised netlist. The outline is
        fixed at RTL freeze from the measured area. Where the row binds it
-       sets the width, channels stay at 34 um or more and the utilisation
+       sets the width, channels stay at 40 um or more and the utilisation
        is stated.
      - floorplan check in CI, cell area of the first synthesis
    * - S1

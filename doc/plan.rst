@@ -595,40 +595,51 @@ cell area of the synthesised netlist plus the macro area, over the core
 area, before taps, scan, clock tree and repair, and its target is 45%. At
 four lanes the cells measure 0.243 mm2 and the eight macros 1.526 mm2, so
 45% would give a core 3,434 um wide. A row of eight turned macros (397.5 um
-each) with nine channels of at least 34 um needs 3,486 um, so the row sets
-the width and the utilisation is 43.5%.
+each) with nine channels of at least 40 um needs 3,540 um, so the row sets
+the width and the utilisation is 42.2%.
+
+The channel width follows from the nets that use a channel. A write
+channel carries the write data of its two banks (64 nets), their write
+addresses, masks, selects and clocks, about 94 nets in all, and a read
+channel about 80. A channel holds no cells, so every one of these nets runs
+along it from a macro face to the mouth. At 40 um a channel has 87 met2 and
+43 met4 tracks, so the busiest channel uses about three quarters of them.
+At 34 um global routing overflowed in every channel.
 
 The following table gives the outline as built by the floorplan stage.
 
 =====================  ==========================================
 Item                   Value
 =====================  ==========================================
-Die                    3,509.80 x 1,185.92 um
-Core                   3,489.56 x 1,164.16 um
-Macro row              y = 605.35 to 1,085.13 um, banks 0 to 7
+Die                    3,564.08 x 1,204.96 um
+Core                   3,543.84 x 1,183.20 um
+Macro row              y = 624.39 to 1,104.17 um, banks 0 to 7
                        from west to east
 North strip            89.91 um above the row
-Channels               34.04 um at the west end, 34.44 um elsewhere
-Utilisation            43.5%
+Channels               40.02 um at the west end, 40.88 um at the
+                       east end, 40.42 um elsewhere
+Utilisation            42.2%
 =====================  ==========================================
 
 Each macro is turned a quarter turn, even banks R90 and odd banks MXR90,
 so that the write ports of banks 2p and 2p+1 face the same channel. Write
 channels (rxclk) and read channels (lclk) alternate, and the end channels
-are read channels. Every write clock pin lies between x = 441 and 3,068 um.
+are read channels. Rows are cut across the whole width of every channel and
+a hard placement blockage covers it, so the channels hold routing only.
 
 The bands are listed from north to south.
 
 ============  ===================================================================
 Band          Contents
 ============  ===================================================================
-North strip   fill registers, read address, fill_data pins (bits 32b to 32b+31
-              above bank b), lclk pin and u_occ_l at the middle
-Macro row     eight SRAMs, read capture registers in the read channels, write
-              registers in the write channels
+North strip   latch fill, read capture registers above their read channels,
+              read address, fill_data pins (bits 32b to 32b+31 above bank b),
+              lclk pin and u_occ_l at the middle
+Macro row     eight SRAMs and their channels
 South band    lanes in the south-west beside their pins, deskew, framing and
-              mapping west of the middle, line writer under the row, register
-              ring east, rxclk pin and u_occ_rx near the middle of the south edge
+              mapping west of the middle, line writer and the write channel
+              registers under the row, register ring east, rxclk pin and
+              u_occ_rx near the middle of the south edge
 ============  ===================================================================
 
 The front-end pins lie in the lower 500 um of the west edge, so that every

@@ -92,7 +92,7 @@ for {set bank 0} {$bank < $bank_count} {incr bank} {
     lappend macro_offsets $x
     set x [snap_up [expr {$x + $macro_width + $channel}] $site_width]
 }
-set core_width  [snap_up [expr {$x - $site_width}] [expr {2 * $site_width}]]
+set core_width  [snap_up $x [expr {2 * $site_width}]]
 set core_height [snap_up [expr {$core_width / $aspect}] $row_height]
 
 set margin_x      [snap_up $::env(CORE_MARGIN_UM) $site_width]
@@ -204,12 +204,19 @@ foreach entry $banks {
         [expr {[$box xMax] / double($dbu) + $halo}] [expr {[$box yMax] / double($dbu) + $halo}]]
 }
 
-# Soft blockages keep the global placer off the channel mouths, so that
-# global routing can enter the channels. Legalisation may still use them.
+# The channels carry only the macros' own nets: 64 data nets a channel
+# against about 80 vertical tracks after the routing adjustments. A hard
+# blockage over each channel, the full height of the row, keeps every cell
+# out of it; with cells in them the channels held up to 398 nets (run record
+# "Macro row congestion"). Soft blockages keep the global placer off the
+# channel mouths, so that global routing can enter the channels.
+# Legalisation may still use the mouths.
 set mouth $::env(CHANNEL_MOUTH_UM)
 foreach width $channels x [concat $macro_x [list [expr {$margin_x + $core_width}]]] {
     set west [expr {$x - $width}]
+    create_blockage -region [list $west $row_bottom $x $row_top]
     create_blockage -region [list $west [expr {$row_bottom - $mouth}] $x $row_bottom] -soft
+    create_blockage -region [list $west $row_top $x [expr {min($row_top + $mouth, $core_top)}]] -soft
 }
 
 # ----------------------------------------------------------------------------
@@ -315,10 +322,14 @@ if {[llength $unplaced] > 0} {
 # Taps and scan flops
 # ----------------------------------------------------------------------------
 
+# Rows are cut across the whole width of every channel, so that no tap or
+# end cap lands under the channel blockages.
+set row_cut [expr {[tcl::mathfunc::max {*}$channels] / 2.0 + $site_width}]
 tapcell -distance $::env(TAP_DISTANCE_UM) \
     -tapcell_master $::env(TAP_CELL) \
     -endcap_master $::env(ENDCAP_CELL) \
-    -halo_width_x $halo -halo_width_y $halo
+    -halo_width_x $row_cut -halo_width_y $halo \
+    -row_min_width [expr {2 * $::env(TAP_DISTANCE_UM)}]
 
 source flow/scan_replace.tcl
 

@@ -19,15 +19,55 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 global_placement -density $::env(PLACE_DENSITY)
 
 # ----------------------------------------------------------------------------
+# Read side in the north strip
+# ----------------------------------------------------------------------------
+
+# Left free, the placer put most of the read capture registers south of the
+# row, so the read data crossed it twice and global routing ran over the
+# macros. The latch fill and the read capture registers are moved into the
+# strip above the row, keeping their x and their order in y, and legalised
+# with the rest. A placement region was tried first, but the global placer
+# counted the macros as fixed area inside it and diverged (GPL-0305).
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+set core  [$block getCoreArea]
+set row_top 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set row_top [expr {max($row_top, [[$inst getBBox] yMax])}]
+    }
+}
+set strip_bottom [expr {$row_top + round(($::env(MACRO_HALO_UM) + 3.0) * $dbu)}]
+set strip_top    [expr {[$core yMax] - round(6.0 * $dbu)}]
+set members {}
+foreach inst [$block getInsts] {
+    foreach pattern $::env(NORTH_STRIP_CELLS) {
+        if {[string match $pattern [$inst getName]]} {
+            lappend members $inst
+            break
+        }
+    }
+}
+if {[llength $members] == 0} {
+    error "gplace: no cell matches NORTH_STRIP_CELLS"
+}
+set lowest  [tcl::mathfunc::min {*}[lmap inst $members {lindex [$inst getLocation] 1}]]
+set highest [tcl::mathfunc::max {*}[lmap inst $members {lindex [$inst getLocation] 1}]]
+set span    [expr {max(1, $highest - $lowest)}]
+foreach inst $members {
+    lassign [$inst getLocation] x y
+    set y [expr {$strip_bottom + round(double($y - $lowest) / $span * ($strip_top - $strip_bottom))}]
+    $inst setLocation $x $y
+}
+puts "gplace: [llength $members] cells moved into the north strip"
+
+# ----------------------------------------------------------------------------
 # Clock roots
 # ----------------------------------------------------------------------------
 
 # Each OCC, and the ring clock mux, is the root of its tree and sits beside
 # its clock pin. The placer would pull them to the middle of their loads, so
 # they are moved back here and legalised with the rest.
-set block [ord::get_db_block]
-set dbu   [$block getDefUnits]
-set core  [$block getCoreArea]
 foreach {port root} $::env(CLOCK_ROOTS) {
     set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]

@@ -30,7 +30,7 @@ global_route -congestion_report_file $::env(BUILD_DIR)/reports/6_congestion.rpt 
 unset_dont_use {sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__clkdlybuf*}
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -hold -hold_margin 0.05
+repair_timing -setup -hold -hold_margin 0.10
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 global_route -end_incremental
@@ -40,6 +40,9 @@ global_route -end_incremental
 repair_antennas -iterations 5 -ratio_margin 30
 detailed_placement
 check_placement
+
+# Fill and decap go in ahead of the router, which then keeps clear of them
+filler_placement [concat $::env(DECAP_CELLS) $::env(FILL_CELLS)]
 global_connect
 
 # ----------------------------------------------------------------------------

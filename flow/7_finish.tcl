@@ -1,12 +1,11 @@
 # ============================================================================
-# 7_finish.tcl    Fill, supply connection and final views
+# 7_finish.tcl    Supply connection and final views
 # ============================================================================
 
 source flow/common.tcl
 read_db $::env(ROUTE_ODB)
 set_cell_rules
 
-filler_placement [concat $::env(DECAP_CELLS) $::env(FILL_CELLS)]
 global_connect
 check_placement
 

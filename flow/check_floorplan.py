@@ -173,6 +173,18 @@ def check_halos(check, block, scale, srams, legal):
     else:
         print(f"check_floorplan: note  {len(intruders)} cells over a macro halo before legalisation")
 
+    # Channels carry routing only
+    row_bottom = min(sram.getBBox().yMin() for sram in srams)
+    row_top = max(sram.getBBox().yMax() for sram in srams)
+    in_channels = [inst.getName() for inst in block.getInsts()
+                   if not inst.getMaster().isBlock() and inst.isPlaced()
+                   and inst.getBBox().yMax() > row_bottom and inst.getBBox().yMin() < row_top]
+    if legal:
+        check.rule(not in_channels, f"no cell in a channel ({len(in_channels)} found"
+                   + (f", first {in_channels[0]})" if in_channels else ")"))
+    else:
+        print(f"check_floorplan: note  {len(in_channels)} cells beside the macro row before legalisation")
+
 
 # ----------------------------------------------------------------------------
 # Supplies

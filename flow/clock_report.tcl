@@ -10,7 +10,15 @@ load_parasitics
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+
+# Extracted parasitics on a routed design, else placement estimates
+if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
+    read_spef -corner ss $::env(CLOCK_SPEF)
+    puts "clock_report: parasitics from $::env(CLOCK_SPEF)"
+} else {
+    estimate_parasitics -placement
+    puts "clock_report: placement parasitics"
+}
 
 # Limits in ns; a clock without an insertion limit is held to skew only
 set limits [dict create \

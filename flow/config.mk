@@ -31,9 +31,9 @@ export SRAM_GDS                =  $(KIT_SRAM)/gds/$(SRAM_MASTER).gds
 export LAYER_MAP               =  $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map
 SRAM_LEF_KIT                   =  $(KIT_SRAM)/lef/$(SRAM_MASTER).lef
 SRAM_LIB_KIT                   =  $(KIT_SRAM)/lib/$(SRAM_MASTER)_TT_1p8V_25C.lib
-RC_RULES_MAX                   =  $(KIT_RULES)/rules.openrcx.sky130A.max.calibre
-RC_RULES_NOM                   =  $(KIT_RULES)/rules.openrcx.sky130A.nom.calibre
-RC_RULES_MIN                   =  $(KIT_RULES)/rules.openrcx.sky130A.min.calibre
+export RC_RULES_MAX            =  $(KIT_RULES)/rules.openrcx.sky130A.max.calibre
+export RC_RULES_NOM            =  $(KIT_RULES)/rules.openrcx.sky130A.nom.calibre
+export RC_RULES_MIN            =  $(KIT_RULES)/rules.openrcx.sky130A.min.calibre
 
 # Run-time copies of the SRAM views, written by flow/make_views.py
 export SRAM_LEF                =  $(BUILD_DIR)/views/$(SRAM_MASTER).lef
@@ -62,7 +62,7 @@ export UTILISATION_PCT         =  45
 export ASPECT_RATIO            =  3
 export CORE_MARGIN_UM          =  10.12
 export NORTH_STRIP_UM          =  90
-export MIN_CHANNEL_UM          =  34
+export MIN_CHANNEL_UM          =  40
 export MACRO_HALO_UM           =  2.0
 export CHANNEL_MOUTH_UM        =  20
 export TAP_CELL                =  sky130_fd_sc_hd__tapvpwrvgnd_1
@@ -90,6 +90,7 @@ export M5_STRAP_PITCH_UM       =  27.2
 
 export PLACE_DENSITY           =  0.60
 export PORT_BUFFER             =  sky130_fd_sc_hd__buf_4
+export NORTH_STRIP_CELLS       =  u_fill/* u_store/g_bank*read_data* u_store/_*
 export MAX_CHAIN_FLOPS         =  400
 export SYNC_FIRST_STAGES       =  */stage1* u_fill/write_caught*
 
@@ -111,8 +112,8 @@ export MIN_ROUTING_LAYER       =  met1
 export MAX_ROUTING_LAYER       =  met4
 export MIN_CLOCK_LAYER         =  met3
 export GR_ADJUST_MET1          =  0.45
-export GR_ADJUST_MET2          =  0.35
+export GR_ADJUST_MET2          =  0.1
 export GR_ADJUST_MET3          =  0.1
-export GR_ADJUST_MET4          =  0.1
+export GR_ADJUST_MET4          =  0.0
 export FILL_CELLS              =  sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
 export DECAP_CELLS             =  sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_12

@@ -115,3 +115,43 @@ shift      scan_clk    +15.80 ns   +0.617 ns
 capture    lclk        +4.796 ns   +0.606 ns
 capture    scan_clk    +13.80 ns   +0.714 ns
 =========  ==========  ==========  ==========
+
+4. Channels cleared
+===================
+
+The trials above left the channels open to cells. In the next runs every
+channel was cut out of the rows and covered by a hard placement blockage,
+so that it carries routing only, and the read side was moved into the north
+strip after global placement. Each run was routed globally as before (10
+extra iterations, no clock tree).
+
+With the channels blocked, the placer put 204 of the 256 read capture
+registers south of the row, beside the writer, so the read data crossed the
+row twice (221 nets with pins both south and north of it). Moving the latch
+fill and the capture registers north still left the capture registers'
+output buffers, which synthesis puts on the store's read data port, in the
+south. Once those went north too, the nets that cross the row were down to
+the line index, the bridge and the reset flags.
+
+Each channel then carried only its own macros' nets, and the 34 um channels
+overflowed in every gcell of their width (capacity 15 to 16 a gcell on met2
+and met4 together, usage 16 to 18). A write channel has about 94 nets (64
+data, two copies of the address after repair, masks tied per pin, selects
+and clocks). The channels were widened to 40 um, the width of the 3,540 um
+row that the design review assumed, and the met2 and met4 adjustments were
+lowered to 0.1 and 0.0, which leaves about 117 tracks of capacity a channel.
+
+=============================================================  ==========
+Placement                                                      Overflow
+=============================================================  ==========
+34 um channels, cells in them (CI flow, as in section 1)       5,422
+34 um, channels blocked                                        10,041
+34 um, blocked, fill and capture registers north               13,678
+40 um, blocked, same, met2 0.25                                6,722
+40 um, blocked, capture output buffers north, met2 0.1         35
+=============================================================  ==========
+
+The last run leaves 35 gcells of overflow, all in the gcell row just below
+the macros' top edge (y = 1,097 to 1,104 um), on read address nets that
+reach the macros' read pins from the north strip. The routing stage runs
+the full set of iterations on the database with the clock tree.
