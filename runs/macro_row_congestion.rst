@@ -125,9 +125,9 @@ so that it carries routing only, and the read side was moved into the north
 strip after global placement. Each run was routed globally as before (10
 extra iterations, no clock tree).
 
-With the channels blocked, the placer put 204 of the 256 read capture
-registers south of the row, beside the writer, so the read data crossed the
-row twice (221 nets with pins both south and north of it). Moving the latch
+With the channels blocked, only 52 of the store's cells, so at most 52 of
+the 256 read capture registers, sat north of the row, and the read data
+crossed the row twice (221 nets with pins both south and north of it). Moving the latch
 fill and the capture registers north still left the capture registers'
 output buffers, which synthesis puts on the store's read data port, in the
 south. Once those went north too, the nets that cross the row were down to
