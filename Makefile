@@ -45,7 +45,7 @@ VIEWS           = $(SRAM_LEF) $(SRAM_LIB) $(LAYER_RC)
 
 .PHONY: all synth synth-lanes floorplan pdn gplace place cts route final \
         views ci-flow check-utilisation check-floorplan check-clocks \
-        check-timing timing-place timing-cts check-floorplan-placed check-clocks-routed \
+        check-timing timing-place timing-cts check-floorplan-placed check-clocks-routed check-ports-external \
         image clean-flow FORCE
 
 # The default builds through the trial clock tree and runs every report on
@@ -257,6 +257,12 @@ check-clocks-routed: $(EXTRACT_DIR)/ss.spef
 	CLOCK_ODB=$(FINAL_ODB) CLOCK_SPEF=$(EXTRACT_DIR)/ss.spef CLOCK_REPORT=$(REPORT_DIR)/7_final_sinks.txt \
 	    $(OPENROAD_RUN) flow/clock_report.tcl 2>&1 | tee $(REPORT_DIR)/7_final_clocks.txt
 
+# Port registers against the partners' trees, on the routed parasitics
+check-ports-external: $(EXTRACT_DIR)/ss.spef
+	PORT_DB=$(FINAL_ODB) PORT_SPEF_SLOW=$(EXTRACT_DIR)/ss.spef PORT_SPEF_FAST=$(EXTRACT_DIR)/ff.spef \
+	    $(OPENROAD) -no_init -no_splash -exit constraints/port_external.tcl 2>&1 \
+	    | tee $(REPORT_DIR)/7_final_port_external.txt
+
 # Placement picture for the run records
 runs/placement.png: $(PLACE_ODB)
 	klayout -zz -r flow/layout_image.py -rd def=$(BUILD_DIR)/4_place.def -rd png=$@ \
@@ -316,9 +322,9 @@ ci-scan: $(GPLACE_ODB) $(SCAN_CHAIN_LIST)
 # ----------------------------------------------------------------------------
 
 SIGNOFF_DIR    = build/signoff-steps
-SIGNOFF_STEPS  = signoff-command signoff-clocks signoff-scan signoff-occ signoff-reset signoff-utilisation
+SIGNOFF_STEPS  = signoff-command signoff-clocks signoff-ports signoff-scan signoff-occ signoff-reset signoff-utilisation
 
-.PHONY: signoff signoff-command signoff-clocks signoff-scan signoff-occ signoff-reset signoff-utilisation
+.PHONY: signoff signoff-command signoff-clocks signoff-ports signoff-scan signoff-occ signoff-reset signoff-utilisation
 
 # Builds to GDS, then runs the sign-off command and the own checks. Every
 # step runs even when another fails, and the last line counts them.
@@ -343,6 +349,8 @@ signoff-command: $(FINAL_GDS)
 	$(SIGNOFF) run signoff/iprx.toml -j $(THREADS) 2>&1 | tee $(SIGNOFF_DIR)/signoff.log
 
 signoff-clocks: check-clocks-routed
+
+signoff-ports: check-ports-external
 
 signoff-scan: $(FINAL_ODB)
 	$(PYTHON) sim/scan_shift_sim.py --odb $(FINAL_ODB) --chains $(SCAN_CHAIN_LIST) --out build/scan/final

@@ -143,7 +143,27 @@ make_tracks met5 -x_offset 1.70 -x_pitch 3.40 -y_offset 1.70 -y_pitch 3.40
 set core_top   [expr {$margin_y + $core_height}]
 set row_bottom [snap_down [expr {$core_top - $::env(NORTH_STRIP_UM) - $macro_height}] 0.68]
 set row_bottom [expr {$row_bottom + 0.15}]
+
+# The read address and select pins lie on the macros' north face. Global
+# routing takes a pin in the gcell that holds its centre, and with the top
+# edge 0.17 um above a gcell line that gcell lay wholly over the macro, so
+# every such pin overflowed. The row moves by whole pin steps until the top
+# edge stands 0.6 to 1.5 um above a line of the 6.9 um gcell grid (15 met2
+# pitches).
+set gcell [expr {15 * [[$tech findLayer met2] getPitchX] / double($dbu)}]
+foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8 9 -9 10 -10} {
+    set bottom [expr {$row_bottom + $step * 0.68}]
+    set above  [expr {fmod($bottom + $macro_height, $gcell)}]
+    if {$above >= 0.6 && $above <= 1.5} {
+        break
+    }
+}
+if {$above < 0.6 || $above > 1.5} {
+    error "floorplan: no row position puts the macros' top edge 0.6 to 1.5 um above a gcell line"
+}
+set row_bottom $bottom
 set row_top    [expr {$row_bottom + $macro_height}]
+puts "floorplan: macro top edge          [format %.2f $above] um above a $gcell um gcell line"
 
 puts "floorplan: macro row               y [format %.2f $row_bottom] to [format %.2f $row_top] um,\
       north strip [format %.2f [expr {$core_top - $row_top}]] um"

@@ -1,5 +1,5 @@
 # ============================================================================
-# 5_cts.tcl    Clock trunks and the tree below their taps
+# 5_cts.tcl    Clock trunks, hubs and the tree below their taps
 # ============================================================================
 
 source flow/common.tcl
@@ -16,7 +16,7 @@ set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 
 # ----------------------------------------------------------------------------
-# Trunks
+# Helpers
 # ----------------------------------------------------------------------------
 
 # The root net of a clock is the output net of its OCC or clock mux with the
@@ -48,143 +48,139 @@ proc root_net {root} {
     return $best
 }
 
-proc trunk_buffer {name x y input} {
+proc clock_buffer {name master x y input} {
     set block [ord::get_db_block]
     set dbu   [$block getDefUnits]
-    set inst  [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)] $name]
+    set inst  [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus PLACED
-    [$inst findITerm A] connect $input
+    if {$input ne "NULL"} {
+        [$inst findITerm A] connect $input
+    }
     set net [odb::dbNet_create $block ${name}_clock]
     $net setSigType CLOCK
     [$inst findITerm X] connect $net
     return $net
 }
 
-# A group of sinks, each {iterm x y} in um, is cut in two until it holds
-# no more than group_sinks. The cut goes through the widest gap between
-# sinks where that gap is wider than group_gap and leaves at least
-# group_least on each side, so that a bank's logic away from the rest gets
-# a tap of its own. Otherwise the group is halved across its longer side,
-# also where that side is longer than group_span, which a tree of two
-# levels below the tap still covers.
-set group_sinks 100
-set group_gap   200
-set group_least 30
-set group_span  500
+proc located {iterm} {
+    set dbu [[ord::get_db_block] getDefUnits]
+    set box [$iterm getBBox]
+    return [list $iterm \
+        [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+        [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
 
-proc split_group {sinks} {
-    set count [llength $sinks]
-    set gap   0
-    set cut   ""
+proc mean_position {group} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach item $group {
+        set sum_x [expr {$sum_x + [lindex $item 1]}]
+        set sum_y [expr {$sum_y + [lindex $item 2]}]
+    }
+    return [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+}
+
+# A group of items, each {iterm x y} in um, is cut in two until it holds no
+# more than most items and spans no more than span. The cut goes through
+# the widest gap between items where that gap is wider than gap and leaves
+# at least least items on each side, so that a bank's logic away from the
+# rest gets a group of its own. Otherwise the group is halved across its
+# longer side.
+proc split_group {items most span {gap 1e9} {least 1}} {
+    set count [llength $items]
+    set widest 0
+    set cut    ""
     foreach index {1 2} {
-        set sorted($index) [lsort -real -index $index $sinks]
+        set sorted($index) [lsort -real -index $index $items]
         set low($index)    [lindex $sorted($index) 0 $index]
         set high($index)   [lindex $sorted($index) end $index]
-        for {set i $::group_least} {$i <= $count - $::group_least} {incr i} {
+        for {set i $least} {$i <= $count - $least} {incr i} {
             set width [expr {[lindex $sorted($index) $i $index] - [lindex $sorted($index) $i-1 $index]}]
-            if {$width > $gap} {
-                set gap   $width
-                set cut   [list $index $i]
+            if {$width > $widest} {
+                set widest $width
+                set cut    [list $index $i]
             }
         }
     }
-    if {$gap <= $::group_gap} {
-        set span [expr {max($high(1) - $low(1), $high(2) - $low(2))}]
-        if {$count <= $::group_sinks && ($span <= $::group_span || $count < 2 * $::group_least)} {
-            return [list $sinks]
+    if {$widest <= $gap} {
+        set extent [expr {max($high(1) - $low(1), $high(2) - $low(2))}]
+        if {$count < 2 || ($count <= $most && ($extent <= $span || $count < 2 * $least))} {
+            return [list $items]
         }
         set index [expr {$high(1) - $low(1) >= $high(2) - $low(2) ? 1 : 2}]
         set cut   [list $index [expr {$count / 2}]]
     }
     lassign $cut index i
-    return [concat [split_group [lrange $sorted($index) 0 $i-1]] \
-                   [split_group [lrange $sorted($index) $i end]]]
+    return [concat [split_group [lrange $sorted($index) 0 $i-1] $most $span $gap $least] \
+                   [split_group [lrange $sorted($index) $i end] $most $span $gap $least]]
 }
 
+# ----------------------------------------------------------------------------
+# Sizes
+# ----------------------------------------------------------------------------
+
+# Registers per leaf buffer, and per clock gate copy
+set leaf_sinks    24
+set leaf_span     120
+set gate_sinks    8
+set gate_span     80
+
+# Leaves and gate copies per branch, each branch with its own driver at a
+# hub
+set branch_leaves 8
+set branch_span   300
+
+# Drivers per hub. Every hub is fed by a trunk buffer beside the OCC over
+# one trunk wire, and the trunk buffers by one root buffer at the OCC mux.
+# Driven by the mux2_2 itself, five trunk buffers took 0.65 ns.
+set hub_drivers   8
+set hub_span      800
+set hub_gap       300
+
+set buffer_16     sky130_fd_sc_hd__clkbuf_16
+
+# ----------------------------------------------------------------------------
+# Trunks and leaves
+# ----------------------------------------------------------------------------
+
 set die_middle [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2.0 / $dbu}]
-set tap_nets   {}
 set trunk_nets {}
-set tap_names  {}
+set trunks     {}
+set drivers    {}
+set leaf_count 0
+set gate_count 0
 foreach root {u_occ_rx u_occ_l u_cfg_clk_mux} {
     set clock_net [root_net $root]
     set sinks [lmap iterm [$clock_net getITerms] {
         expr {[string match "$root/*" [[$iterm getInst] getName]] ? [continue] : $iterm}
     }]
-    set box [[lindex $sinks 0] getBBox]
     foreach iterm [$clock_net getITerms] {
         if {[string match "$root/*" [[$iterm getInst] getName]] && [$iterm isOutputSignal]} {
-            set box [$iterm getBBox]
+            lassign [located $iterm] - root_x root_y
         }
     }
-    set root_x [expr {[$box xMin] / double($dbu)}]
-    set root_y [expr {[$box yMin] / double($dbu)}]
 
-    # Sink groups, clock gates aside
-    set located {}
-    foreach iterm $sinks {
-        if {[string match *sdlclkp* [[[$iterm getInst] getMaster] getName]]} {
-            continue
-        }
-        set box [$iterm getBBox]
-        lappend located [list $iterm \
-            [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
-            [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-    }
-    set groups [split_group $located]
-
-    # One tap at the mean position of each group
-    set taps {}
-    set index 0
-    foreach group $groups {
-        set sum_x 0.0
-        set sum_y 0.0
+    # Leaf buffers over the free registers, gathered into branches
+    set leaves {}
+    set free   [lmap iterm $sinks {
+        expr {[string match *sdlclkp* [[[$iterm getInst] getMaster] getName]] ? [continue] : [located $iterm]}
+    }]
+    foreach group [split_group $free $leaf_sinks $leaf_span] {
+        lassign [mean_position $group] x y
+        set name ${root}_leaf_$leaf_count
+        set net  [clock_buffer $name $buffer_16 $x $y NULL]
         foreach sink $group {
-            set sum_x [expr {$sum_x + [lindex $sink 1]}]
-            set sum_y [expr {$sum_y + [lindex $sink 2]}]
+            [lindex $sink 0] disconnect
+            [lindex $sink 0] connect $net
         }
-        lappend taps ${root}_tap_$index \
-            [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-        incr index
+        lappend leaves [list [[$block findInst $name] findITerm A] $x $y]
+        incr leaf_count
     }
-
-    # The OCC mux drives a root buffer for every root_fanout drivers in the
-    # row beside it, the root buffers side by side at the mux. Driven
-    # straight from the mux, the row took 1.4 ns with a 1.4 ns slew, and
-    # one root buffer for 28 drivers took 0.57 ns.
-    set drive_y     [expr {$root_y + ($root_y > $die_middle ? -25 : 25)}]
-    set root_fanout 16
-    set drivers     0
-
-    # Each tap has its own driver in the row. The builder moves the driver
-    # of every net it is given to the middle of that net's sinks, so the
-    # tap, not the driver, is the root of the tree below.
-    set index 0
-    foreach group $groups {name x y} $taps {
-        if {$drivers % $root_fanout == 0} {
-            set trunk_net [trunk_buffer ${root}_trunk_[expr {$drivers / $root_fanout}] [expr {$root_x + 12 * $drivers / $root_fanout}] $drive_y $clock_net]
-            lappend trunk_nets $trunk_net
-        }
-        incr drivers
-        set drive [trunk_buffer ${name}_drive [expr {$root_x - 100 + 8 * $index}] $drive_y $trunk_net]
-        set tap   [trunk_buffer $name $x $y $drive]
-        foreach sink $group {
-            set iterm [lindex $sink 0]
-            $iterm disconnect
-            $iterm connect $tap
-        }
-        puts "trunk: $name [llength $group] loads at [format {%.0f %.0f} $x $y]"
-        lappend trunk_nets $drive $tap
-        lappend tap_nets [$tap getName]
-        lappend tap_names $name
-        incr index
-    }
-
-    # A clock gate has a driver of its own in the row, so that the gate
-    # stands level with the taps and its tree ends level with theirs. A gate
-    # whose registers make more than one group is copied once for each
-    # further group, since the fill gate's one tree along the north strip
-    # ended in buffers of 0.46 pF at 0.9 ns.
+    # A clock gate is copied once for each small group of its registers,
+    # and each copy drives its group itself in place of a leaf buffer. The
+    # builder's trees behind the gates were a level deeper than the free
+    # branches and ended 0.5 ns late.
     foreach iterm $sinks {
         set gate [$iterm getInst]
         if {![string match *sdlclkp* [[$gate getMaster] getName]]} {
@@ -193,114 +189,169 @@ foreach root {u_occ_rx u_occ_l u_cfg_clk_mux} {
         set gated {}
         foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
             if {[$load isInputSignal]} {
-                set box [$load getBBox]
-                lappend gated [list $load \
-                    [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
-                    [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+                lappend gated [located $load]
             }
         }
-        set groups [expr {[llength $gated] > 1 ? [split_group $gated] : {}}]
-        set copies [list $gate]
-        foreach group [lrange $groups 1 end] {
-            set copy [odb::dbInst_create $block [$gate getMaster] ${root}_gate_$index]
-            foreach pin {GATE SCE} {
-                [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        [$gate findITerm CLK] disconnect
+        set groups [split_group $gated $gate_sinks $gate_span]
+        foreach group $groups {
+            lassign [mean_position $group] x y
+            if {$group eq [lindex $groups 0]} {
+                set copy $gate
+            } else {
+                set copy [odb::dbInst_create $block [$gate getMaster] ${root}_gate_$gate_count]
+                foreach pin {GATE SCE} {
+                    [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+                }
+                set net [odb::dbNet_create $block ${root}_gate_${gate_count}_clock]
+                $net setSigType CLOCK
+                [$copy findITerm GCLK] connect $net
+                foreach sink $group {
+                    [lindex $sink 0] disconnect
+                    [lindex $sink 0] connect $net
+                }
+                incr gate_count
             }
-            set net [odb::dbNet_create $block ${root}_gate_${index}_clock]
-            $net setSigType CLOCK
-            [$copy findITerm GCLK] connect $net
-            set sum_x 0.0
-            set sum_y 0.0
-            foreach sink $group {
-                [lindex $sink 0] disconnect
-                [lindex $sink 0] connect $net
-                set sum_x [expr {$sum_x + [lindex $sink 1]}]
-                set sum_y [expr {$sum_y + [lindex $sink 2]}]
-            }
-            $copy setLocation [expr {round($sum_x / [llength $group] * $dbu)}] \
-                [expr {round($sum_y / [llength $group] * $dbu)}]
+            $copy setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
             $copy setPlacementStatus PLACED
-            puts "trunk: [$gate getName] copied as ${root}_gate_$index for [llength $group] loads"
-            lappend copies $copy
-            incr index
+            lappend leaves [list [$copy findITerm CLK] $x $y]
         }
-        foreach copy $copies {
-            if {$drivers % $root_fanout == 0} {
-                set trunk_net [trunk_buffer ${root}_trunk_[expr {$drivers / $root_fanout}] [expr {$root_x + 12 * $drivers / $root_fanout}] $drive_y $clock_net]
-                lappend trunk_nets $trunk_net
+        puts "trunk: [$gate getName] [llength $gated] registers on [llength $groups] copies"
+    }
+
+    set heads {}
+    foreach branch [split_group $leaves $branch_leaves $branch_span] {
+        lappend heads [concat [list $branch] [mean_position $branch]]
+    }
+    puts "trunk: $root [llength $leaves] leaves and gates in [llength $heads] branches"
+
+    # A root buffer per hub beside the OCC drives the trunk wire to the hub,
+    # where every branch has its driver. Driven from the OCC row itself, the
+    # far lanes' drivers carried 0.5 pF of wire each.
+    set inward  [expr {$root_y > $die_middle ? -1 : 1}]
+    set root_net [clock_buffer ${root}_root $buffer_16 $root_x [expr {$root_y + 10 * $inward}] $clock_net]
+    lappend trunk_nets $root_net
+    set drive_y [expr {$root_y + 25 * $inward}]
+    set hubs    [split_group $heads $hub_drivers $hub_span $hub_gap]
+    set hub 0
+    foreach region $hubs {
+        lassign [mean_position $region] hub_x hub_y
+        set trunk_x   [expr {$root_x + 12 * ($hub - ([llength $hubs] - 1) / 2.0)}]
+        set trunk_net [clock_buffer ${root}_trunk_$hub $buffer_16 $trunk_x $drive_y $root_net]
+        lappend trunk_nets $trunk_net
+
+        set slot 0
+        foreach head $region {
+            set x     [expr {$hub_x + 12 * (($slot % 10) - 4.5)}]
+            set y     [expr {$hub_y + 5.44 * ($slot / 10)}]
+            set drive [clock_buffer ${root}_hub_${hub}_drive_$slot $buffer_16 $x $y $trunk_net]
+            foreach leaf [lindex $head 0] {
+                [lindex $leaf 0] connect $drive
             }
-            incr drivers
-            set drive [trunk_buffer ${root}_gate_${index}_drive [expr {$root_x - 100 + 8 * $index}] $drive_y $trunk_net]
-            [$copy findITerm CLK] disconnect
-            [$copy findITerm CLK] connect $drive
-            puts "trunk: [$copy getName] from ${root}_gate_${index}_drive"
             lappend trunk_nets $drive
-            incr index
+            dict lappend drivers ${root}_trunk_$hub ${root}_hub_${hub}_drive_$slot
+            incr slot
         }
+        dict lappend trunks $root ${root}_trunk_$hub
+        puts "trunk: ${root}_trunk_$hub $slot drivers, hub at [format {%.0f %.0f} $hub_x $hub_y]"
+        incr hub
     }
 }
 global_connect
 
-# The trunk runs at double width and spacing on met3 and met4
-create_ndr -name clock_trunk -spacing {met3:met4 0.6} -width {met3:met4 0.6}
+# The trunk runs at double spacing on met3 and met4. Double width as well
+# would add area capacitance to wires that already set the insertion delay.
+create_ndr -name clock_trunk -spacing {met3:met4 0.6} -width {met3:met4 0.3}
 foreach net $trunk_nets {
     assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
-# Each clock gate's output net gets a tree of its own. The gates inside the
-# OCCs lie ahead of the trunks.
-set occ_pattern "^([join $::env(OCC_INSTANCES) |])/"
-foreach inst [$block getInsts] {
-    if {[string match *sdlclkp* [[$inst getMaster] getName]] && ![regexp $occ_pattern [$inst getName]]} {
-        lappend tap_nets [[[$inst findITerm GCLK] getNet] getName]
-    }
-}
-puts "trunk: [llength $tap_nets] nets for the tree builder"
-
-# ----------------------------------------------------------------------------
-# Tree below the taps
-# ----------------------------------------------------------------------------
-
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
-estimate_parasitics -placement
-
-# The SRAM clock pins are not delayed to match the registers, since the
-# builder's delay chains for them came to 5 ns. The net names go as one
-# plain string, because in a Tcl list the escaped brackets of the lane nets
-# are braced and the builder does not find them.
-clock_tree_synthesis \
-    -clk_nets [join $tap_nets " "] \
-    -buf_list $::env(CTS_BUFFERS) \
-    -root_buf $::env(CTS_ROOT_BUFFER) \
-    -sink_clustering_enable \
-    -no_insertion_delay
-
-# The builder puts its own top buffer beside each tap, so the tap only
-# repeats it at 0.6 ns and is taken out once the tree stands.
-foreach name $tap_names {
-    set tap    [$block findInst $name]
-    set input  [[$tap findITerm A] getNet]
-    set output [[$tap findITerm X] getNet]
-    set loads  [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    if {[llength $loads] != 1} {
-        continue
-    }
-    odb::dbInst_destroy $tap
-    [lindex $loads 0] disconnect
-    [lindex $loads 0] connect $input
-    odb::dbNet_destroy $output
-}
 
 # Port delays count from the mean clock arrival once the tree exists
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
-
-detailed_placement
-check_placement
-
 estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Padding
+# ----------------------------------------------------------------------------
+
+# The latest arrival at the leaves and gate copies behind a buffer
+proc latest_behind {buffer} {
+    set latest 0.0
+    foreach load [get_pins -of_objects [get_nets ${buffer}_clock] -filter "direction == input"] {
+        set inst [get_cells -of_objects $load]
+        if {[string match *_hub_*_drive_* [get_full_name $inst]]} {
+            set arrival [latest_behind [get_full_name $inst]]
+        } else {
+            set output  [get_pins -of_objects $inst -filter "direction == output"]
+            set arrival [get_property $output arrival_max_rise]
+        }
+        set latest [expr {max($latest, $arrival)}]
+    }
+    return $latest
+}
+
+# A clkbuf_2 ahead of a trunk buffer or a branch driver delays everything
+# behind it by 0.2 to 0.4 ns, the more the slower its input. A buffer whose
+# branches end more than pad_step ahead of the clock's latest leaf gets one
+# in every round, first at the hubs and then at the branches, so that the
+# near hubs come level with the far ones. At a step of 0.3 ns the padded
+# branches overtook the latest by 0.1 ns.
+set pad_cell  sky130_fd_sc_hd__clkbuf_2
+set pad_step  0.42
+set pad_count 0
+foreach {level rounds} {trunk 3 drive 2} {
+    for {set round 0} {$round < $rounds} {incr round} {
+        set padded 0
+        dict for {root names} $trunks {
+            set latest 0.0
+            foreach name $names {
+                set behind($name) [latest_behind $name]
+                set latest [expr {max($latest, $behind($name))}]
+            }
+            set candidates [expr {$level eq "trunk" ? $names : [concat {*}[lmap name $names {dict get $drivers $name}]]}]
+            foreach name $candidates {
+                set early [expr {$latest - [latest_behind $name]}]
+                if {$early < $pad_step} {
+                    continue
+                }
+                set inst  [$block findInst $name]
+                set input [$inst findITerm A]
+                set net   [$input getNet]
+                lassign [$inst getLocation] x y
+                $input disconnect
+                $input connect [clock_buffer ${name}_pad_$pad_count $pad_cell \
+                    [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 2.72}] $net]
+                incr pad_count
+                incr padded
+            }
+        }
+        puts "padding: $padded [expr {$level eq "trunk" ? "trunk buffers" : "branch drivers"}] delayed in round $round"
+        if {$padded == 0} {
+            break
+        }
+        detailed_placement
+        estimate_parasitics -placement
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Repair after the tree
+# ----------------------------------------------------------------------------
+
+# Every gate copy loads its gate's enable net, which for the fill gate came
+# to 5.6 ns late at the copies. Clock nets are left alone here.
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0.2
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+
+check_placement
 report_clock_skew -setup
 report_clock_latency
 

@@ -9,6 +9,7 @@ through make). Every failed rule is listed and the exit status is 1.
 
 import argparse
 import fnmatch
+import math
 import os
 import re
 import sys
@@ -105,6 +106,10 @@ def check_macros(check, block, scale):
     target = float(setting("NORTH_STRIP_UM"))
     check.rule(abs(strip - target) <= 0.1 * target,
                f"north strip {strip:.2f} um, about {target:.0f} um")
+    gcell = 15 * block.getTech().findLayer("met2").getPitchX() / scale
+    above = math.fmod(um(max(tops), scale), gcell)
+    check.rule(len(tops) == 1 and 0.6 <= above <= 1.5,
+               f"macro top edge {above:.2f} um above a {gcell:.2f} um gcell line, 0.6 to 1.5 um")
 
     grid = int(round(0.005 * scale))
     for inst in srams:

@@ -31,8 +31,11 @@ sdc  = ["constraints/iprx_capture.sdc"]
 # Macros
 # ----------------------------------------------------------------------------
 
+# The run-time LEF adds an antenna gate area to every input pin, which the
+# kit's LEF lacks, so that antenna repair protects the macro inputs
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef  = "build/iprx/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 # ----------------------------------------------------------------------------
 # Clocks
