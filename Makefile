@@ -46,7 +46,7 @@ VIEWS           = $(SRAM_LEF) $(SRAM_LIB) $(LAYER_RC)
 .PHONY: all synth synth-lanes floorplan pdn gplace place cts route final \
         views ci-flow check-utilisation check-floorplan check-clocks \
         check-timing timing-place timing-cts check-floorplan-placed check-clocks-routed check-ports-external \
-        image clean-flow FORCE
+        handoff image clean-flow FORCE
 
 # The default builds through the trial clock tree and runs every report on
 # it. Routing and the final views are built by 'make final'.
@@ -257,6 +257,20 @@ check-clocks-routed: $(EXTRACT_DIR)/ss.spef
 	CLOCK_ODB=$(FINAL_ODB) CLOCK_SPEF=$(EXTRACT_DIR)/ss.spef CLOCK_REPORT=$(REPORT_DIR)/7_final_sinks.txt \
 	    $(OPENROAD_RUN) flow/clock_report.tcl 2>&1 | tee $(REPORT_DIR)/7_final_clocks.txt
 
+# Hand-off views: abstract LEF and a timing model per mode and corner, each
+# from a session of its own
+HANDOFF_DIR     = $(BUILD_DIR)/handoff
+HANDOFF_CORNERS = ss tt ff
+HANDOFF_MODELS  = $(foreach mode,$(TIMING_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/iprx_$(mode)_$(corner).lib))
+
+$(HANDOFF_DIR)/iprx_%.lib: $(EXTRACT_DIR)/ss.spef flow/handoff.tcl
+	mode=$$(echo $* | cut -d_ -f1); corner=$$(echo $* | cut -d_ -f2); \
+	sdc=$$(case $$mode in func) echo $(FUNC_SDC);; shift) echo $(SHIFT_SDC);; capture) echo $(CAPTURE_SDC);; esac); \
+	HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_SDC=$$sdc HANDOFF_DIR=$(HANDOFF_DIR) \
+	    EXTRACT_DIR=$(EXTRACT_DIR) $(OPENROAD_RUN) flow/handoff.tcl 2>&1 | tee $(LOG_DIR)/handoff_$*.log
+
+handoff: $(HANDOFF_MODELS)
+
 # Port registers against the partners' trees, on the routed parasitics
 check-ports-external: $(EXTRACT_DIR)/ss.spef
 	PORT_DB=$(FINAL_ODB) PORT_SPEF_SLOW=$(EXTRACT_DIR)/ss.spef PORT_SPEF_FAST=$(EXTRACT_DIR)/ff.spef \
@@ -322,7 +336,8 @@ ci-scan: $(GPLACE_ODB) $(SCAN_CHAIN_LIST)
 # ----------------------------------------------------------------------------
 
 SIGNOFF_DIR    = build/signoff-steps
-SIGNOFF_STEPS  = signoff-command signoff-clocks signoff-ports signoff-scan signoff-occ signoff-reset signoff-utilisation
+SIGNOFF_STEPS  = signoff-command signoff-clocks signoff-ports signoff-scan signoff-occ signoff-reset signoff-utilisation \
+                 handoff
 
 .PHONY: signoff signoff-command signoff-clocks signoff-ports signoff-scan signoff-occ signoff-reset signoff-utilisation
 

@@ -678,6 +678,17 @@ static IR drop                         3% of the supply per rail, each SRAM at 3
 At ss a clkbuf_16 stage takes 0.3 to 0.45 ns, so a tree that meets 3.0 ns
 has room for the trunk driver, one tap and two levels below it.
 
+Each tree is built in four clkbuf_16 levels below its OCC mux. A root
+buffer beside the mux feeds one trunk buffer for each hub, and each trunk
+buffer drives a single wire to its hub, where the branch drivers stand.
+A branch driver feeds up to eight leaf buffers, each over at most 24
+registers within 120 um. A clock gate is copied for every group of up to
+eight of its registers and drives that group itself, so gated registers
+sit at the same depth as free ones. Hubs and branches that end early are
+delayed by clkbuf_2 cells ahead of their buffers. The longest rxclk path
+runs to the west lanes over about 1.8 mm of trunk wire, which sets the
+insertion delay.
+
 9. Test
 =======
 

@@ -50,8 +50,6 @@ global_connect
 # ----------------------------------------------------------------------------
 
 detailed_route \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER) \
     -output_drc $::env(BUILD_DIR)/reports/6_route_drc.rpt \
     -droute_end_iter 64 \
     -verbose 1

@@ -43,8 +43,6 @@ foreach inst $locked {
 global_route -end_incremental
 
 detailed_route \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER) \
     -output_drc $::env(BUILD_DIR)/reports/8_eco_drc.rpt
 
 filler_placement [concat $::env(DECAP_CELLS) $::env(FILL_CELLS)]

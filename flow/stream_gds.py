@@ -4,6 +4,7 @@
 # Run as: klayout -zz -r flow/stream_gds.py -rd def=... -rd gds=...
 #         -rd lefs="..." -rd cell_gds="..." -rd layer_map=...
 
+import os
 import sys
 
 import pya
@@ -19,23 +20,36 @@ if not (def_path and gds_path and lef_paths and cell_gds_paths and layer_map):
 
 options = pya.LoadLayoutOptions()
 config = options.lefdef_config
-config.lef_files = lef_paths
-config.map_file = layer_map
+# The reader takes relative LEF paths from the DEF's folder
+config.lef_files = [os.path.abspath(path) for path in lef_paths]
+config.map_file = os.path.abspath(layer_map)
 config.read_lef_with_def = False
-config.macro_resolution_mode = 1
+
+# Cells come in empty and take their layout from the kit's GDS. Taking the
+# LEF geometry as well would stream the abstracts' obstructions as metal.
+config.macro_resolution_mode = 2
 
 layout = pya.Layout()
 layout.read(def_path, options)
-top = layout.top_cell()
+tops = list(layout.top_cells())
+if len(tops) != 1:
+    sys.exit(f"stream_gds: the DEF gave {len(tops)} top cells")
+top = tops[0]
+used = {index for index in top.called_cells()}
 
-# Cell and macro layouts replace their LEF abstracts
 for path in cell_gds_paths:
     layout.read(path)
 
-missing = [cell.name for cell in layout.each_cell()
-           if cell.is_empty() and cell.cell_index() != top.cell_index()]
+# The kit's libraries bring every cell they hold; the unused ones go
+for cell in list(layout.top_cells()):
+    if cell.cell_index() != top.cell_index():
+        layout.prune_cell(cell.cell_index(), -1)
+
+missing = [layout.cell(index).name for index in used if layout.cell(index).is_empty()]
 if missing:
     sys.exit(f"stream_gds: {len(missing)} cells without layout, first {missing[0]}")
+if len(list(layout.top_cells())) != 1:
+    sys.exit("stream_gds: more than one top cell after the merge")
 
 layout.write(gds_path)
-print(f"stream_gds: {gds_path} written, top cell {top.name}")
+print(f"stream_gds: {gds_path} written, top cell {top.name}, {len(used)} cells placed")

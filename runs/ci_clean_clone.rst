@@ -37,3 +37,8 @@ The function checks took 100 s (bench), 102 s (coverage) and 328 s
 The run was repeated on commit 3d7b281, after the clock trunk and record
 commits, on eight threads while one six-thread clock tree run shared the
 machine. It passed again (6 passed, 0 failed) in 19 minutes.
+
+The run was repeated on commit 2336248, with the channels cleared, the
+read side in the north strip and the hand-built clock tree, on six threads
+pinned to seven cores while an eight-thread detailed routing run shared the
+machine. It passed (6 passed, 0 failed) in 25.2 minutes.

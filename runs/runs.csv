@@ -22,3 +22,10 @@ gates copied with their top buffers taken out,5_cts,,,,,,,
 gates copied with their top buffers kept,5_cts,,,,,,,
 groups of 100 with root buffers along the row,5_cts,,,,,,,
 groups of 100 with root buffers at the mux,5_cts,,,,,,,
+global route with channels blocked (34 um),6_route,,,,10041,,,
+global route with the read side north (34 um),6_route,,,,13678,,,
+global route at 40 um channels and met2 0.25,6_route,,,,6722,,,
+global route at 40 um with the store's read buffers north,6_route,,,,35,,,
+placement on the 40 um floorplan (row top 0.85 um above a gcell line),4_place,3.055,0.000,0.291,,,,
+hand-built tree with gates of 8 (placement parasitics),5_cts,2.376,0.000,-0.224,,,,
+global route in the routing stage after the tree,6_route,,,,0,,,
