@@ -64,3 +64,25 @@ gives exactly two rxclk or lclk pulses per capture.
 
 The SRAM macros have only a typical timing view. Every timing and power
 figure that involves them is an estimate, derated by 10% in timing.
+
+6. Hand-off views
+=================
+
+``make signoff`` builds the views below under build/iprx. None of them is
+kept in the repository.
+
+=============================================  =====================================================
+View                                           Contents
+=============================================  =====================================================
+7_final.gds                                    layout, cells streamed from the PDK's GDS
+handoff/iprx.lef                               abstract with pins on met2 and met3 and the met5
+                                               supply straps
+handoff/iprx_MODE_CORNER.lib                   timing model for each mode (func, shift, capture)
+                                               and corner (ss, tt, ff), written from the routed
+                                               parasitics of that corner alone
+constraints/iprx_MODE.sdc                      constraints of each mode
+build/sims/occ/occ_results.csv                 OCC pulses for 200 scan_en phases of each OCC
+=============================================  =====================================================
+
+Every figure in the timing models that involves the SRAMs is an estimate,
+since the macros have only a typical view.

@@ -49,9 +49,12 @@ global_connect
 # Detailed route
 # ----------------------------------------------------------------------------
 
+# Past about a dozen iterations the count no longer falls; what is left
+# goes to the ECO stage
 detailed_route \
     -output_drc $::env(BUILD_DIR)/reports/6_route_drc.rpt \
-    -droute_end_iter 64 \
+    -drc_report_iter_step 4 \
+    -droute_end_iter $::env(DROUTE_END_ITER) \
     -verbose 1
 
 check_antennas -report_file $::env(BUILD_DIR)/reports/6_antenna.rpt
