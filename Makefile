@@ -277,6 +277,10 @@ check-ports-external: $(EXTRACT_DIR)/ss.spef
 	    $(OPENROAD) -no_init -no_splash -exit constraints/port_external.tcl 2>&1 \
 	    | tee $(REPORT_DIR)/7_final_port_external.txt
 
+# Picture of the routed GDS for the run records
+runs/layout.png: $(FINAL_GDS)
+	klayout -zz -r flow/gds_image.py -rd gds=$(FINAL_GDS) -rd png=$@ -rd width=1600
+
 # Placement picture for the run records
 runs/placement.png: $(PLACE_ODB)
 	klayout -zz -r flow/layout_image.py -rd def=$(BUILD_DIR)/4_place.def -rd png=$@ \

@@ -699,3 +699,25 @@ declared in the RTL, scan_out tied low until insertion. The SRAMs and the
 OCC registers are not scanned. In shift mode the functional inputs of scan
 flops are not sampled, which is the reason for any shift-mode false path
 between domains.
+
+10. RTL freeze
+==============
+
+The RTL is frozen at commit 673fe5d. Every later change to rtl/ must name
+the report, review finding or failing test that calls for it. The first
+routed layout and its sign-off run called for no RTL change: its open items
+lie in the layout and the flow.
+
+The following table gives the figures at freeze, from synthesis of the
+frozen RTL at four lanes.
+
+=========================================  ==========================================
+Item                                       Value
+=========================================  ==========================================
+Standard cells                             34,188 cells, 243,056 um2 (4,492 flops)
+Macros                                     8 x sky130_sram_1kbyte_1rw1r_32x256_8,
+                                           1,525,700 um2
+Core at 45% and 3:1                        3,433.9 x 1,144.6 um (3,930,569 um2)
+Width the macro row needs                  3,540 um (40 um channels)
+Core as built                              3,543.84 x 1,183.20 um, 42.2%
+=========================================  ==========================================

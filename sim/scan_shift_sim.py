@@ -413,7 +413,13 @@ def main():
         cells = kit_path("sky130_fd_sc_hd", "verilog", "sky130_fd_sc_hd.v")
         primitives = kit_path("sky130_fd_sc_hd", "verilog", "primitives.v")
         image = os.path.join(out, "scan_shift_tb.vvp")
-        run(["iverilog", "-g2012", "-DFUNCTIONAL", "-DUNIT_DELAY=",
+        # The kit's models put UNIT_DELAY on their flops and latches only. With
+        # it empty, a flop whose clock passed more tree buffers than its
+        # neighbour's took the neighbour's new value in the same time step
+        # (two chains of the routed netlist lost bits). One unit of
+        # clock-to-output keeps every flop ahead of the tree's zero-delay
+        # buffers.
+        run(["iverilog", "-g2012", "-DFUNCTIONAL", "-DUNIT_DELAY=#1",
              "-s", "scan_shift_tb", "-s", "scan_shift_hooks", f"-Pscan_shift_tb.SCAN_CHAINS={count}",
              "-o", image, os.path.join(SIM_DIR, "scan_shift_tb.sv"), write_hooks(out, macros, listed),
              netlist, sram_model(out), primitives, cells],

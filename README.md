@@ -9,45 +9,58 @@ ring of four in the SRAMs, and reads each line out as 57 words of 256 bits
 on the fill bus at lclk. A register ring configures it. rxclk runs at
 82.5 MHz, lclk at 66 MHz.
 
-![Placement](runs/placement.png)
+![Routed layout](runs/layout.png)
 
-The core is not signed off. The RTL, testbench, constraints and the flow up
-to a trial clock tree are in place. The clock trees miss their insertion
-and skew limits, global routing overflows in the macro row, and the layout
-is not routed yet.
+The core is not signed off. It is routed to GDS and the whole sign-off
+has run once on it (SIGNOFF FAIL, run record "Routed layout"): timing
+meets in every mode and corner except shift-mode hold on 65 to 87 bridge
+paths, and bench, gate simulation, equivalence, crossings, power and IR
+drop pass. The layout still has 435 router markers, 410 of them at the
+turned macros' met4 pins, one short, 115 antenna nets, via4 grid markers
+on the met5 straps, and SRAM pins over their capacitance and slew limits.
+The open items stand in signoff/pending.
+
+The RTL is frozen at commit 673fe5d. From there on every RTL change needs
+a report, a review finding or a failing test as its reason. At freeze the
+synthesised standard cells measure 243,056 um2 (34,188 cells) and the
+eight macros 1,525,700 um2. At 45% utilisation and 3:1 they would give a
+core of 3,433.9 x 1,144.6 um. The macro row binds and needs 3,540 um with
+40 um channels, so the core is 3,543.84 x 1,183.20 um (die 3,564.08 x
+1,204.96 um), at 42.2%.
 
 ## Targets and results
 
 The table compares the specification's targets with the latest measured
-figures. SRAM timing rests on the macro's typical-only view, so every
-figure that involves the SRAMs is an estimate.
+figures. SRAM timing and power rest on the macro's typical-only view, so
+every figure that involves the SRAMs is an estimate. "Routed" figures come
+from the layout built by the flow of commit 3673c91.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Payload per rxclk (bench workload) | at least 64 bits | 64 | signoff bench, commit 673fe5d |
-| Fill cycles per line | at most 57 | 57 | signoff bench, commit 673fe5d |
-| Phase loop latency, Kp-only and Ki-only | at most 5 cycles | 5 | signoff bench, commit 673fe5d |
+| Payload per rxclk (bench workload) | at least 64 bits | 64 | signoff bench on the routed run |
+| Fill cycles per line | at most 57 | 57 | signoff bench on the routed run |
+| Phase loop latency, Kp-only and Ki-only | at most 5 cycles | 5 | signoff bench on the routed run |
 | Mutants caught (all / control) | 85% / 70% | 27 of 30 / 18 of 20 | signoff mutants, commit 673fe5d |
 | RTL coverage, lines / branches | 90% / 90% | 98.3% / 96.6% | signoff coverage, commit 673fe5d |
-| Synthesised cells at LANES = 4 | about 36,000 | 34,372 | run record "First synthesis", commit 0bd2802 |
-| Utilisation (synthesised cells and macros over the core) | 45% | 43.5%, the macro row sets the width | run record "First floorplan", commit 0bd2802 |
-| Placed setup slack at ss, rxclk / lclk (func) | at least -0.61 / -0.76 ns | +3.01 / +4.26 ns | run record "Placement", commit 0bd2802 |
-| rxclk insertion delay at ss (trial tree, taps from the placement) | at most 3.0 ns | 3.44 ns, missed | run record "Clock trunks", commit b97ea7e |
-| lclk insertion delay at ss (trial tree, taps from the placement) | at most 3.5 ns | 2.95 ns | run record "Clock trunks", commit b97ea7e |
-| Skew per domain, rxclk / lclk / cfg_clk (same tree) | at most 0.6 ns | 0.98 / 0.83 / 0.63 ns, missed | run record "Clock trunks", commit b97ea7e |
-| Global-route overflow before detailed routing | none | 5,422 gcells, in the macro row | run record "Macro row congestion", commit fac3739 |
-| OCC, 200 trigger phases per OCC | two full pulses, no runt | 402 passed, 0 failed | sim/occ_sim.py, commit ab8d3e6 |
-| Outputs after each domain's reset (four-state) | no X | 32 passed, 0 failed | sim/reset_sim.py, commit ab8d3e6 |
-| Scan shift, every chain at 25 MHz | every bit | 16 of 16 chains (global placement) | sim/scan_shift_sim.py, commit ce9342a |
-| Static IR drop, setup and hold at every corner, DRC, LVS | specification | not run, no routed layout | |
-
-Open items stand in signoff/pending.
+| Synthesised cells at LANES = 4 | about 36,000 | 34,188 | synthesis of the frozen RTL |
+| Utilisation (synthesised cells and macros over the core) | 45% | 42.2%, the macro row sets the width | specification, section 7, commit 472ca91 |
+| Global-route overflow before detailed routing | none | 0 | run record "Macro row congestion", commit 2336248 |
+| Setup slack, worst mode and corner (routed) | at least 0 | +2.352 ns (func and capture, ss) | run record "Routed layout" |
+| Hold slack, worst mode and corner (routed) | at least 0 | -0.081 ns (shift, tt), missed | run record "Routed layout" |
+| rxclk insertion delay at ss (routed, own script) | at most 3.0 ns | 2.562 ns | run record "Routed layout" |
+| lclk insertion delay at ss (routed, own script) | at most 3.5 ns | 2.546 ns | run record "Routed layout" |
+| Skew rxclk / lclk / cfg_clk (routed, own script) | at most 0.6 ns | 0.448 / 0.615 / 0.415 ns, lclk missed | run record "Routed layout" |
+| Static IR drop | at most 3% | 0.22% (3.9 mV), estimate | signoff ir on the routed run |
+| Router markers, DRC, LVS | none | 435 / 13,378 / 1 short | run record "Routed layout" |
+| OCC, 200 trigger phases per OCC | two full pulses, no runt | 402 passed, 0 failed | sim/occ_sim.py, CI on commit 2336248 |
+| Outputs after each domain's reset (four-state) | no X | 32 passed, 0 failed | sim/reset_sim.py, CI on commit 2336248 |
+| Scan shift, every chain at 25 MHz | every bit | 16 of 16 chains on the routed netlist | sim/scan_shift_sim.py, run record "Routed layout" |
 
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off:
-it judges the bench, mutants, constraints and, once a layout exists, every
-other check. It also needs Yosys (with read_slang), OpenROAD and OpenSTA,
+it judges the bench, mutants, constraints, timing, layout, power, DRC and
+LVS. It also needs Yosys (with read_slang), OpenROAD and OpenSTA,
 Verilator, Icarus Verilog, KLayout, Python 3 and make, and the sky130A PDK
 under `$PDK_ROOT` (default /opt/pdk).
 
@@ -66,11 +79,20 @@ last line counts the steps that passed and failed.
 
 ## Flow
 
-`make` builds from synthesis to the trial clock tree, one stage at a time
-(`make synth`, `floorplan`, `pdn`, `gplace`, `place`, `cts`), each stage
-writing a database under build/iprx. A stage is redone when the content of
-its inputs or settings changes. `make route` and `make final` exist but
-have not produced a routed database yet.
+`make` builds from synthesis to the clock tree, one stage at a time
+(`make synth`, `floorplan`, `pdn`, `gplace`, `place`, `cts`, `route`,
+`final`), each stage writing a database under build/iprx. A stage is redone
+when the content of its inputs or settings changes.
+
+`make signoff` builds to GDS and then runs `signoff run
+signoff/iprx.toml`, the own checks that the command does not make (clock
+insertion and skew on extracted parasitics, port registers against the
+partners' trees, scan shift of the final netlist, OCC, four-state reset and
+utilisation) and writes the hand-off views (`make handoff`: abstract LEF
+and a timing model per mode and corner). Its last line counts the steps
+that passed and failed. For the recorded run its steps were run one by one
+on one routed database; the whole target has not been run from a clean
+checkout yet.
 
 ## Layout of the repository
 
