@@ -42,3 +42,8 @@ The run was repeated on commit 2336248, with the channels cleared, the
 read side in the north strip and the hand-built clock tree, on six threads
 pinned to seven cores while an eight-thread detailed routing run shared the
 machine. It passed (6 passed, 0 failed) in 25.2 minutes.
+
+The run was repeated on commit cf6319f, after the routed layout, the
+pending list and the scan simulation's unit delay, on six threads pinned
+to seven cores while an eight-job sign-off run shared the machine. It
+passed (6 passed, 0 failed) in 23.2 minutes.
