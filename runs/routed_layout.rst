@@ -76,6 +76,13 @@ drc            FAIL      13,378 markers
 record         FAIL      run without --record
 =============  ========  =====================================================
 
+A second full run on the same database, with the pending list in place and
+with --record, gave the same figures and marked every failure above as
+open. It wrote runs/signoff.csv, the sign-off command's record of the main
+figures, which is committed as the tool wrote it. With that file the
+record check has figures to compare, and the verdict of the next run is
+SIGNOFF OPEN for as long as every failure stays on the pending list.
+
 Setup and hold per mode and corner, in ns, were as follows.
 
 =========  ==================  ==================  ==================
