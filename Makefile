@@ -30,8 +30,10 @@ export FLOORPLAN_ODB = $(BUILD_DIR)/2_floorplan.odb
 export PDN_ODB       = $(BUILD_DIR)/3_pdn.odb
 export GPLACE_ODB    = $(BUILD_DIR)/4_1_gplace.odb
 export PLACE_ODB     = $(BUILD_DIR)/4_place.odb
+export CTS_TREE_ODB  = $(BUILD_DIR)/5_1_cts.odb
 export CTS_ODB       = $(BUILD_DIR)/5_cts.odb
 export ROUTE_ODB     = $(BUILD_DIR)/6_route.odb
+export ECO_ODB       = $(BUILD_DIR)/6_2_eco.odb
 export FINAL_ODB     = $(BUILD_DIR)/7_final.odb
 export FINAL_GDS     = $(BUILD_DIR)/7_final.gds
 export SCAN_CHAIN_LIST = $(BUILD_DIR)/scan_chains.txt
@@ -43,7 +45,7 @@ COMMON_TCL      = flow/common.tcl
 SDC_FILES       = $(sort $(wildcard constraints/*.sdc) $(FUNC_SDC) $(SHIFT_SDC) $(CAPTURE_SDC)) $(FLOW_SDC)
 VIEWS           = $(SRAM_LEF) $(SRAM_LIB) $(LAYER_RC)
 
-.PHONY: all synth synth-lanes floorplan pdn gplace place cts route final \
+.PHONY: all synth synth-lanes floorplan pdn gplace place cts route eco final \
         views ci-flow check-utilisation check-floorplan check-clocks \
         check-timing timing-place timing-cts check-floorplan-placed check-clocks-routed check-ports-external \
         handoff image clean-flow FORCE
@@ -60,6 +62,7 @@ gplace:    $(GPLACE_ODB)
 place:     $(PLACE_ODB)
 cts:       $(CTS_ODB)
 route:     $(ROUTE_ODB)
+eco:       $(ECO_ODB)
 final:     $(FINAL_GDS)
 views:     $(VIEWS)
 image:     runs/placement.png
@@ -132,7 +135,7 @@ $(PDN_ODB): $(BUILD_DIR)/3.inputs.sha $(FLOORPLAN_ODB)
 
 $(BUILD_DIR)/4.inputs.sha: FORCE
 	@$(STAMP) $@ --files flow/4_1_gplace.tcl flow/scan_stitch.tcl $(COMMON_TCL) $(SDC_FILES) \
-	    --settings PLACE_DENSITY NORTH_STRIP_CELLS MACRO_HALO_UM MAX_CHAIN_FLOPS SYNC_FIRST_STAGES SCAN_CHAINS CLOCK_ROOTS PORT_BUFFER \
+	    --settings PLACE_DENSITY PADDED_CELLS NORTH_STRIP_CELLS MACRO_HALO_UM MAX_CHAIN_FLOPS SYNC_FIRST_STAGES SCAN_CHAINS CLOCK_ROOTS PORT_BUFFER CLOCK_PORT_BUFFER CLOCK_PORT_BUFFERED \
 	    MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER TOOL_VERSIONS
 
 $(GPLACE_ODB) $(SCAN_CHAIN_LIST) &: $(BUILD_DIR)/4.inputs.sha $(PDN_ODB)
@@ -140,7 +143,7 @@ $(GPLACE_ODB) $(SCAN_CHAIN_LIST) &: $(BUILD_DIR)/4.inputs.sha $(PDN_ODB)
 
 $(BUILD_DIR)/4_2.inputs.sha: FORCE
 	@$(STAMP) $@ --files flow/4_2_place.tcl $(COMMON_TCL) $(SDC_FILES) \
-	    --settings CLOCK_ROOTS TOOL_VERSIONS
+	    --settings CLOCK_ROOTS PADDED_CELLS TOOL_VERSIONS
 
 $(PLACE_ODB): $(BUILD_DIR)/4_2.inputs.sha $(GPLACE_ODB)
 	$(OPENROAD_RUN) flow/4_2_place.tcl 2>&1 | tee $(LOG_DIR)/4_2_place.log
@@ -182,24 +185,39 @@ CTS_TIMING    = $(foreach mode,$(TIMING_MODES),$(REPORT_DIR)/5_cts_timing/$(mode
 
 $(BUILD_DIR)/5.inputs.sha: FORCE
 	@$(STAMP) $@ --files flow/5_cts.tcl $(COMMON_TCL) $(SDC_FILES) \
-	    --settings CTS_BUFFERS CTS_ROOT_BUFFER OCC_INSTANCES TOOL_VERSIONS
+	    --settings CTS_BUFFERS CTS_ROOT_BUFFER OCC_INSTANCES PADDED_CELLS TOOL_VERSIONS
 
-$(CTS_ODB): $(BUILD_DIR)/5.inputs.sha $(PLACE_ODB)
+$(CTS_TREE_ODB): $(BUILD_DIR)/5.inputs.sha $(PLACE_ODB)
 	$(OPENROAD_RUN) flow/5_cts.tcl 2>&1 | tee $(LOG_DIR)/5_cts.log
+
+$(BUILD_DIR)/5_2.inputs.sha: FORCE
+	@$(STAMP) $@ --files flow/5_2_hold.tcl $(COMMON_TCL) $(SDC_FILES) \
+	    --settings HOLD_SDC HOLD_MARGIN_NS PADDED_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER TOOL_VERSIONS
+
+$(CTS_ODB): $(BUILD_DIR)/5_2.inputs.sha $(CTS_TREE_ODB)
+	HOLD_SDC=$(HOLD_SDC) $(OPENROAD_RUN) flow/5_2_hold.tcl 2>&1 | tee $(LOG_DIR)/5_2_hold.log
 
 $(BUILD_DIR)/6.inputs.sha: FORCE
 	@$(STAMP) $@ --files flow/6_route.tcl $(COMMON_TCL) $(SDC_FILES) \
 	    --settings MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER \
-	    GR_ADJUST_MET1 GR_ADJUST_MET2 GR_ADJUST_MET3 GR_ADJUST_MET4 DROUTE_END_ITER FILL_CELLS DECAP_CELLS TOOL_VERSIONS
+	    GR_ADJUST_MET1 GR_ADJUST_MET2 GR_ADJUST_MET3 GR_ADJUST_MET4 DROUTE_END_ITER PADDED_CELLS FILL_CELLS DECAP_CELLS TOOL_VERSIONS
 
 $(ROUTE_ODB): $(BUILD_DIR)/6.inputs.sha $(CTS_ODB)
 	$(OPENROAD_RUN) flow/6_route.tcl 2>&1 | tee $(LOG_DIR)/6_route.log
+
+$(BUILD_DIR)/6_2.inputs.sha: FORCE
+	@$(STAMP) $@ --files flow/6_2_eco.tcl $(COMMON_TCL) $(SDC_FILES) \
+	    --settings MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER \
+	    ECO_ANTENNA_ROUNDS DROUTE_END_ITER PADDED_CELLS FILL_CELLS DECAP_CELLS TOOL_VERSIONS
+
+$(ECO_ODB): $(BUILD_DIR)/6_2.inputs.sha $(ROUTE_ODB)
+	$(OPENROAD_RUN) flow/6_2_eco.tcl 2>&1 | tee $(LOG_DIR)/6_2_eco.log
 
 $(BUILD_DIR)/7.inputs.sha: FORCE
 	@$(STAMP) $@ --files flow/7_finish.tcl flow/stream_gds.py $(COMMON_TCL) \
 	    --settings CELL_GDS SRAM_GDS LAYER_MAP TOOL_VERSIONS
 
-$(FINAL_ODB): $(BUILD_DIR)/7.inputs.sha $(ROUTE_ODB)
+$(FINAL_ODB): $(BUILD_DIR)/7.inputs.sha $(ECO_ODB)
 	$(OPENROAD_RUN) flow/7_finish.tcl 2>&1 | tee $(LOG_DIR)/7_finish.log
 
 $(FINAL_GDS): $(FINAL_ODB)

@@ -224,19 +224,16 @@ foreach entry $banks {
         [expr {[$box xMax] / double($dbu) + $halo}] [expr {[$box yMax] / double($dbu) + $halo}]]
 }
 
-# The channels carry only the macros' own nets: 64 data nets a channel
-# against about 80 vertical tracks after the routing adjustments. A hard
-# blockage over each channel, the full height of the row, keeps every cell
-# out of it; with cells in them the channels held up to 398 nets (run record
-# "Macro row congestion"). Soft blockages keep the global placer off the
-# channel mouths, so that global routing can enter the channels.
-# Legalisation may still use the mouths.
+# The channels carry the macros' own nets: 64 data nets a channel against
+# about 80 vertical tracks after the routing adjustments. With logic in them
+# the channels held up to 398 nets (run record "Macro row congestion"). Soft
+# blockages over the channels and their mouths keep the global placer out,
+# while legalisation can still place the buffers that repair puts on the
+# SRAM pins' nets, within a few microns of the pins.
 set mouth $::env(CHANNEL_MOUTH_UM)
 foreach width $channels x [concat $macro_x [list [expr {$margin_x + $core_width}]]] {
     set west [expr {$x - $width}]
-    create_blockage -region [list $west $row_bottom $x $row_top]
-    create_blockage -region [list $west [expr {$row_bottom - $mouth}] $x $row_bottom] -soft
-    create_blockage -region [list $west $row_top $x [expr {min($row_top + $mouth, $core_top)}]] -soft
+    create_blockage -region [list $west [expr {$row_bottom - $mouth}] $x [expr {min($row_top + $mouth, $core_top)}]] -soft
 }
 
 # ----------------------------------------------------------------------------
@@ -342,13 +339,11 @@ if {[llength $unplaced] > 0} {
 # Taps and scan flops
 # ----------------------------------------------------------------------------
 
-# Rows are cut across the whole width of every channel, so that no tap or
-# end cap lands under the channel blockages.
-set row_cut [expr {[tcl::mathfunc::max {*}$channels] / 2.0 + $site_width}]
+# Rows run through the channels, for the buffers in the face strips
 tapcell -distance $::env(TAP_DISTANCE_UM) \
     -tapcell_master $::env(TAP_CELL) \
     -endcap_master $::env(ENDCAP_CELL) \
-    -halo_width_x $row_cut -halo_width_y $halo \
+    -halo_width_x $halo -halo_width_y $halo \
     -row_min_width [expr {2 * $::env(TAP_DISTANCE_UM)}]
 
 source flow/scan_replace.tcl

@@ -52,6 +52,13 @@ proc um_to_dbu {value} {
     return [expr {round($value * $::dbu)}]
 }
 
+# Via centres go on the 10 nm grid, since a cut's corners must lie on the
+# 5 nm manufacturing grid
+proc on_grid {coord} {
+    set grid [expr {$::dbu / 100}]
+    return [expr {$grid * round($coord / double($grid))}]
+}
+
 # Each bar as net, its y range on the die and its extent along the macro
 set bars {}
 foreach mterm [[[lindex $srams 0] getMaster] getMTerms] {
@@ -169,7 +176,8 @@ foreach bar $bars {
         set count [expr {max(1, $width / $via_step)}]
         set step  [expr {$width / $count}]
         for {set i 0} {$i < $count} {incr i} {
-            odb::dbSBox_create $wire $via [expr {$x0 + $step / 2 + $i * $step}] $centre STRIPE
+            set x [on_grid [expr {$x0 + $step / 2 + $i * $step}]]
+            odb::dbSBox_create $wire $via $x [on_grid $centre] STRIPE
             incr via_count
         }
     }

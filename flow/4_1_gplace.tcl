@@ -15,7 +15,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 # Global placement
 # ----------------------------------------------------------------------------
 
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $::env(PADDED_CELLS) -left 1 -right 1
 global_placement -density $::env(PLACE_DENSITY)
 
 # ----------------------------------------------------------------------------
@@ -96,11 +96,31 @@ source flow/scan_stitch.tcl
 # ----------------------------------------------------------------------------
 
 estimate_parasitics -placement
+
+# test_mode is held by case analysis in the functional constraints, and
+# buffer_ports and repair_design pass over a constant net. It reaches the
+# three clock muxes and the reset synchronisers across the die, so it is
+# freed while ports and nets are repaired.
+unset_case_analysis [get_ports test_mode]
 buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
+
+# buffer_ports passes over clock ports. The fast clocks also clock their
+# OCC's own registers, so each gets a clock buffer beside its pin.
+set block [ord::get_db_block]
+foreach port $::env(CLOCK_PORT_BUFFERED) {
+    set bterm [$block findBTerm $port]
+    set box   [[lindex [$bterm getBPins] 0] getBBox]
+    set x     [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y     [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell $::env(CLOCK_PORT_BUFFER) -net [get_nets [[$bterm getNet] getName]] \
+        -location [list $x $y] -buffer_name ${port}_port_buffer -net_name ${port}_buffered
+}
+
 repair_tie_fanout -separation 2 sky130_fd_sc_hd__conb_1/LO
 repair_tie_fanout -separation 2 sky130_fd_sc_hd__conb_1/HI
 # Gain buffering of the high-fanout nets is kept although the option is
 # marked as deprecated: without it repair took 14 minutes, with it under 3.
 repair_design -slew_margin 20 -cap_margin 20 -buffer_gain 4.0 -verbose
+set_case_analysis 0 [get_ports test_mode]
 
 write_stage $::env(GPLACE_ODB)

@@ -3,7 +3,7 @@
 # ============================================================================
 
 source flow/common.tcl
-read_db $::env(ROUTE_ODB)
+read_db $::env(ECO_ODB)
 set_cell_rules
 
 global_connect

@@ -178,17 +178,26 @@ def check_halos(check, block, scale, srams, legal):
     else:
         print(f"check_floorplan: note  {len(intruders)} cells over a macro halo before legalisation")
 
-    # Channels carry routing only
+    # Channels carry routing, and only the buffers and ties of the SRAM pins
     row_bottom = min(sram.getBBox().yMin() for sram in srams)
     row_top = max(sram.getBBox().yMax() for sram in srams)
-    in_channels = [inst.getName() for inst in block.getInsts()
-                   if not inst.getMaster().isBlock() and inst.isPlaced()
-                   and inst.getBBox().yMax() > row_bottom and inst.getBBox().yMin() < row_top]
+    physical = {setting("TAP_CELL"), setting("ENDCAP_CELL")}
+    buffers = ("buf", "clkbuf", "inv", "clkinv", "dlygate", "clkdlybuf", "dlymetal", "conb")
+    kinds = {}
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        box = inst.getBBox()
+        if (master.isBlock() or not inst.isPlaced() or master.getName() in physical
+                or box.yMax() <= row_bottom or box.yMin() >= row_top):
+            continue
+        kind = master.getName().split("__")[-1].rstrip("_0123456789")
+        kinds[kind] = kinds.get(kind, 0) + 1
+    logic = sum(count for kind, count in kinds.items() if not kind.startswith(buffers))
+    summary = ", ".join(f"{kind} {kinds[kind]}" for kind in sorted(kinds)) or "none"
     if legal:
-        check.rule(not in_channels, f"no cell in a channel ({len(in_channels)} found"
-                   + (f", first {in_channels[0]})" if in_channels else ")"))
+        check.rule(logic == 0, f"only buffers, inverters and ties in the channels ({summary})")
     else:
-        print(f"check_floorplan: note  {len(in_channels)} cells beside the macro row before legalisation")
+        print(f"check_floorplan: note  {logic} logic cells beside the macro row before legalisation ({summary})")
 
 
 # ----------------------------------------------------------------------------

@@ -89,7 +89,11 @@ export M5_STRAP_PITCH_UM       =  27.2
 # ----------------------------------------------------------------------------
 
 export PLACE_DENSITY           =  0.60
+# These cells break the npc spacing rule beside some neighbours when abutted
+export PADDED_CELLS            =  sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0
 export PORT_BUFFER             =  sky130_fd_sc_hd__buf_4
+export CLOCK_PORT_BUFFER       =  sky130_fd_sc_hd__clkbuf_8
+export CLOCK_PORT_BUFFERED     =  rxclk lclk
 export NORTH_STRIP_CELLS       =  u_fill/* u_store/g_bank*read_data* u_store/_*
 export MAX_CHAIN_FLOPS         =  400
 export SYNC_FIRST_STAGES       =  */stage1* u_fill/write_caught*
@@ -103,6 +107,8 @@ export CTS_ROOT_BUFFER         =  sky130_fd_sc_hd__clkbuf_16
 export RXCLK_INSERTION_NS      =  3.0
 export LCLK_INSERTION_NS       =  3.5
 export CLOCK_SKEW_NS           =  0.6
+export HOLD_SDC                =  $(SHIFT_SDC)
+export HOLD_MARGIN_NS          =  0.10
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -116,5 +122,6 @@ export GR_ADJUST_MET2          =  0.1
 export GR_ADJUST_MET3          =  0.1
 export GR_ADJUST_MET4          =  0.0
 export DROUTE_END_ITER         =  14
+export ECO_ANTENNA_ROUNDS      =  2
 export FILL_CELLS              =  sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
 export DECAP_CELLS             =  sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_12
