@@ -34,6 +34,7 @@ export CTS_TREE_ODB  = $(BUILD_DIR)/5_1_cts.odb
 export CTS_ODB       = $(BUILD_DIR)/5_cts.odb
 export ROUTE_ODB     = $(BUILD_DIR)/6_route.odb
 export ECO_ODB       = $(BUILD_DIR)/6_2_eco.odb
+export PATCH_ODB     = $(BUILD_DIR)/6_3_patch.odb
 export FINAL_ODB     = $(BUILD_DIR)/7_final.odb
 export FINAL_GDS     = $(BUILD_DIR)/7_final.gds
 export SCAN_CHAIN_LIST = $(BUILD_DIR)/scan_chains.txt
@@ -213,11 +214,20 @@ $(BUILD_DIR)/6_2.inputs.sha: FORCE
 $(ECO_ODB): $(BUILD_DIR)/6_2.inputs.sha $(ROUTE_ODB)
 	$(OPENROAD_RUN) flow/6_2_eco.tcl 2>&1 | tee $(LOG_DIR)/6_2_eco.log
 
+# The router lands on the turned macros' met4 pins through necks under the
+# minimum width; patch metal widens each landing
+$(BUILD_DIR)/6_3.inputs.sha: FORCE
+	@$(STAMP) $@ --files flow/macro_pin_patch.py --settings SRAM_MASTER TOOL_VERSIONS
+
+$(PATCH_ODB): $(BUILD_DIR)/6_3.inputs.sha $(ECO_ODB)
+	$(OPENROAD) -python -exit -no_splash flow/macro_pin_patch.py --odb $(ECO_ODB) --out $@ \
+	    --master $(SRAM_MASTER) --layer met4 --report $(REPORT_DIR)/6_3_patch.rpt 2>&1 | tee $(LOG_DIR)/6_3_patch.log
+
 $(BUILD_DIR)/7.inputs.sha: FORCE
 	@$(STAMP) $@ --files flow/7_finish.tcl flow/stream_gds.py $(COMMON_TCL) \
 	    --settings CELL_GDS SRAM_GDS LAYER_MAP TOOL_VERSIONS
 
-$(FINAL_ODB): $(BUILD_DIR)/7.inputs.sha $(ECO_ODB)
+$(FINAL_ODB): $(BUILD_DIR)/7.inputs.sha $(PATCH_ODB)
 	$(OPENROAD_RUN) flow/7_finish.tcl 2>&1 | tee $(LOG_DIR)/7_finish.log
 
 $(FINAL_GDS): $(FINAL_ODB)

@@ -601,10 +601,13 @@ the width and the utilisation is 42.2%.
 The channel width follows from the nets that use a channel. A write
 channel carries the write data of its two banks (64 nets), their write
 addresses, masks, selects and clocks, about 94 nets in all, and a read
-channel about 80. A channel holds no cells, so every one of these nets runs
+channel about 80. A channel holds no logic, so every one of these nets runs
 along it from a macro face to the mouth. At 40 um a channel has 87 met2 and
 43 met4 tracks, so the busiest channel uses about three quarters of them.
-At 34 um global routing overflowed in every channel.
+At 34 um global routing overflowed in every channel. A read data pin may
+drive 27.56 fF, about 150 um of wire, while the far pins of a face lie up
+to 480 um from the mouth, so the SRAM pins' nets are buffered inside the
+channel.
 
 The following table gives the outline as built by the floorplan stage.
 
@@ -624,8 +627,10 @@ Utilisation            42.2%
 Each macro is turned a quarter turn, even banks R90 and odd banks MXR90,
 so that the write ports of banks 2p and 2p+1 face the same channel. Write
 channels (rxclk) and read channels (lclk) alternate, and the end channels
-are read channels. Rows are cut across the whole width of every channel and
-a hard placement blockage covers it, so the channels hold routing only.
+are read channels. Rows run through the channels under a soft placement
+blockage, so the global placer keeps logic out of them, and legalisation
+places there only the buffers and ties that repair adds to the SRAM pins'
+nets, beside the pins.
 
 The bands are listed from north to south.
 

@@ -83,7 +83,7 @@ while {[check_antennas -report_file $::env(BUILD_DIR)/reports/6_2_antenna_$round
     remove_fillers
     set before [cell_places]
     global_route -start_incremental
-    repair_antennas -iterations 1 -ratio_margin 10
+    repair_antennas -iterations 1 -ratio_margin 20
     detailed_placement
     check_placement
     set nets [nets_to_reroute $before 3.0]

@@ -122,6 +122,6 @@ export GR_ADJUST_MET2          =  0.1
 export GR_ADJUST_MET3          =  0.1
 export GR_ADJUST_MET4          =  0.0
 export DROUTE_END_ITER         =  14
-export ECO_ANTENNA_ROUNDS      =  2
+export ECO_ANTENNA_ROUNDS      =  1
 export FILL_CELLS              =  sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
 export DECAP_CELLS             =  sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_12
