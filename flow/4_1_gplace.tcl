@@ -15,7 +15,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 # Global placement
 # ----------------------------------------------------------------------------
 
-set_placement_padding -masters $::env(PADDED_CELLS) -left 1 -right 1
+pad_cells
 global_placement -density $::env(PLACE_DENSITY)
 
 # ----------------------------------------------------------------------------

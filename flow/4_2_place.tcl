@@ -15,7 +15,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 # Detailed placement
 # ----------------------------------------------------------------------------
 
-set_placement_padding -masters $::env(PADDED_CELLS) -left 1 -right 1
+pad_cells
 detailed_placement
 optimize_mirroring
 check_placement -verbose

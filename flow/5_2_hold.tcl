@@ -22,7 +22,7 @@ estimate_parasitics -placement
 report_worst_slack -min -digits 3
 unset_dont_use {sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__clkdlybuf*}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -verbose
-set_placement_padding -masters $::env(PADDED_CELLS) -left 1 -right 1
+pad_cells
 detailed_placement
 check_placement
 

@@ -266,7 +266,7 @@ foreach net $trunk_nets {
     assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
-set_placement_padding -masters $::env(PADDED_CELLS) -left 1 -right 1
+pad_cells
 detailed_placement
 
 # Port delays count from the mean clock arrival once the tree exists
@@ -348,7 +348,7 @@ foreach {level rounds} {trunk 3 drive 2} {
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.2
-set_placement_padding -masters $::env(PADDED_CELLS) -left 1 -right 1
+pad_cells
 detailed_placement
 
 check_placement

@@ -12,7 +12,7 @@ set_propagated_clock [all_clocks]
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_placement_padding -masters $::env(PADDED_CELLS) -left 1 -right 1
+pad_cells
 
 # ----------------------------------------------------------------------------
 # Antenna rounds

@@ -31,7 +31,7 @@ unset_dont_use {sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__clkdlybuf*}
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -hold -hold_margin 0.10
-set_placement_padding -masters $::env(PADDED_CELLS) -left 1 -right 1
+pad_cells
 detailed_placement
 global_route -end_incremental
 

@@ -41,6 +41,22 @@ proc set_cell_rules {} {
                   sky130_fd_sc_hd__clkdlybuf* sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*}
 }
 
+# Padding at every legalisation. Abutted, these masters break the npc
+# spacing rule beside some neighbours. The north strip's cells get a site
+# each side, because the strip's columns were legalised at full density
+# and the router left shorts there.
+proc pad_cells {} {
+    set_placement_padding -masters $::env(PADDED_CELLS) -left 1 -right 1
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach pattern $::env(NORTH_STRIP_CELLS) {
+            if {[string match $pattern [$inst getName]]} {
+                dpl::set_padding_inst $inst 1 1
+                break
+            }
+        }
+    }
+}
+
 proc write_stage {odb} {
     write_db $odb.tmp
     file rename -force $odb.tmp $odb

@@ -81,8 +81,22 @@ last line counts the steps that passed and failed.
 
 `make` builds from synthesis to the clock tree, one stage at a time
 (`make synth`, `floorplan`, `pdn`, `gplace`, `place`, `cts`, `route`,
-`final`), each stage writing a database under build/iprx. A stage is redone
-when the content of its inputs or settings changes.
+`eco`, `final`), each stage writing a database under build/iprx. A stage
+is redone when the content of its inputs or settings changes.
+
+| Stage | Script | Work |
+|---|---|---|
+| 1 | flow/1_synth.tcl | hierarchical synthesis, clock gates, scan ports |
+| 2 | flow/2_floorplan.tcl | outline, macro row, channels, pins, taps, scan flops |
+| 3 | flow/3_pdn.tcl | rails, met4 and met5 straps, macro bar straps |
+| 4.1 | flow/4_1_gplace.tcl | global placement, north strip, scan stitching, port buffers, electrical repair |
+| 4.2 | flow/4_2_place.tcl | legalisation |
+| 5.1 | flow/5_cts.tcl | clock trunks, hubs and leaves, repair after the tree |
+| 5.2 | flow/5_2_hold.tcl | hold repair under the shift-mode constraints |
+| 6.1 | flow/6_route.tcl | global route, timing and antenna repair, fill, detailed route |
+| 6.2 | flow/6_2_eco.tcl | antenna repair on the routed wires and rerouting of the touched nets |
+| 6.3 | flow/macro_pin_patch.py | patch metal at the router's landings on the SRAM pins |
+| 7 | flow/7_finish.tcl, flow/stream_gds.py | supplies, router check, DEF, netlist, GDS |
 
 `make signoff` builds to GDS and then runs `signoff run
 signoff/iprx.toml`, the own checks that the command does not make (clock
@@ -90,9 +104,7 @@ insertion and skew on extracted parasitics, port registers against the
 partners' trees, scan shift of the final netlist, OCC, four-state reset and
 utilisation) and writes the hand-off views (`make handoff`: abstract LEF
 and a timing model per mode and corner). Its last line counts the steps
-that passed and failed. For the recorded run its steps were run one by one
-on one routed database; the whole target has not been run from a clean
-checkout yet.
+that passed and failed.
 
 ## Layout of the repository
 
