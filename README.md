@@ -11,14 +11,16 @@ on the fill bus at lclk. A register ring configures it. rxclk runs at
 
 ![Routed layout](runs/layout.png)
 
-The core is not signed off. It is routed to GDS and the whole sign-off
-has run once on it (SIGNOFF FAIL, run record "Routed layout"): timing
-meets in every mode and corner except shift-mode hold on 65 to 87 bridge
-paths, and bench, gate simulation, equivalence, crossings, power and IR
-drop pass. The layout still has 435 router markers, 410 of them at the
-turned macros' met4 pins, one short, 115 antenna nets, via4 grid markers
-on the met5 straps, and SRAM pins over their capacitance and slew limits.
-The open items stand in signoff/pending.
+The core is not signed off. It is routed to GDS, and `make signoff` has
+run from a clean checkout (run records "make signoff from a clean
+checkout" and "Buffered channels and ECO"). On the latest layout timing
+meets in every mode and corner, the SRAM pins, clock ports and OCC
+registers are buffered, and bench, gate simulation, equivalence,
+crossings, power, IR drop and the clock trees pass. Still open are one
+short in a latch fill column (routing and LVS), 9 router overlaps with the
+macros' abstract obstruction, 5 antenna nets, slew on 70 pins at ss, one
+npc.2 marker and fast-corner hold at the front-end and fill outputs
+against the partners' trees. The open items stand in signoff/pending.
 
 The RTL is frozen at commit 673fe5d. From there on every RTL change needs
 a report, a review finding or a failing test as its reason. At freeze the
@@ -33,7 +35,8 @@ core of 3,433.9 x 1,144.6 um. The macro row binds and needs 3,540 um with
 The table compares the specification's targets with the latest measured
 figures. SRAM timing and power rest on the macro's typical-only view, so
 every figure that involves the SRAMs is an estimate. "Routed" figures come
-from the layout built by the flow of commit 3673c91.
+from the layout of run record "Buffered channels and ECO" (flow of commit
+c3c3692 through routing, 2c26300 after it).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -45,16 +48,17 @@ from the layout built by the flow of commit 3673c91.
 | Synthesised cells at LANES = 4 | about 36,000 | 34,188 | synthesis of the frozen RTL |
 | Utilisation (synthesised cells and macros over the core) | 45% | 42.2%, the macro row sets the width | specification, section 7, commit 472ca91 |
 | Global-route overflow before detailed routing | none | 0 | run record "Macro row congestion", commit 2336248 |
-| Setup slack, worst mode and corner (routed) | at least 0 | +2.352 ns (func and capture, ss) | run record "Routed layout" |
-| Hold slack, worst mode and corner (routed) | at least 0 | -0.081 ns (shift, tt), missed | run record "Routed layout" |
-| rxclk insertion delay at ss (routed, own script) | at most 3.0 ns | 2.562 ns | run record "Routed layout" |
-| lclk insertion delay at ss (routed, own script) | at most 3.5 ns | 2.546 ns | run record "Routed layout" |
-| Skew rxclk / lclk / cfg_clk (routed, own script) | at most 0.6 ns | 0.448 / 0.615 / 0.415 ns, lclk missed | run record "Routed layout" |
-| Static IR drop | at most 3% | 0.22% (3.9 mV), estimate | signoff ir on the routed run |
-| Router markers, DRC, LVS | none | 435 / 13,378 / 1 short | run record "Routed layout" |
+| Setup slack, worst mode and corner (routed) | at least 0 | +2.673 ns (func and capture, ss) | run record "Buffered channels and ECO" |
+| Hold slack, worst mode and corner (routed) | at least 0 | +0.053 ns (func, ff) | run record "Buffered channels and ECO" |
+| rxclk insertion delay at ss (routed, own script) | at most 3.0 ns | 2.723 ns | run record "Buffered channels and ECO" |
+| lclk insertion delay at ss (routed, own script) | at most 3.5 ns | 2.594 ns | run record "Buffered channels and ECO" |
+| Skew rxclk / lclk / cfg_clk (routed, own script) | at most 0.6 ns | 0.448 / 0.429 / 0.334 ns | run record "Buffered channels and ECO" |
+| Static IR drop | at most 3% | 0.22% (3.96 mV), estimate | signoff ir, run record "Buffered channels and ECO" |
+| Router markers at sign-off, DRC, LVS | none | 13 (and 3 shorts) / 1 / 1 short | run record "Buffered channels and ECO" |
+| Antenna nets | none | 5 | run record "Buffered channels and ECO" |
 | OCC, 200 trigger phases per OCC | two full pulses, no runt | 402 passed, 0 failed | sim/occ_sim.py, CI on commit 2336248 |
 | Outputs after each domain's reset (four-state) | no X | 32 passed, 0 failed | sim/reset_sim.py, CI on commit 2336248 |
-| Scan shift, every chain at 25 MHz | every bit | 16 of 16 chains on the routed netlist | sim/scan_shift_sim.py, run record "Routed layout" |
+| Scan shift, every chain at 25 MHz | every bit | 16 of 16 chains on the routed netlist | sim/scan_shift_sim.py, run record "Buffered channels and ECO" |
 
 ## Tools
 
