@@ -1,5 +1,5 @@
 # ============================================================================
-# 6_2_eco.tcl    Electrical and antenna repair on the routed database
+# 6_2_eco.tcl    Antenna repair rounds on the routed database
 # ============================================================================
 
 source flow/common.tcl
@@ -77,25 +77,12 @@ proc nets_to_reroute {before reach} {
 # lengthens some nets past the ratio, so each round repairs the routed wires,
 # places the diodes in room left by the fill and routes the touched nets
 # again.
-#
-# The first round also repairs slew and capacitance on the routed wires.
-# Detours in the channels left SRAM write data pins at up to 1.63 ns of
-# slew at ss against 0.75 ns after repair on placement estimates.
-define_process_corner -ext_model_index 0 ss
-extract_parasitics -ext_model_file $::env(RC_RULES_MAX)
-write_spef $::env(BUILD_DIR)/6_2_eco_ss.spef
-read_spef -corner ss $::env(BUILD_DIR)/6_2_eco_ss.spef
-report_check_types -max_slew -max_capacitance -violators
-
 set round 0
-while {([check_antennas -report_file $::env(BUILD_DIR)/reports/6_2_antenna_$round.rpt] > 0 || $round == 0)
+while {[check_antennas -report_file $::env(BUILD_DIR)/reports/6_2_antenna_$round.rpt] > 0
        && $round < $::env(ECO_ANTENNA_ROUNDS)} {
     remove_fillers
     set before [cell_places]
     global_route -start_incremental
-    if {$round == 0} {
-        repair_design -slew_margin 20 -cap_margin 20
-    }
     repair_antennas -iterations 1 -ratio_margin 20
     detailed_placement
     check_placement
