@@ -124,8 +124,17 @@ delay cells alone cannot close this check. It was not kept.
 
 * The ECO's second antenna round was tried on the first layout and
   stalled the router at 894 markers, so the flow runs one round.
-* The latch fill column short and the slew misses are addressed by the
-  north strip padding (commit a9afb27) and the ECO's slew repair (commit
-  827d765), which this run did not include.
+* The north strip padding (commit a9afb27) was routed in a second run
+  of make from the same synthesis. Detailed routing ended at iteration 14
+  with 456 markers (431 NS Metal, 16 spacing, 9 met4 shorts at the macros'
+  obstruction) and no met1 or met2 short, against 574 markers and 94
+  met1 and met2 shorts in this run. Its ECO, patch and sign-off had not
+  finished when this record was written.
+* A slew repair on extracted parasitics in the ECO stage (commit 827d765)
+  found 110 slew and 8 capacitance violations on the padded layout and
+  added 39 buffers, but the ECO's detailed route then stopped on DRT-1010
+  (non-orthogonal wires on nets whose loads repair had moved to new
+  buffers). It was taken out again (commit 2d756b9). Such a repair must
+  also destroy the wires of every net whose loads change.
 * The npc.2 marker needs the and2_0 cells swapped for and2_1 or kept
   away from fill; neither was done.
