@@ -134,7 +134,9 @@ delay cells alone cannot close this check. It was not kept.
   found 110 slew and 8 capacitance violations on the padded layout and
   added 39 buffers, but the ECO's detailed route then stopped on DRT-1010
   (non-orthogonal wires on nets whose loads repair had moved to new
-  buffers). It was taken out again (commit 2d756b9). Such a repair must
-  also destroy the wires of every net whose loads change.
+  buffers). It was taken out again (commit 2d756b9). A second try that
+  also rerouted every net whose pins changed, and every resized cell's
+  nets, stopped on the same two nets (net2583 and
+  u_store/g_bank[7].u_sram/_1_), so the cause is still unknown.
 * The npc.2 marker needs the and2_0 cells swapped for and2_1 or kept
   away from fill; neither was done.

@@ -47,3 +47,8 @@ The run was repeated on commit cf6319f, after the routed layout, the
 pending list and the scan simulation's unit delay, on six threads pinned
 to seven cores while an eight-job sign-off run shared the machine. It
 passed (6 passed, 0 failed) in 23.2 minutes.
+
+The run was repeated on commit 4d8fa0e, with the buffered channels, the
+port buffers, the hold and ECO stages and the padded north strip, on six
+threads while an eight-thread routing run shared the machine. It passed
+(6 passed, 0 failed) in 17.5 minutes.
