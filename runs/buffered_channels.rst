@@ -128,8 +128,8 @@ delay cells alone cannot close this check. It was not kept.
   of make from the same synthesis. Detailed routing ended at iteration 14
   with 456 markers (431 NS Metal, 16 spacing, 9 met4 shorts at the macros'
   obstruction) and no met1 or met2 short, against 574 markers and 94
-  met1 and met2 shorts in this run. Its ECO, patch and sign-off had not
-  finished when this record was written.
+  met1 and met2 shorts in this run. Its ECO, patch and sign-off are in
+  run record "Padded north strip".
 * A slew repair on extracted parasitics in the ECO stage (commit 827d765)
   found 110 slew and 8 capacitance violations on the padded layout and
   added 39 buffers, but the ECO's detailed route then stopped on DRT-1010

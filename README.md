@@ -13,14 +13,12 @@ on the fill bus at lclk. A register ring configures it. rxclk runs at
 
 The core is not signed off. It is routed to GDS, and `make signoff` has
 run from a clean checkout (run records "make signoff from a clean
-checkout" and "Buffered channels and ECO"). On the latest layout timing
-meets in every mode and corner, the SRAM pins, clock ports and OCC
-registers are buffered, and bench, gate simulation, equivalence,
-crossings, power, IR drop and the clock trees pass. Still open are one
-short in a latch fill column (routing and LVS), 9 router overlaps with the
-macros' abstract obstruction, 5 antenna nets, slew on 70 pins at ss, one
-npc.2 marker and fast-corner hold at the front-end and fill outputs
-against the partners' trees. The open items stand in signoff/pending.
+checkout", "Buffered channels and ECO" and "Padded north strip"). On the
+latest layout timing meets in every mode and corner, LVS is clean, the
+SRAM pins, clock ports and OCC registers are buffered, and bench, gate
+simulation, equivalence, crossings, power, IR drop and the clock trees
+pass. Still open are 7 router overlaps with the macros' abstract obstruction (the macro layout has no met4 there), 6 antenna nets, slew on 60 pins at ss, one npc.2 marker and fast-corner hold at the front-end and fill outputs against the partners' trees. The open items stand in
+signoff/pending.
 
 The RTL is frozen at commit 673fe5d. From there on every RTL change needs
 a report, a review finding or a failing test as its reason. At freeze the
@@ -35,8 +33,8 @@ core of 3,433.9 x 1,144.6 um. The macro row binds and needs 3,540 um with
 The table compares the specification's targets with the latest measured
 figures. SRAM timing and power rest on the macro's typical-only view, so
 every figure that involves the SRAMs is an estimate. "Routed" figures come
-from the layout of run record "Buffered channels and ECO" (flow of commit
-c3c3692 through routing, 2c26300 after it).
+from the layout of run record "Padded north strip" (flow of commit a9afb27
+through routing, 2d756b9 after it).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -48,14 +46,14 @@ c3c3692 through routing, 2c26300 after it).
 | Synthesised cells at LANES = 4 | about 36,000 | 34,188 | synthesis of the frozen RTL |
 | Utilisation (synthesised cells and macros over the core) | 45% | 42.2%, the macro row sets the width | specification, section 7, commit 472ca91 |
 | Global-route overflow before detailed routing | none | 0 | run record "Macro row congestion", commit 2336248 |
-| Setup slack, worst mode and corner (routed) | at least 0 | +2.673 ns (func and capture, ss) | run record "Buffered channels and ECO" |
-| Hold slack, worst mode and corner (routed) | at least 0 | +0.053 ns (func, ff) | run record "Buffered channels and ECO" |
-| rxclk insertion delay at ss (routed, own script) | at most 3.0 ns | 2.723 ns | run record "Buffered channels and ECO" |
-| lclk insertion delay at ss (routed, own script) | at most 3.5 ns | 2.594 ns | run record "Buffered channels and ECO" |
-| Skew rxclk / lclk / cfg_clk (routed, own script) | at most 0.6 ns | 0.448 / 0.429 / 0.334 ns | run record "Buffered channels and ECO" |
-| Static IR drop | at most 3% | 0.22% (3.96 mV), estimate | signoff ir, run record "Buffered channels and ECO" |
-| Router markers at sign-off, DRC, LVS | none | 13 (and 3 shorts) / 1 / 1 short | run record "Buffered channels and ECO" |
-| Antenna nets | none | 5 | run record "Buffered channels and ECO" |
+| Setup slack, worst mode and corner (routed) | at least 0 | +2.707 ns (func and capture, ss) | run record "Padded north strip" |
+| Hold slack, worst mode and corner (routed) | at least 0 | +0.042 ns (func, ff) | run record "Padded north strip" |
+| rxclk insertion delay at ss (routed, own script) | at most 3.0 ns | 2.723 ns | run record "Padded north strip" |
+| lclk insertion delay at ss (routed, own script) | at most 3.5 ns | 2.553 ns | run record "Padded north strip" |
+| Skew rxclk / lclk / cfg_clk (routed, own script) | at most 0.6 ns | 0.440 / 0.445 / 0.331 ns | run record "Padded north strip" |
+| Static IR drop | at most 3% | 0.22% (3.96 mV), estimate | signoff ir, run record "Padded north strip" |
+| Router markers at sign-off, DRC, LVS | none | 7, no short / 1 (npc.2) / clean | run record "Padded north strip" |
+| Antenna nets | none | 6 | run record "Padded north strip" |
 | OCC, 200 trigger phases per OCC | two full pulses, no runt | 402 passed, 0 failed | sim/occ_sim.py, CI on commit 2336248 |
 | Outputs after each domain's reset (four-state) | no X | 32 passed, 0 failed | sim/reset_sim.py, CI on commit 2336248 |
 | Scan shift, every chain at 25 MHz | every bit | 16 of 16 chains on the routed netlist | sim/scan_shift_sim.py, run record "Buffered channels and ECO" |
