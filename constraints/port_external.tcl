@@ -33,10 +33,12 @@ set layer_rc   [setting PORT_LAYER_RC ""]
 set corner     [setting PORT_CORNER ""]
 
 # Launch tree of the front end and latch tree of the channel array, in ns
-# at the slow corner. At the fast corner both are taken as 0.6 of that.
-set fe_tree    [setting PORT_FE_TREE_NS    3.0]
-set latch_tree [setting PORT_LATCH_TREE_NS 3.5]
-set fast_share 0.6
+# at the slow corner. A partner's tree is built of the same clock buffers,
+# which keep 0.32 to 0.40 of their ss delay at ff over their Liberty
+# tables, so at the fast corner both are taken as 0.40 of that.
+set fe_tree    [setting PARTNER_FE_TREE_NS    3.0]
+set latch_tree [setting PARTNER_LATCH_TREE_NS 3.5]
+set fast_share [setting PARTNER_FAST_SHARE    0.40]
 
 if {$database eq ""} {
     puts stderr "port_external: set PORT_DB to a database after the clock tree, then run openroad -exit [info script]"

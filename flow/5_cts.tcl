@@ -89,6 +89,9 @@ proc mean_position {group} {
 # longer side.
 proc split_group {items most span {gap 1e9} {least 1}} {
     set count [llength $items]
+    if {$count == 0} {
+        return {}
+    }
     set widest 0
     set cut    ""
     foreach index {1 2} {
@@ -141,13 +144,40 @@ set hub_gap       300
 set buffer_16     sky130_fd_sc_hd__clkbuf_16
 
 # ----------------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------------
+
+# Registers that capture the front-end inputs or launch the front-end and
+# fill outputs. They get leaves and branches of their own, which are later
+# brought up to the partners' trees.
+set port_registers [dict create]
+foreach {direction ports} {
+    from {fe_data* fe_edge* fe_err*}
+    to   {fe_pi_code* fe_thresh* fe_gain*}
+    to   {fill_data* fill_strobe}
+} {
+    set point [expr {$direction eq "from" ? "endpoint" : "startpoint"}]
+    foreach end [find_timing_paths -$direction [get_ports $ports] -path_delay max \
+                     -group_path_count 100000 -endpoint_path_count 1] {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects [get_property $end $point]]]
+        dict set port_registers [$inst getName] 1
+    }
+}
+puts "trunk: [dict size $port_registers] port registers"
+
+proc is_port_register {iterm} {
+    return [dict exists $::port_registers [[$iterm getInst] getName]]
+}
+
+# ----------------------------------------------------------------------------
 # Trunks and leaves
 # ----------------------------------------------------------------------------
 
 set die_middle [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2.0 / $dbu}]
 set trunk_nets {}
-set trunks     {}
-set drivers    {}
+set trunks       {}
+set drivers      {}
+set port_drivers {}
 set leaf_count 0
 set gate_count 0
 foreach root {u_occ_rx u_occ_l u_cfg_clk_mux} {
@@ -162,20 +192,27 @@ foreach root {u_occ_rx u_occ_l u_cfg_clk_mux} {
     }
 
     # Leaf buffers over the free registers, gathered into branches
-    set leaves {}
-    set free   [lmap iterm $sinks {
-        expr {[string match *sdlclkp* [[[$iterm getInst] getMaster] getName]] ? [continue] : [located $iterm]}
-    }]
-    foreach group [split_group $free $leaf_sinks $leaf_span] {
-        lassign [mean_position $group] x y
-        set name ${root}_leaf_$leaf_count
-        set net  [clock_buffer $name $buffer_16 $x $y NULL]
-        foreach sink $group {
-            [lindex $sink 0] disconnect
-            [lindex $sink 0] connect $net
+    set leaves(port)  {}
+    set leaves(other) {}
+    set free(port)    {}
+    set free(other)   {}
+    foreach iterm $sinks {
+        if {![string match *sdlclkp* [[[$iterm getInst] getMaster] getName]]} {
+            lappend free([expr {[is_port_register $iterm] ? "port" : "other"}]) [located $iterm]
         }
-        lappend leaves [list [[$block findInst $name] findITerm A] $x $y]
-        incr leaf_count
+    }
+    foreach kind {port other} {
+        foreach group [split_group $free($kind) $leaf_sinks $leaf_span] {
+            lassign [mean_position $group] x y
+            set name ${root}_leaf_$leaf_count
+            set net  [clock_buffer $name $buffer_16 $x $y NULL]
+            foreach sink $group {
+                [lindex $sink 0] disconnect
+                [lindex $sink 0] connect $net
+            }
+            lappend leaves($kind) [list [[$block findInst $name] findITerm A] $x $y]
+            incr leaf_count
+        }
     }
     # A clock gate is copied once for each small group of its registers,
     # and each copy drives its group itself in place of a leaf buffer. The
@@ -186,15 +223,23 @@ foreach root {u_occ_rx u_occ_l u_cfg_clk_mux} {
         if {![string match *sdlclkp* [[$gate getMaster] getName]]} {
             continue
         }
-        set gated {}
+        set gated(port)  {}
+        set gated(other) {}
         foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
             if {[$load isInputSignal]} {
-                lappend gated [located $load]
+                lappend gated([expr {[is_port_register $load] ? "port" : "other"}]) [located $load]
             }
         }
         [$gate findITerm CLK] disconnect
-        set groups [split_group $gated $gate_sinks $gate_span]
-        foreach group $groups {
+        set groups {}
+        set kinds  {}
+        foreach kind {port other} {
+            foreach group [split_group $gated($kind) $gate_sinks $gate_span] {
+                lappend groups $group
+                lappend kinds  $kind
+            }
+        }
+        foreach group $groups kind $kinds {
             lassign [mean_position $group] x y
             if {$group eq [lindex $groups 0]} {
                 set copy $gate
@@ -214,16 +259,18 @@ foreach root {u_occ_rx u_occ_l u_cfg_clk_mux} {
             }
             $copy setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
             $copy setPlacementStatus PLACED
-            lappend leaves [list [$copy findITerm CLK] $x $y]
+            lappend leaves($kind) [list [$copy findITerm CLK] $x $y]
         }
-        puts "trunk: [$gate getName] [llength $gated] registers on [llength $groups] copies"
+        puts "trunk: [$gate getName] [llength $gated(port)] port and [llength $gated(other)] other registers on [llength $groups] copies"
     }
 
     set heads {}
-    foreach branch [split_group $leaves $branch_leaves $branch_span] {
-        lappend heads [concat [list $branch] [mean_position $branch]]
+    foreach kind {port other} {
+        foreach branch [split_group $leaves($kind) $branch_leaves $branch_span] {
+            lappend heads [concat [list $branch] [mean_position $branch] $kind]
+        }
     }
-    puts "trunk: $root [llength $leaves] leaves and gates in [llength $heads] branches"
+    puts "trunk: $root [llength $leaves(port)] port and [llength $leaves(other)] other leaves and gates in [llength $heads] branches"
 
     # A root buffer per hub beside the OCC drives the trunk wire to the hub,
     # where every branch has its driver. Driven from the OCC row itself, the
@@ -250,6 +297,9 @@ foreach root {u_occ_rx u_occ_l u_cfg_clk_mux} {
             }
             lappend trunk_nets $drive
             dict lappend drivers ${root}_trunk_$hub ${root}_hub_${hub}_drive_$slot
+            if {[lindex $head 3] eq "port"} {
+                dict lappend port_drivers $root ${root}_hub_${hub}_drive_$slot
+            }
             incr slot
         }
         dict lappend trunks $root ${root}_trunk_$hub
@@ -338,6 +388,101 @@ foreach {level rounds} {trunk 3 drive 2} {
         estimate_parasitics -placement
     }
 }
+
+# ----------------------------------------------------------------------------
+# Port registers at the partners' trees
+# ----------------------------------------------------------------------------
+
+# A port register that launches ahead of its partner's tree loses hold at
+# the partner, and the budgets count from the port registers' mean arrival,
+# so the whole clock can be delayed at no cost to them. The port branches
+# are first padded up to the clock's latest leaf. Then a chain ahead of the
+# root buffer delays the whole clock until its latest leaf reaches the
+# target, which is a placement estimate: on the padded-strip run the
+# estimates read 10 to 12% over the extracted arrivals.
+proc latest_of {root} {
+    set latest 0.0
+    foreach name [dict get $::trunks $root] {
+        set latest [expr {max($latest, [latest_behind $name])}]
+    }
+    return $latest
+}
+
+proc pad_input {name master offset} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDefUnits]
+    set inst  [$block findInst $name]
+    set input [$inst findITerm A]
+    set net   [$input getNet]
+    lassign [$inst getLocation] x y
+    $input disconnect
+    $input connect [clock_buffer ${name}_pad_$::pad_count $master \
+        [expr {$x / double($dbu) + $offset}] [expr {$y / double($dbu) + 2.72}] $net]
+    incr ::pad_count
+}
+
+# A clkbuf_1 pad adds about 0.12 ns, so the port branches end within a
+# pad of the latest leaf and the skew stays as balanced
+set port_cell sky130_fd_sc_hd__clkbuf_1
+set port_step 0.10
+# The mark is the latest of the other branches, taken once, since padded
+# port branches that pass it would otherwise raise it round by round.
+set marks [dict create]
+dict for {root names} $port_drivers {
+    set mark 0.0
+    foreach trunk [dict get $trunks $root] {
+        foreach name [dict get $drivers $trunk] {
+            if {$name ni $names} {
+                set mark [expr {max($mark, [latest_behind $name])}]
+            }
+        }
+    }
+    dict set marks $root $mark
+    puts [format "padding: %s other branches end by %.3f ns" $root $mark]
+}
+for {set round 0} {$round < 3} {incr round} {
+    set padded 0
+    dict for {root names} $port_drivers {
+        set latest [dict get $marks $root]
+        foreach name $names {
+            if {$latest - [latest_behind $name] >= $port_step} {
+                pad_input $name $port_cell 0
+                incr padded
+            }
+        }
+    }
+    puts "padding: $padded port branch drivers delayed in round $round"
+    if {$padded == 0} {
+        break
+    }
+    estimate_parasitics -placement
+}
+
+set delay_cell sky130_fd_sc_hd__clkbuf_8
+foreach {root target} [list u_occ_rx $::env(RXCLK_TREE_TARGET_NS) u_occ_l $::env(LCLK_TREE_TARGET_NS)] {
+    set latest [latest_of $root]
+    set step   0.2
+    set stages 0
+    while {$latest + $step <= $target} {
+        pad_input ${root}_root $delay_cell [expr {-6.0 * ($stages + 1)}]
+        estimate_parasitics -placement
+        set before $latest
+        set latest [latest_of $root]
+        set step   [expr {$latest - $before}]
+        incr stages
+    }
+    if {$latest + 0.5 * $port_step <= $target} {
+        pad_input ${root}_root $port_cell [expr {-6.0 * ($stages + 1)}]
+        estimate_parasitics -placement
+        set latest [latest_of $root]
+        incr stages
+    }
+    puts [format "root delay: %s %d stages, latest leaf %.3f ns for a target of %.3f ns" \
+        $root $stages $latest $target]
+}
+pad_cells
+detailed_placement
+estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
 # Repair after the tree

@@ -34,11 +34,13 @@ proc load_parasitics {} {
     source $::env(LAYER_RC)
 }
 
-# Delay cells are kept for hold repair, which frees them where it runs
+# Delay cells are kept for hold repair, which frees them where it runs.
+# and2_0 is kept out as in synthesis.
 proc set_cell_rules {} {
     set_dont_use {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow* sky130_fd_sc_hd__sedf*
                   sky130_fd_sc_hd__edf* sky130_fd_sc_hd__dfbb* sky130_fd_sc_hd__sdfbb*
-                  sky130_fd_sc_hd__clkdlybuf* sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*}
+                  sky130_fd_sc_hd__clkdlybuf* sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*
+                  sky130_fd_sc_hd__and2_0}
 }
 
 # Padding at every legalisation. Abutted, these masters break the npc

@@ -52,7 +52,8 @@ export ABC_LOAD_FF             =  5
 export TIE_HI                  =  sky130_fd_sc_hd__conb_1 HI
 export TIE_LO                  =  sky130_fd_sc_hd__conb_1 LO
 export PASS_BUFFER             =  sky130_fd_sc_hd__buf_4 A X
-export DONT_USE_CELLS          =  *probe* *lpflow* *sdf* *sedf* *edf* *dlygate* *dlymetal* *clkdlybuf* *dfbb* *dfsbp* *dfrbp* *dfxbp*
+# and2_0 breaks the npc spacing rule where fill abuts it with a decap_12
+export DONT_USE_CELLS          =  *probe* *lpflow* *sdf* *sedf* *edf* *dlygate* *dlymetal* *clkdlybuf* *dfbb* *dfsbp* *dfrbp* *dfxbp* *__and2_0
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -107,6 +108,17 @@ export CTS_ROOT_BUFFER         =  sky130_fd_sc_hd__clkbuf_16
 export RXCLK_INSERTION_NS      =  3.0
 export LCLK_INSERTION_NS       =  3.5
 export CLOCK_SKEW_NS           =  0.6
+# Latest leaf of each fast clock at placement estimates, which read about
+# 10% over the extracted arrivals. The root delay does not scale so, and
+# the routed trees come to about 2.9 and 3.35 ns against the 3.0 and 3.5 ns
+# limits.
+export RXCLK_TREE_TARGET_NS    =  3.18
+export LCLK_TREE_TARGET_NS     =  3.62
+# Partners' trees at ss, and the share of them left at ff: the largest
+# ff to ss delay ratio of clkbuf_2 to clkbuf_16 over their Liberty tables
+export PARTNER_FE_TREE_NS      =  3.0
+export PARTNER_LATCH_TREE_NS   =  3.5
+export PARTNER_FAST_SHARE      =  0.40
 export HOLD_SDC                =  $(SHIFT_SDC)
 export HOLD_MARGIN_NS          =  0.10
 
@@ -122,6 +134,11 @@ export GR_ADJUST_MET2          =  0.1
 export GR_ADJUST_MET3          =  0.1
 export GR_ADJUST_MET4          =  0.0
 export DROUTE_END_ITER         =  14
+# A buf_4 drives about 650 um of average met1 to met4 wire to 0.6 ns at ss,
+# the slew limit less the repair's 20% margin
+export MAX_WIRE_LENGTH_UM      =  650
+export ANTENNA_MARGIN          =  30
+export DIODE_CELL              =  sky130_fd_sc_hd__diode_2
 export ECO_ANTENNA_ROUNDS      =  1
 export FILL_CELLS              =  sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
 export DECAP_CELLS             =  sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_12
