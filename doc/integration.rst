@@ -6,83 +6,425 @@
 IPRX receiver core: integration notes
 =======================================
 
-1. Placement and pins
-=====================
+1. Block
+========
 
-The core is a 3:1 block with its long edge north. The front end connects
-on the west edge, the channel array on the north edge, and the register
-ring, resets, scan and the rxclk, cfg_clk and scan_clk pins on the south
-edge.
+IPRX is a hard block of 3,564.08 x 1,204.96 um, 3:1 with its long edge
+north. Positions below are measured from its south-west corner. The analog
+front end connects on the west edge and the channel array's fill bus on the
+north edge. The register ring, the resets, the test pins, the scan ports and
+the rxclk, cfg_clk and scan_clk pins are on the south edge. The east edge
+has no pins. Eight SRAM macros form a row across the upper part of the
+block, with the read side of the line store in a strip above them and the
+lanes, deskew, framing and line writer below.
 
-The rxclk pin is near the middle of the south edge, not on the west edge
-beside the front end. The line store's write clock pins span most of the
-core's width, and from the west edge the farthest of them is about 3.1 mm
-away, which no tree can reach inside the 3.0 ns insertion limit. From the
-middle of the south edge every rxclk register and write clock pin lies
-within about 2.0 mm. The chip's rxclk route from the front end's divider
-must therefore run to the middle of the south edge, and its delay to the
-pin counts in the front end's launch tree budget.
+Port, register and packet formats are given in *IPRX receiver core:
+interface*, and the design in *IPRX receiver core: specification*.
 
-The lclk pin is at the middle of the north edge, beside the fill_data pins
-and the latch fill's OCC.
+Layout figures in these notes come from the routed layout of run record
+"Padded north strip" (flow of commit a9afb27 through routing, 2d756b9
+after it), called the padded-strip layout below. Every figure that involves
+the SRAMs is an estimate (section 10).
 
-The supply pins are the met5 straps (VPWR and VGND). Signals use met1 to
-met4 only, so the chip's grid may use met4 and met5 over the core.
-
-2. Clocks and resets
-====================
-
-rxclk, lclk and cfg_clk are asynchronous to each other. Each has its own
-reset pin, asserted asynchronously and released synchronously inside the
-core. A reset of one domain alone leaves the others running (see the
-specification, section 2.4). lclk may stop at any time. A stall of at most
-4.5 us loses no line at full link rate, lclk must average at least 25 MHz,
-and a stall longer than 127 line times (0.35 ms) must be followed by
-lclk_rst_n.
-
-3. Port timing
-==============
-
-Port budgets are counted from the mean clock arrival at the core's port
-registers. The core is also timed against the partner trees that the
-budgets assume, 3.0 ns for the front end's launch tree and 3.5 ns for the
-channel array's latch tree. A partner tree that differs from these values
-by more than the core's skew must be reported to the core's owner, because
-it moves the fill bus hold margin at the latch row one for one.
-
-4. Test
+2. Pins
 =======
 
-test_mode and scan_en select the modes of the specification, section 2.2.
-The tester must hold scan_clk low for at least one scan_clk period around
-each scan_en edge, so that the OCCs switch without a runt, and must keep
-scan_en low for at least 120 ns in each capture. Each OCC then
-gives exactly two rxclk or lclk pulses per capture.
+Every signal pin is a rectangle 1.0 um deep at the die edge, on met2
+(0.28 um wide) on the north and south edges and on met3 (0.30 um wide) on
+the west edge. The following table gives the pins of the padded-strip
+layout by bus. Positions along the edge are y on the west edge and x on the
+north and south edges.
 
-5. Estimates
+=====  =====  =============================  ===  ====  =================================
+Edge   Layer  Bus or pins                    Dir  Pins  Along the edge (um)
+=====  =====  =============================  ===  ====  =================================
+west   met3   fe_data                        in     96  16.66 to 398.82
+west   met3   fe_edge                        in     96  49.30 to 431.46
+west   met3   fe_err                         in     32  81.94 to 442.34
+west   met3   fe_pi_code                     out    28  92.82 to 451.86
+west   met3   fe_thresh                      out    72  102.34 to 476.34
+west   met3   fe_gain                        out    20  126.82 to 483.14
+north  met2   fill_data                      out   256  70.15 to 3,477.83
+north  met2   lclk                           in      1  1,781.81
+north  met2   fill_strobe                    out     1  1,791.47
+south  met2   lclk_rst_n, scan_clk,          in      5  1,759.27 to 1,777.67, 4.60 apart
+              scan_en, test_mode,                       in this order
+              rxclk_rst_n
+south  met2   rxclk                          in      1  1,781.81
+south  met2   cfg_clk, cfg_rst_n,            in      4  2,845.33 to 2,859.13, 4.60 apart
+              ring_data_in, ring_frame_in               in this order
+south  met2   ring_data_out, ring_frame_out  out     2  2,863.73 and 2,868.33
+south  met2   scan_in                        in     16  286.81 to 3,277.27
+south  met2   scan_out                       out    16  288.65 to 3,279.11
+east          none
+=====  =====  =============================  ===  ====  =================================
+
+The front-end buses are placed lane by lane from the south, 86 pins to a
+lane at a pitch of 1.36 um. Within a lane the order is fe_data, fe_edge,
+fe_err, fe_pi_code, fe_thresh and fe_gain, each from its lowest bit
+northward. The lanes occupy the following spans of the west edge.
+
+=====  ======================
+Lane   y (um)
+=====  ======================
+0      16.66 to 132.26
+1      133.62 to 249.22
+2      250.58 to 366.18
+3      367.54 to 483.14
+=====  ======================
+
+fill_data bits 32b to 32b+31 lie over bank b, lowest bit west, 11.04 um
+apart, and the group of bank b starts at x = 70.15 + 437.92 b um.
+scan_out[i] lies 1.84 um east of scan_in[i], and the pairs are about
+199.4 um apart. The supply pins are given in section 8.
+
+3. Clocks
+=========
+
+3.1 Clock pins
+--------------
+
+rxclk, lclk and cfg_clk are asynchronous to each other. scan_clk is used
+only in test mode.
+
+========  ====================  ================  ==========================================
+Clock     Frequency             Pin               Root inside the block
+========  ====================  ================  ==========================================
+rxclk     82.5 MHz (12.121 ns)  south, 1,781.81   clkbuf_8 at the pin, then OCC ``u_occ_rx``
+lclk      66 MHz (15.151 ns)    north, 1,781.81   clkbuf_8 at the pin, then OCC ``u_occ_l``
+cfg_clk   10 MHz (100 ns)       south, 2,845.33   test clock mux ``u_cfg_clk_mux``
+scan_clk  25 MHz (40 ns)        south, 1,763.87   both OCCs and the test clock mux
+========  ====================  ================  ==========================================
+
+The rxclk pin is at the middle of the south edge, not on the west edge
+beside the front end. The line store's write clock pins span most of the
+block's width, and from the west edge the farthest of them is about 3.1 mm
+away, which no tree can reach inside the 3.0 ns insertion limit. In the
+padded-strip layout every rxclk sink lies within 1.85 mm of the rxclk pin.
+The chip's rxclk route from the front end's divider must therefore run to
+the middle of the south edge, and its delay to the pin counts in the front
+end's launch tree budget.
+
+lclk may stop at any time. At full link rate a stall of at most 4.5 us
+loses no line, lclk must average at least 25 MHz, and a stall longer than
+127 line times (0.35 ms) must be followed by lclk_rst_n.
+
+3.2 Partners' trees
+-------------------
+
+The ports assume that the front end launches and captures on a clock tree
+of 3.0 ns and that the channel array's latch row latches on one of 3.5 ns,
+both at ss and counted from the clock edge at the block's pin. At ff the
+port check takes 0.40 of these values (1.20 ns and 1.40 ns). A partner tree
+is built of the same library's clock buffers, and 0.40 is the largest
+ff-to-ss delay ratio of clkbuf_2 to clkbuf_16 over their Liberty tables,
+whose ratios run from 0.35 to 0.40 (*IPRX receiver core: specification*,
+section 8). A partner tree that differs from these values moves the hold
+margin at its ports one for one, so the port check must be rerun with the
+partner's own figures.
+
+3.3 Block trees
+---------------
+
+Each clock tree is built by the flow in four clkbuf_16 levels below its OCC
+or clock mux, and insertion delay counts from the clock pin to every
+register and SRAM clock pin. The following table gives the trees of the
+padded-strip layout at ss on extracted parasitics, with the arrival at the
+port registers.
+
+========  =====  =========  ========  ===============================  ===============
+Clock     Sinks  Insertion  Skew      Port registers                   Limits
+========  =====  =========  ========  ===============================  ===============
+rxclk     3,451  2.723 ns   0.440 ns  fe inputs 2.337 to 2.519 ns,     3.0 / 0.6 ns
+                                      fe outputs 2.388 to 2.613 ns
+lclk      667    2.553 ns   0.445 ns  fill outputs 2.135 to 2.553 ns   3.5 / 0.6 ns
+cfg_clk   382    2.485 ns   0.331 ns  none                             none / 0.6 ns
+========  =====  =========  ========  ===============================  ===============
+
+The trees are being rebuilt so that the port registers launch with the
+partners' trees. The rxclk port registers are to arrive at about 2.8 to
+3.0 ns and the fill registers at about 3.3 to 3.5 ns at ss, with every other
+sink of the same clock within 0.6 ns below them. The figures in the table
+belong to the padded-strip layout and will change with the new trees.
+
+4. Port timing
+==============
+
+Port budgets at ss, 100 C, 1.60 V count from the mean clock arrival at the
+block's port registers. Every input is taken as driven by a
+sky130_fd_sc_hd__buf_4, and every output drives 10 fF, one repeater input a
+short stub away. The following table gives the external delays and the
+time left inside the block after the clock uncertainty (0.3 ns on rxclk,
+0.4 ns on lclk, 0.1 ns on cfg_clk, 0.05 ns for hold).
+
+=====================================  ========  ==============================  ==========================
+Ports                                  Clock     External delay                  Left to the block
+=====================================  ========  ==============================  ==========================
+fe_data, fe_edge, fe_err (in)          rxclk     4.8 ns max, 1.0 ns min          7.02 ns, hold 0.95 ns
+fe_pi_code, fe_thresh, fe_gain (out)   rxclk     5.5 ns max                      6.32 ns
+fill_data, fill_strobe (out)           lclk      8.3 ns max, hold 0.5 ns at the  6.45 ns, hold at least
+                                                 latch                           0.55 ns
+ring_data_in, ring_frame_in (in),      cfg_clk   50 ns max                       49.9 ns
+ring_data_out, ring_frame_out (out)
+=====================================  ========  ==============================  ==========================
+
+The port check also times the front-end and fill ports against the
+partners' trees of section 3.2, setup at ss and hold at ff. A block tree
+that arrives earlier than its partner's costs hold at the fe and fill
+outputs and setup at the fe inputs. The padded-strip layout gave the
+following worst slacks. Its check still took 0.6 of the partners' trees
+at ff, the share used before the derivation of 0.40.
+
+============  ===========  ============================================
+Ports         Setup, ss    Hold, ff
+============  ===========  ============================================
+fe inputs     +5.153 ns    +1.918 ns
+fe outputs    +4.758 ns    -0.646 ns (fe_pi_code[12], 120 ports missed)
+fill outputs  +4.130 ns    -1.284 ns (fill_data[240], 257 ports missed)
+============  ===========  ============================================
+
+5. Fill bus outside the block
+=============================
+
+The latch row of the channel array spans the die, so the fill bus leaves
+the north edge spread over the block's width (32 bits over each bank) and
+is carried to the latches by repeaters of the chip. The block drives each
+fill output into one repeater input about 10 fF away. The repeated wire,
+its repeaters and the latch's setup must fit in the 8.3 ns output delay,
+and the latch's hold, less the shortest delay of the repeated wire, in the
+0.5 ns hold budget. Both count from the lclk arrival at the fill registers,
+which the block assumes to match the latch tree of 3.5 ns at ss. fill_data
+and fill_strobe change only just after a rising edge of lclk.
+
+6. Resets
+=========
+
+Each domain has its own active-low reset pin. A reset is asserted
+asynchronously and released through a two-flop synchroniser on its
+domain's clock, so that clock must run for the release to take effect. A
+reset of one domain alone leaves the other domains running, with the
+effects listed below.
+
+=============  ========================================  ===========================================
+Pin            While asserted                            After release
+=============  ========================================  ===========================================
+rxclk_rst_n    samples are ignored, fe_pi_code 0,        the link is ignored until the first
+               fe_thresh 16, 32 and 48, fe_gain 16,      configuration transfer has arrived (about
+               line index 0. The lclk reader ends any    1.5 us), so the programmed configuration
+               line in progress (fill_strobe low,        is kept. The reader's first agreed index
+               counted as an overrun)                    sample only sets its base index
+lclk_rst_n     fill_strobe and fill_data are 0, and any  the first agreed index sample only sets the
+               line in progress is ended                 base index, and no line starts until the
+                                                         first configuration transfer has arrived
+                                                         (about 1.5 us)
+cfg_rst_n      the register file returns to its          the defaults are sent to both other
+               defaults, ring_data_out and               domains. A frame that is high in the first
+               ring_frame_out are 0, and no packet is    cycle after release starts a packet
+               taken or passed
+=============  ========================================  ===========================================
+
+The configuration transfer after an rxclk or lclk reset crosses from the
+cfg_clk domain, so cfg_clk must run as well. The host must not send a ring
+packet across a cfg reset. In test mode the reset synchronisers are
+bypassed and each pin clears its domain directly.
+
+7. Test
+=======
+
+7.1 Modes
+---------
+
+Two static inputs set the mode.
+
+=======  =========  =======  ================================================
+Mode     test_mode  scan_en  Flops are clocked by
+=======  =========  =======  ================================================
+func     0          0        rxclk, lclk, cfg_clk
+shift    1          1        scan_clk in every domain
+capture  1          0        two rxclk and two lclk pulses from the OCCs,
+                             scan_clk in the cfg_clk domain
+=======  =========  =======  ================================================
+
+7.2 Capture with the OCCs
+-------------------------
+
+Each fast clock has an OCC at its root that cuts exactly two full pulses
+from the free-running clock once scan_en has fallen. The tester must keep
+to the following rules.
+
+* test_mode stays high for the whole test, and every reset pin is held
+  inactive while the chains shift.
+* scan_clk runs at up to 25 MHz in shift. rxclk and lclk may run or stop
+  while the chains shift. They must run while scan_en is low, because the
+  OCCs cut the capture pulses from them, and capture is timed at their
+  functional periods.
+* scan_clk is held low for at least one scan_clk period (40 ns) around
+  each scan_en edge, so that the OCCs switch without a runt pulse.
+* scan_en stays low for at least 120 ns in each capture. The last capture
+  pulse ends up to 69 ns after scan_en falls.
+* The cfg_clk domain captures on the scan_clk pulses given while scan_en
+  is low.
+* The front-end inputs are set before scan_en falls and held until the
+  chains shift again. No front-end or fill output is strobed in a capture.
+  A reset is released only while the capture clocks are stopped.
+* scan_in and the ring inputs are forced 20 ns after a scan_clk rise, and
+  scan_out and the ring outputs are strobed 5 ns before the next rise, each
+  within 2 ns.
+
+The OCC simulation checks each OCC at 200 phases of the scan_en fall over
+one fast-clock period, and every phase gives two full pulses and no runt
+(402 checks passed in the sign-off run of run record "Padded north
+strip").
+
+7.3 Scan chains
+---------------
+
+The block has 16 scan chains of 4,484 flops in all. Each chain stays in
+one clock domain, and chain i runs from scan_in[i] to scan_out[i]. The
+SRAMs and the eight OCC registers are not scanned. The flow writes the
+flops of every chain, from scan_in on, to scan_chains.order beside the
+database. The following table gives the chains of the padded-strip
+layout.
+
+=====  =======  =====  =================  ==================
+Chain  Domain   Flops  scan_in x (um)     scan_out x (um)
+=====  =======  =====  =================  ==================
+0      rxclk    287    286.81             288.65
+1      rxclk    287    486.45             488.29
+2      cfg_clk  191    685.63             687.47
+3      rxclk    287    884.81             886.65
+4      rxclk    287    1,084.45           1,086.29
+5      cfg_clk  191    1,283.63           1,285.47
+6      lclk     329    1,482.81           1,484.65
+7      rxclk    287    1,682.45           1,684.29
+8      rxclk    286    1,881.63           1,883.47
+9      rxclk    287    2,081.27           2,083.11
+10     rxclk    287    2,280.45           2,282.29
+11     rxclk    287    2,479.63           2,481.47
+12     rxclk    287    2,679.27           2,681.11
+13     rxclk    287    2,878.45           2,880.29
+14     rxclk    287    3,077.63           3,079.47
+15     lclk     330    3,277.27           3,279.11
+=====  =======  =====  =================  ==================
+
+The scan shift simulation of the padded-strip netlist passed all 16
+chains, and shift timing met at every corner (worst hold +0.075 ns at ff).
+
+8. Power
+========
+
+The block has one supply of 1.8 V, with the supply pins VDD and VSS. Inside
+the block they connect the cells' VPWR and VPB or VGND and VNB and the
+SRAMs' vccd1 or vssd1 pins, and the SRAMs have no supply pins of their own
+at the boundary. The supply pins are horizontal met5 straps 1.6 um wide,
+which run from x = 10.12 to 3,553.96 um at a pitch of 27.2 um per net, VSS
+13.6 um south of each VDD strap. The following table gives the straps of
+the padded-strip layout by their centres.
+
+=====  ======  =====================================  ===================================
+Net    Straps  South of the macro row, y (um)         North strip, y (um)
+=====  ======  =====================================  ===================================
+VDD    25      22 straps, 38.08 to 609.28             1,123.45, 1,150.65, 1,177.85
+VSS    25      22 straps, 24.48 to 595.68             1,109.85, 1,137.05, 1,164.25
+=====  ======  =====================================  ===================================
+
+The four met5 straps that the block lays over its macro row are part of its
+own grid and are not pins. The chip's grid connects to the pin straps on
+met5.
+
+The specification limits static IR drop to 3% of the supply per rail, and
+the limit is shared with the chip's grid. The block's own static drop is
+3.96 mV (0.22% of 1.8 V) from ideal supplies at its met5 pins, an estimate
+that takes each SRAM at 3 mW. The chip's grid may therefore drop at most
+2.78% (50 mV) per rail up to the block's straps. The sign-off power of the
+padded-strip layout is 94.5 mW, also an estimate.
+
+9. Keep-outs
 ============
 
-The SRAM macros have only a typical timing view. Every timing and power
-figure that involves them is an estimate, derated by 10% in timing.
+The floorplan reserves the following areas inside the block. None of them
+needs space outside its outline.
 
-6. Hand-off views
-=================
+===================  ============================================================
+Area                 Rule
+===================  ============================================================
+Core margin          10.12 um east and west, 10.88 um north and south, no cells
+Macro halo           2.0 um around each SRAM, no cells
+Channels             nine channels of 40.02 to 40.88 um between and beside the
+                     macros, under a soft blockage that reaches 20 um beyond the
+                     row. Within the row they hold only buffers and ties, most
+                     on the SRAM pins' nets, and the read-enable inverters of
+                     four banks
+North strip          89.23 um between the macro row and the core's north edge,
+                     for the latch fill and the read capture registers, whose
+                     cells are padded by one site each side
+===================  ============================================================
 
-``make signoff`` builds the views below under build/iprx. None of them is
-kept in the repository.
+The block uses met1 to met4 for its signals and met4 and met5 for its grid
+over its whole area. The chip must therefore route no signal across the
+block, and its met5 over the block must keep clear of the block's straps.
 
-=============================================  =====================================================
-View                                           Contents
-=============================================  =====================================================
-7_final.gds                                    layout, cells streamed from the PDK's GDS
-handoff/iprx.lef                               abstract with pins on met2 and met3 and the met5
-                                               supply straps
-handoff/iprx_MODE_CORNER.lib                   timing model for each mode (func, shift, capture)
-                                               and corner (ss, tt, ff), written from the routed
-                                               parasitics of that corner alone
-constraints/iprx_MODE.sdc                      constraints of each mode
-build/sims/occ/occ_results.csv                 OCC pulses for 200 scan_en phases of each OCC
-=============================================  =====================================================
+10. SRAM estimates
+==================
 
-Every figure in the timing models that involves the SRAMs is an estimate,
-since the macros have only a typical view.
+The SRAM macro has only a typical view (tt, 25 C, 1.8 V), which the
+sign-off timing uses at every corner. Its own delays carry a derate of
+10% (0.90 early, 1.10 late) against 5% for every other cell. Every timing
+figure that involves the SRAMs, including the timing models, is therefore
+an estimate, and so are the power and IR drop figures, which take each
+SRAM at 3 mW.
+
+11. Hand-off views
+==================
+
+The following views are handed to chip integration. ``make handoff``
+writes them under build/iprx/handoff. None of them is kept in the
+repository.
+
+==========================  ====================================================
+View                        Contents
+==========================  ====================================================
+GDS                         the routed block, cells streamed from the PDK's GDS
+Abstract LEF                outline, signal pins on met2 and met3, the met5
+                            supply straps as supply pins, obstructions
+Liberty                     a timing model for each mode (func, shift, capture)
+                            at ss, tt and ff, each written from the routed
+                            parasitics of its own corner
+Netlist                     the final netlist with supply pins and without them
+SPEF                        extracted parasitics at ss, tt and ff
+SDC                         the constraints of each mode
+OCC simulation results      the pulse count and widths for each OCC and trigger
+                            phase, with a summary
+==========================  ====================================================
+
+For the padded-strip layout ``make handoff`` wrote the abstract and the
+nine timing models only. The GDS, the netlist without supplies and the SPEF
+were written by the flow stages, the OCC results by the OCC simulation,
+and the SDC are the repository's mode constraints. The netlist with
+supplies was not written.
+
+12. Open items
+==============
+
+The block is not signed off. The following items are open on the
+padded-strip layout.
+
+* The router leaves 7 markers on met4 where a jog beside an SRAM pin
+  overlaps the macro's abstract obstruction by 0.05 x 0.04 um. The macro's
+  layout has no met4 there.
+* 6 nets exceed the antenna ratio after the ECO round (worst 876 against
+  400).
+* 60 pins have a slew over 0.75 ns at ss (worst 1.224 ns).
+* DRC finds one npc.2 marker, where a decap_12 from fill placement abuts an
+  and2_0.
+* Hold at ff against the partners' trees fails at the fe and fill outputs
+  (section 4). The trees are being rebuilt for it (section 3.3), and the
+  check is to take 0.40 of the partners' trees at ff.
+* The clock insertion, skew and port register figures of section 3.3 will
+  change with the new trees.
+* ``make handoff`` does not yet write every view of section 11. The mode
+  constraints call a procedure of the sign-off installation to find the
+  mean clock arrival, so the handed-off SDC must be written out without it.
+  The abstract of the padded-strip layout obstructs every layer up to met5
+  over the block.
+* Every SRAM figure rests on the typical-only view (section 10).
