@@ -609,28 +609,40 @@ drive 27.56 fF, about 150 um of wire, while the far pins of a face lie up
 to 480 um from the mouth, so the SRAM pins' nets are buffered inside the
 channel.
 
-The following table gives the outline as built by the floorplan stage.
+The following table gives the outline as built by the floorplan stage, in
+the layout of run record "Padded north strip".
 
 =====================  ==========================================
 Item                   Value
 =====================  ==========================================
 Die                    3,564.08 x 1,204.96 um
-Core                   3,543.84 x 1,183.20 um
-Macro row              y = 624.39 to 1,104.17 um, banks 0 to 7
+Core                   3,543.84 x 1,183.20 um, 10.12 um inside the
+                       die east and west, 10.88 um north and south
+Macro row              y = 625.07 to 1,104.85 um, banks 0 to 7
                        from west to east
-North strip            89.91 um above the row
+North strip            89.23 um above the row
 Channels               40.02 um at the west end, 40.88 um at the
                        east end, 40.42 um elsewhere
 Utilisation            42.2%
 =====================  ==========================================
 
+The row is first set 0.15 um above a multiple of 0.68 um below a 90 um
+strip, which puts every macro pin centre on a met3 track. It is then moved
+by whole pin steps until the macros' top edge lies 0.6 to 1.5 um above a
+line of the 6.9 um global routing grid (0.85 um as built), because read
+pins in a gcell wholly over the macro overflowed. The strip therefore
+measures 89.23 um and not 90 um.
+
 Each macro is turned a quarter turn, even banks R90 and odd banks MXR90,
 so that the write ports of banks 2p and 2p+1 face the same channel. Write
 channels (rxclk) and read channels (lclk) alternate, and the end channels
-are read channels. Rows run through the channels under a soft placement
-blockage, so the global placer keeps logic out of them, and legalisation
-places there only the buffers and ties that repair adds to the SRAM pins'
-nets, beside the pins.
+are read channels. Each macro has a hard placement halo of 2.0 um. Rows run
+through the channels under a soft placement blockage that reaches 20 um
+beyond the row at each end, so the global placer keeps logic out of them,
+and legalisation places there the cells that repair adds, beside the pins.
+In the layout of run record "Padded north strip" the channels hold 789
+buffers and 32 ties within the row, most of them on the SRAM pins' nets,
+and the read-enable inverters of four banks.
 
 The bands are listed from north to south.
 
@@ -639,21 +651,40 @@ Band          Contents
 ============  ===================================================================
 North strip   latch fill, read capture registers above their read channels,
               read address, fill_data pins (bits 32b to 32b+31 above bank b),
-              lclk pin and u_occ_l at the middle
+              lclk pin and u_occ_l at the middle. The strip's cells stand
+              from 5 um above the row to 6 um below the core's edge and are
+              padded by one site on each side.
 Macro row     eight SRAMs and their channels
-South band    lanes in the south-west beside their pins, deskew, framing and
+South band    lanes in the south-west beside their pins, with the register
+              file, ring node and bridges beside them, deskew, framing and
               mapping west of the middle, line writer and the write channel
-              registers under the row, register ring east, rxclk pin and
-              u_occ_rx near the middle of the south edge
+              registers under the row, rxclk pin and u_occ_rx at the middle
+              of the south edge, cfg_clk pin, u_cfg_clk_mux and the ring
+              pins at 80% of the width
 ============  ===================================================================
 
-The front-end pins lie in the lower 500 um of the west edge, so that every
-rxclk register and write clock pin is within about 2.0 mm of the rxclk pin.
-Signals route on met1 to met4. The power grid has met1 rails, met4
-vertical straps and met5 horizontal straps, and the met5 straps are the
-supply pins. The turned macros' met4 supply bars run east to west, so four
-met5 straps are laid exactly on the four bars of the row (VSS and VDD 1.66
-um apart) and carried across the channels to the core's met4 straps.
+The register file and ring node stand in the west, about 2.3 mm from the
+ring pins, which the 50 ns ring budget allows.
+
+The 344 front-end pins lie lane by lane on every second met3 track
+(1.36 um) from y = 16.66 to 483.14 um on the west edge, so that every rxclk
+register and write clock pin is within about 2.0 mm of the rxclk pin
+(1.85 mm at most in a straight line as built). fill_data, lclk and
+fill_strobe leave on the north edge. rxclk with the test and reset pins
+west of it, cfg_clk with the ring pins, and 16 scan port pairs spread along
+the edge are on the south edge. The east edge has no pins. Pins are on met3
+on the west edge and on met2 on the north and south edges. Signals route on
+met1 to met4 and clocks on met3 and met4, the clock trunks at double
+spacing.
+
+The power grid has met1 rails, met4 vertical straps (1.6 um at a pitch of
+27.14 um) and met5 horizontal straps (1.6 um at 27.2 um), and the met5
+straps are the supply pins. They cover the south band (22 per net) and the
+north strip (3 per net) and keep 5 um clear of the row. The turned macros'
+met4 supply bars run east to west, so four met5 straps 1.74 um wide are
+laid exactly on the four bars of the row (VSS and VDD 1.66 um apart) and
+carried across the channels to the core's met4 straps, with 3,954 via4
+cuts in the layout of run record "Padded north strip".
 
 8. Budgets
 ==========
@@ -673,37 +704,120 @@ SRAM read data to capture registers    half an lclk period (7.58 ns) less the ma
                                        clock-to-output with the 10% typical-only derate
 integral and phase update              one carry-save stage and one adder in
                                        12.121 - 0.3 ns, less scan and derate
-rxclk insertion                        3.0 ns: pin and OCC mux about 0.5 ns, a clkbuf_16
-                                       trunk of about 1.5 ns, about 1 ns below the taps
-lclk insertion                         3.5 ns on the same plan from the north edge
-skew                                   0.6 ns per domain
+rxclk insertion                        3.0 ns from the pin, the rxclk port registers at
+                                       or just under it
+lclk insertion                         3.5 ns on the same plan from the north edge, the
+                                       fill registers at or just under it
+skew                                   0.6 ns per domain, every other sink within 0.6 ns
+                                       below the port registers
+partners' trees at the ports           front end 3.0 ns and latch row 3.5 ns at ss, 0.40
+                                       of these at ff
 static IR drop                         3% of the supply per rail, each SRAM at 3 mW
 =====================================  ==================================================
 
-At ss a clkbuf_16 stage takes 0.3 to 0.45 ns, so a tree that meets 3.0 ns
-has room for the trunk driver, one tap and two levels below it.
+Each tree is built in four clkbuf_16 levels below its OCC mux, or below the
+test clock mux for cfg_clk. Each fast clock first passes a clkbuf_8 port
+buffer at its pin, which also clocks the OCC's own registers. A root buffer
+beside the mux feeds one trunk buffer for each hub. The trunk buffers stand
+side by side beside the root buffer, and each drives a single wire to its
+hub, where the branch drivers stand. A hub takes up to eight branch drivers
+within 800 um, and a branch driver up to eight leaf buffers or gate copies
+within 300 um. A leaf buffer drives at most 24 registers within 120 um. A
+clock gate is copied for every group of up to eight of its registers within
+80 um and drives that group itself, so gated registers sit at the same
+depth as free ones. A hub or branch whose leaves end more than 0.42 ns
+ahead of the clock's latest leaf is delayed by a clkbuf_2 ahead of its
+buffer, in up to three rounds at the hubs and two at the branches. The
+following table gives the trees of the layout of run record "Padded north
+strip".
 
-Each tree is built in four clkbuf_16 levels below its OCC mux. A root
-buffer beside the mux feeds one trunk buffer for each hub, and each trunk
-buffer drives a single wire to its hub, where the branch drivers stand.
-A branch driver feeds up to eight leaf buffers, each over at most 24
-registers within 120 um. A clock gate is copied for every group of up to
-eight of its registers and drives that group itself, so gated registers
-sit at the same depth as free ones. Hubs and branches that end early are
-delayed by clkbuf_2 cells ahead of their buffers. The longest rxclk path
-runs to the west lanes over about 1.8 mm of trunk wire, which sets the
-insertion delay.
+========  ====  ==============  ============  ===========  ======================
+Clock     Hubs  Branch drivers  Leaf buffers  Gate groups  clkbuf_2 at hubs and
+                                                           branches
+========  ====  ==============  ============  ===========  ======================
+rxclk     10    67              171           123          5 and 17
+lclk      8     34              75            60           7 and 22
+cfg_clk   3     11              16            41           3 and 3
+========  ====  ==============  ============  ===========  ======================
+
+The stages of the earliest and the latest rxclk sink of that layout are
+given below as arrival times at ss on its extracted parasitics.
+
+=============================  =====================  ======================
+Stage output                   Earliest sink (ns)     Latest sink (ns)
+=============================  =====================  ======================
+clkbuf_8 port buffer           0.264                  0.264
+OCC output mux (mux2_2)        0.606                  0.606
+root buffer                    0.932                  0.932
+clkbuf_2 ahead of the trunk    none                   1.145, 1.348
+trunk buffer                   1.452                  1.717
+clkbuf_2 ahead of the branch   none                   2.027
+branch driver                  1.968                  2.354
+leaf buffer                    2.279                  2.717
+sink                           2.282 (lane 0          2.723 (bank 5 write
+                               register)              clock pin)
+=============================  =====================  ======================
+
+The longest trunk wire runs about 1.75 mm to the west lanes. On routed
+parasitics the lanes' unpadded hubs are the earliest, and the clkbuf_2
+cells that level the near hubs, 0.2 to 0.31 ns each, set the insertion
+delay. A stage of the four levels takes 0.31 to 0.52 ns on rxclk, and the
+pin, port buffer and OCC mux together 0.61 ns.
+
+The port registers launch with the partners' trees. The rxclk port
+registers, which are the front-end pin registers and the registers that
+drive fe_pi_code, fe_thresh and fe_gain, arrive at or just under 3.0 ns at
+ss. The registers that drive fill_data and fill_strobe arrive at or just
+under 3.5 ns. Every other sink of the same clock lies within the 0.6 ns skew
+limit below them. A port register that arrives earlier than its partner's
+tree costs hold at the fe and fill outputs by the difference at ff. In the
+layout of run record "Padded north strip" the rxclk port registers arrived
+at 2.34 to 2.61 ns and the fill registers at 2.14 to 2.55 ns at ss, and
+hold at ff against the partners' trees failed at the fe and fill outputs.
+
+At ff the partners' trees are taken as 0.40 of their ss values (1.20 ns and
+1.40 ns). A partner tree is built of the same library's clock buffers, so
+it scales from ss to ff as they do, and the share is the largest ff-to-ss
+delay ratio of clkbuf_2, clkbuf_4, clkbuf_8 and clkbuf_16. The largest is
+taken because a later partner clock makes hold at the outputs harder. The
+ratio is read from the cell_rise and cell_fall tables of
+sky130_fd_sc_hd__ss_100C_1v60.lib and sky130_fd_sc_hd__ff_n40C_1v95.lib.
+The two corners tabulate different input transitions, so each cell is
+taken as one stage of a chain of its own kind. At each load of the ff table
+its input transition is the one it gives itself at that load and corner
+(rise_transition and fall_transition tables), and delay and transition are
+interpolated bilinearly. For the rising edge, which clocks the port
+registers, the ratios over the loads of the ff tables (0.0005 pF up to
+0.36 pF for clkbuf_2 and 1.95 pF for clkbuf_16) are given below.
+
+==========  ===============  ====================
+Cell        ff/ss ratio      Load at the largest
+==========  ===============  ====================
+clkbuf_2    0.350 to 0.375   0.013 pF
+clkbuf_4    0.350 to 0.378   0.061 pF
+clkbuf_8    0.360 to 0.389   0.089 pF
+clkbuf_16   0.374 to 0.404   0.124 pF
+==========  ===============  ====================
+
+The ratios run from 0.35 to 0.40, and the share is 0.40. The falling edge
+reaches 0.41, on clkbuf_16 at 0.49 pF and above. The block's own trees,
+wires included, stay below the share. In the layout of run record "Padded
+north strip" the latest register of each clock arrives at ff, on the ff
+parasitics, at 0.36 to 0.37 of its arrival at ss (rxclk 1.012 against
+2.722 ns).
 
 9. Test
 =======
 
-Full scan uses sky130_fd_sc_hd__sdfrtp and sdfxtp flops, inserted by the
-flow. Each chain stays in one clock domain and is at most about 400 flops
-long. Clock gates take scan_en on their test enable. The scan ports are
-declared in the RTL, scan_out tied low until insertion. The SRAMs and the
-OCC registers are not scanned. In shift mode the functional inputs of scan
-flops are not sampled, which is the reason for any shift-mode false path
-between domains.
+Full scan uses sky130_fd_sc_hd__sdfrtp, sdfstp and sdfxtp flops, inserted
+by the flow (2,116, 98 and 2,270 of them in the layout of run record
+"Padded north strip"). Each chain stays in one clock domain and is at most
+about 400 flops long. That layout has 12 rxclk chains of 286 and 287
+flops, 2 lclk chains of 329 and 330 and 2 cfg_clk chains of 191. Clock
+gates take scan_en on their test enable. The scan ports are declared in the
+RTL, scan_out tied low until insertion. The SRAMs and the OCC registers are
+not scanned. In shift mode the functional inputs of scan flops are not
+sampled, which is the reason for any shift-mode false path between domains.
 
 10. RTL freeze
 ==============
