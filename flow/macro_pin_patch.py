@@ -3,6 +3,7 @@
 # ============================================================================
 """Run as: openroad -python -exit -no_splash flow/macro_pin_patch.py
            --odb IN.odb --out OUT.odb [--def OUT.def] [--report FILE]
+           [--master PATTERN] [--layer LAYER]
 
 A landing is narrow when a wire of the net meets a macro pin through a neck
 below the layer's minimum width, or stops a notch short of the pin. The
@@ -17,15 +18,14 @@ import fnmatch
 import math
 import os
 import sys
-from collections import defaultdict
+import tempfile
+import traceback
+from collections import Counter, defaultdict
 
 import odb
 
 BIN = 10000
-
-# Wire opcode stream of the database
-WIRE_OPCODE_MASK = 0x1F
-WIRE_RECT = 14
+ODB_MAGIC = b"EHTABDAN"
 
 
 def fail(text):
@@ -97,14 +97,13 @@ def via_rects(via, origin, layer):
             and box.getTechLayer().getName() == layer.getName()]
 
 
-def via_origin(shape):
-    origin = shape.getViaXY()
-    if isinstance(origin, (list, tuple)):
-        return origin[0], origin[1]
-    return origin.x(), origin.y()
+def xy(point):
+    if isinstance(point, (list, tuple)):
+        return point[0], point[1]
+    return point.x(), point.y()
 
 
-def wire_rects(wire, layer):
+def path_rects(wire, layer):
     rects = []
     paths = odb.dbWirePathItr()
     paths.begin(wire)
@@ -115,38 +114,155 @@ def wire_rects(wire, layer):
             shape = path_shape.shape
             if shape.isVia():
                 via = shape.getTechVia() or shape.getVia()
-                rects += via_rects(via, via_origin(shape), layer)
+                rects += via_rects(via, xy(shape.getViaXY()), layer)
             elif shape.getTechLayer() is None:
                 fail(f"wire shape without a layer on net {wire.getNet().getName()}")
             elif shape.getTechLayer().getName() == layer.getName():
                 rects.append(rect_of(shape))
+    return rects
 
-    # Patches are not path shapes. The decoder gives their point and layer,
-    # and their offsets are read from the opcode stream in the same order
-    # because this binding does not return them.
-    offsets = [tuple(wire.getData(index + step) for step in range(4))
-               for index in range(wire.length())
-               if wire.getOpcode(index) & WIRE_OPCODE_MASK == WIRE_RECT]
+
+def patch_anchors(wire):
+    """Layer and anchor point of every RECT in the wire, in wire order."""
+    anchors = []
     decoder = odb.dbWireDecoder()
     decoder.begin(wire)
     point = None
-    found = 0
     while True:
         opcode = decoder.next()
         if opcode == odb.dbWireDecoder.END_DECODE:
-            break
+            return anchors
         if opcode in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
-            point = decoder.getPoint()
+            point = xy(decoder.getPoint())
+        elif opcode == odb.dbWireDecoder.JUNCTION:
+            point = xy(wire.getCoord(decoder.getJunctionValue()))
         elif opcode == odb.dbWireDecoder.RECT:
-            if point is None or found >= len(offsets):
-                fail(f"unreadable patch on net {wire.getNet().getName()}")
-            x1, y1, x2, y2 = offsets[found]
-            found += 1
-            if decoder.getLayer().getName() == layer.getName():
-                rects.append((point[0] + x1, point[1] + y1, point[0] + x2, point[1] + y2))
-    if found != len(offsets):
-        fail(f"unreadable patch on net {wire.getNet().getName()}")
-    return rects
+            if point is None:
+                fail(f"patch without an anchor point on net {wire.getNet().getName()}")
+            anchors.append((decoder.getLayer().getName(), point))
+
+
+# ----------------------------------------------------------------------------
+# Router patches through DEF
+# ----------------------------------------------------------------------------
+
+# dbWireShapeItr is not in this OpenROAD's Python module, and
+# dbWireDecoder.getRect() cannot return its offsets there (int& arguments).
+# The offsets are read from the block's own DEF instead, and every one is
+# matched against the decoder's RECT on layer and anchor point.
+
+# odb writes NONE for a path that was encoded without a wire type
+ROUTING_KEYWORDS = ("ROUTED", "FIXED", "COVER", "NOSHIELD", "NONE")
+
+
+def def_statements(def_file, names):
+    """Statements of the named nets in the NETS section, and the RECT count
+    of the whole section."""
+    statements = {}
+    units = None
+    rect_count = 0
+    in_nets = False
+    current = None
+    with open(def_file) as stream:
+        for line in stream:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "UNITS" and words[1:3] == ["DISTANCE", "MICRONS"]:
+                units = int(words[3])
+            elif words[0] == "NETS":
+                in_nets = True
+            elif words[:2] == ["END", "NETS"]:
+                in_nets = False
+                current = None
+            elif in_nets:
+                if words[0] == "-":
+                    current = words[1] if words[1] in names else None
+                    if current is not None:
+                        statements[current] = []
+                rect_count += words.count("RECT")
+                if current is not None:
+                    statements[current] += words
+    return units, statements, rect_count
+
+
+def def_patches(net_name, words):
+    """(layer, anchor, rectangle) of every RECT in a net statement."""
+    patches = []
+    routing = False
+    layer = None
+    point = None
+    index = 0
+    while index < len(words):
+        word = words[index]
+        if word == "+":
+            routing = index + 1 < len(words) and words[index + 1] in ROUTING_KEYWORDS
+            if routing:
+                layer = words[index + 2]
+                point = None
+                index += 3
+                continue
+        elif routing and word == "NEW":
+            layer = words[index + 1]
+            point = None
+            index += 2
+            continue
+        elif routing and word == "RECT":
+            if point is None or words[index + 1] != "(" or words[index + 6] != ")":
+                fail(f"unreadable RECT in the DEF of net {net_name}")
+            x1, y1, x2, y2 = (int(value) for value in words[index + 2:index + 6])
+            patches.append((layer, point, (point[0] + min(x1, x2), point[1] + min(y1, y2),
+                                           point[0] + max(x1, x2), point[1] + max(y1, y2))))
+            index += 7
+            continue
+        elif routing and word == "(":
+            close = words.index(")", index)
+            values = words[index + 1:close]
+            if len(values) < 2 or ("*" in values[:2] and point is None):
+                fail(f"unreadable point in the DEF of net {net_name}")
+            point = tuple(point[axis] if values[axis] == "*" else int(values[axis])
+                          for axis in (0, 1))
+            index = close + 1
+            continue
+        index += 1
+    return patches
+
+
+def router_patches(block, work_dir):
+    """Every RECT of the block's wires by net, as (layer, rectangle), each
+    checked against the decoder."""
+    anchors = {}
+    for net in block.getNets():
+        wire = net.getWire()
+        found = patch_anchors(wire) if wire is not None else []
+        if found:
+            anchors[net.getName()] = found
+    if not anchors:
+        return {}
+
+    with tempfile.TemporaryDirectory(prefix="macro_pin_patch.", dir=work_dir) as folder:
+        def_file = os.path.join(folder, "wires.def")
+        odb.write_def(block, def_file)
+        if not os.path.isfile(def_file):
+            fail(f"no DEF written to {def_file}")
+        units, statements, def_count = def_statements(def_file, anchors)
+    if units != block.getDbUnitsPerMicron():
+        fail(f"DEF units {units} differ from the database's "
+             f"{block.getDbUnitsPerMicron()} per micron")
+    decoder_count = sum(len(found) for found in anchors.values())
+    if def_count != decoder_count:
+        fail(f"{def_count} RECTs in the DEF against {decoder_count} from the decoder")
+
+    patches = {}
+    for name, expected in anchors.items():
+        if name not in statements:
+            fail(f"net {name} not found in the DEF")
+        found = def_patches(name, statements[name])
+        if [(layer, point) for layer, point, rect in found] != expected:
+            fail(f"net {name}: {len(found)} RECTs in the DEF against "
+                 f"{len(expected)} from the decoder, or on other points")
+        patches[name] = [(layer, rect) for layer, point, rect in found]
+    return patches
 
 
 def special_rects(net, layer):
@@ -155,7 +271,7 @@ def special_rects(net, layer):
         for box in swire.getWires():
             if box.isVia():
                 via = box.getTechVia() or box.getBlockVia()
-                rects += via_rects(via, via_origin(box), layer)
+                rects += via_rects(via, xy(box.getViaXY()), layer)
             elif box.getTechLayer() is not None \
                     and box.getTechLayer().getName() == layer.getName():
                 rects.append(rect_of(box))
@@ -291,6 +407,12 @@ def main():
 
     if not os.path.isfile(args.odb):
         fail(f"no file {args.odb}")
+
+    # read_db aborts the whole process on a file that is not a database,
+    # so the file's magic number is checked first.
+    with open(args.odb, "rb") as stream:
+        if stream.read(8) != ODB_MAGIC:
+            fail(f"{args.odb} is not an OpenDB database")
     db = odb.dbDatabase.create()
     if odb.read_db(db, args.odb) is None:
         fail(f"cannot read {args.odb}")
@@ -325,13 +447,17 @@ def main():
                       box[2] + 5 * scale, box[3] + 5 * scale))
 
     # Shapes on the layer near the macros
+    work_dir = os.path.dirname(os.path.abspath(args.out))
+    router_rects = router_patches(block, work_dir)
     net_shapes = {}
     others = ShapeIndex()
     for net in block.getNets():
         rects = special_rects(net, layer)
         wire = net.getWire()
         if wire is not None:
-            rects += wire_rects(wire, layer)
+            rects += path_rects(wire, layer)
+            rects += [rect for patch_layer, rect in router_rects.get(net.getName(), ())
+                      if patch_layer == layer.getName()]
         rects = [rect for rect in rects if touches(rect, areas)]
         net_shapes[net.getName()] = rects
         for rect in rects:
@@ -378,6 +504,7 @@ def main():
 
     # Pins
     counts = defaultdict(int)
+    added = defaultdict(list)
     lines = []
     for inst in sorted(macros, key=lambda item: item.getName()):
         for iterm in inst.getITerms():
@@ -437,6 +564,7 @@ def main():
                     continue
 
                 add_patch(net.getWire(), layer, patch)
+                added[net.getName()].append((layer.getName(), patch))
                 own.append(patch)
                 others.add(patch, "net " + net.getName())
                 counts["patched"] += 1
@@ -447,6 +575,19 @@ def main():
 
     if counts["examined"] == 0:
         fail(f"no signal pin on {args.layer} at {args.master}")
+
+    # Read the patches back
+    read_back = router_patches(block, work_dir)
+    found = 0
+    for net_name in set(router_rects) | set(read_back) | set(added):
+        before = Counter(router_rects.get(net_name, ()))
+        after = Counter(read_back.get(net_name, ()))
+        if before - after or after - before != Counter(added[net_name]):
+            fail(f"net {net_name}: patches read back differ from those added")
+        found += sum((after - before).values())
+    if found != counts["patched"]:
+        fail(f"{found} patches read back against {counts['patched']} patched landings")
+    print(f"macro_pin_patch: {found} of {counts['patched']} patches read back")
 
     summary = (f"pins examined {counts['examined']}, patches added {counts['patched']}, "
                f"pins skipped {counts['skipped']}, unreached {counts['unreached']}, "
@@ -471,4 +612,8 @@ def main():
         odb.write_def(block, args.def_out)
 
 
-main()
+try:
+    main()
+except Exception:
+    traceback.print_exc()
+    fail("stopped on an exception")
