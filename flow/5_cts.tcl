@@ -397,9 +397,9 @@ foreach {level rounds} {trunk 3 drive 2} {
 # the partner, and the budgets count from the port registers' mean arrival,
 # so the whole clock can be delayed at no cost to them. The port branches
 # are first padded up to the clock's latest leaf. Then a chain ahead of the
-# root buffer delays the whole clock until its latest leaf reaches the
-# target, which is a placement estimate: on the padded-strip run the
-# estimates read 10 to 12% over the extracted arrivals.
+# root buffer delays the whole clock until its latest leaf comes within a
+# stage of the target. Each stage adds about 0.2 ns, and a stage is added
+# only while a quarter more than the last one still fits.
 proc latest_of {root} {
     set latest 0.0
     foreach name [dict get $::trunks $root] {
@@ -421,10 +421,11 @@ proc pad_input {name master offset} {
     incr ::pad_count
 }
 
-# A clkbuf_1 pad adds about 0.12 ns, so the port branches end within a
-# pad of the latest leaf and the skew stays as balanced
+# A clkbuf_1 ahead of a branch driver adds about 0.25 ns. Branches more
+# than half of that early get one, so the port branches end within about
+# 0.15 ns of the mark.
 set port_cell sky130_fd_sc_hd__clkbuf_1
-set port_step 0.10
+set port_step 0.15
 # The mark is the latest of the other branches, taken once, since padded
 # port branches that pass it would otherwise raise it round by round.
 set marks [dict create]
@@ -463,18 +464,12 @@ foreach {root target} [list u_occ_rx $::env(RXCLK_TREE_TARGET_NS) u_occ_l $::env
     set latest [latest_of $root]
     set step   0.2
     set stages 0
-    while {$latest + $step <= $target} {
+    while {$latest + 1.25 * $step <= $target} {
         pad_input ${root}_root $delay_cell [expr {-6.0 * ($stages + 1)}]
         estimate_parasitics -placement
         set before $latest
         set latest [latest_of $root]
         set step   [expr {$latest - $before}]
-        incr stages
-    }
-    if {$latest + 0.5 * $port_step <= $target} {
-        pad_input ${root}_root $port_cell [expr {-6.0 * ($stages + 1)}]
-        estimate_parasitics -placement
-        set latest [latest_of $root]
         incr stages
     }
     puts [format "root delay: %s %d stages, latest leaf %.3f ns for a target of %.3f ns" \

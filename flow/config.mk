@@ -108,12 +108,12 @@ export CTS_ROOT_BUFFER         =  sky130_fd_sc_hd__clkbuf_16
 export RXCLK_INSERTION_NS      =  3.0
 export LCLK_INSERTION_NS       =  3.5
 export CLOCK_SKEW_NS           =  0.6
-# Latest leaf of each fast clock at placement estimates, which read about
-# 10% over the extracted arrivals. The root delay does not scale so, and
-# the routed trees come to about 2.9 and 3.35 ns against the 3.0 and 3.5 ns
-# limits.
+# Latest leaf of each fast clock at placement estimates. These read about
+# 10% over the extracted arrivals of the tree, but not of the root delay
+# chain, whose wires are short, so the routed trees come to about 2.9 and
+# 3.3 ns against the 3.0 and 3.5 ns limits.
 export RXCLK_TREE_TARGET_NS    =  3.18
-export LCLK_TREE_TARGET_NS     =  3.62
+export LCLK_TREE_TARGET_NS     =  3.58
 # Partners' trees at ss, and the share of them left at ff: the largest
 # ff to ss delay ratio of clkbuf_2 to clkbuf_16 over their Liberty tables
 export PARTNER_FE_TREE_NS      =  3.0
