@@ -315,6 +315,36 @@ runs/placement.png: $(PLACE_ODB)
 	    -rd lefs="$(CELL_LEF) $(SRAM_LEF)" -rd width=1600
 
 # ----------------------------------------------------------------------------
+# Test vectors
+# ----------------------------------------------------------------------------
+
+VECTOR_NAMES     = decode_ref.hex loop_ref.hex map_expected.hex packet_ref.hex
+VECTOR_CHECK_DIR = build/vectors
+
+.PHONY: vectors check-vectors
+
+# The testbench reads these, so they are committed
+vectors:
+	$(PYTHON) model/gen_vectors.py --out tests/cases
+
+check-vectors:
+	rm -rf $(VECTOR_CHECK_DIR)
+	$(PYTHON) model/gen_vectors.py --out $(VECTOR_CHECK_DIR)
+	@failed=0; \
+	written="$$(cd $(VECTOR_CHECK_DIR) && LC_ALL=C ls | tr '\n' ' ')"; \
+	if [ "$$written" != "$(VECTOR_NAMES) " ]; then \
+	    echo "check-vectors: the generator wrote $$written, expected $(VECTOR_NAMES)"; failed=1; \
+	fi; \
+	for name in $(VECTOR_NAMES); do \
+	    if cmp -s $(VECTOR_CHECK_DIR)/$$name tests/cases/$$name; then \
+	        echo "check-vectors: tests/cases/$$name equals a fresh generation"; \
+	    else \
+	        echo "check-vectors: tests/cases/$$name differs from a fresh generation"; failed=1; \
+	    fi; \
+	done; \
+	[ $$failed -eq 0 ]
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
@@ -341,7 +371,7 @@ ci:
 	$(MAKE) --no-print-directory $*
 	touch $(CI_DIR)/$*.pass
 
-ci-model:
+ci-model: check-vectors
 	$(PYTHON) model/test_model.py
 
 ci-function:

@@ -42,7 +42,7 @@
     "top": "iprx_tb",
     "files": ["tb/iprx_tb.sv"],
     "inc": [],
-    "data": ["tb/vectors"],
+    "data": ["tests/cases"],
     "seconds": 5,
     "plusargs": [
       "+test=workload +verilator+error+limit+1000",

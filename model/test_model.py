@@ -11,7 +11,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from iprx_model import *
 
-VECTOR_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tb", "vectors")
+VECTOR_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 
 
 def read_hex(name):

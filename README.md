@@ -72,7 +72,9 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the reference model's self-test, `signoff run signoff/iprx.toml
+It compares the committed vectors in tests/cases with a fresh
+generation (`make check-vectors`), runs the reference model's self-test,
+`signoff run signoff/iprx.toml
 --only lock,design,bench,coverage,mutants`, the OCC and four-state reset
 simulations, the flow from synthesis through global placement with its
 timing, utilisation and floorplan checks, `signoff run --early` on the
@@ -114,7 +116,8 @@ that passed and failed.
 |---|---|
 | doc/ | specification, interface, design review, integration notes |
 | rtl/ | SystemVerilog, one module per file |
-| tb/ | self-checking testbench and the model's vectors |
+| tb/ | self-checking testbench |
+| tests/cases/ | the model's vectors for the testbench, written by model/gen_vectors.py |
 | model/ | Python reference model, vector generator and self-test |
 | constraints/ | one SDC per mode, the crossing bounds, the external-tree port check |
 | flow/ | Yosys and OpenROAD scripts by stage, settings, own checks |
