@@ -345,6 +345,23 @@ check-vectors:
 	[ $$failed -eq 0 ]
 
 # ----------------------------------------------------------------------------
+# Testbench with synchroniser jitter
+# ----------------------------------------------------------------------------
+
+# Every synchroniser may deliver a change one cycle late, at random, through
+# the bench model tb/iprx_sync_jitter.sv. Sign-off cannot swap it in.
+JITTER_DIR   = build/bench/jitter
+JITTER_SEEDS = 1 2 3 4
+JITTER_TESTS = workload resets config lclkstop
+
+.PHONY: bench-jitter
+
+bench-jitter:
+	$(PYTHON) tb/bench_sim.py --out $(JITTER_DIR) --sync-jitter -j $(THREADS) \
+	    $(foreach seed,$(JITTER_SEEDS),--run "+test=restarts +seed=$(seed) +verilator+seed+$(seed) +verilator+error+limit+1000") \
+	    $(foreach test,$(JITTER_TESTS),--run "+test=$(test) +verilator+seed+5 +verilator+error+limit+1000")
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
@@ -377,6 +394,7 @@ ci-model: check-vectors
 ci-function:
 	$(SIGNOFF) run signoff/iprx.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
 	    --out $(CI_DIR)/function
+	$(MAKE) --no-print-directory bench-jitter
 
 ci-sims:
 	$(PYTHON) sim/occ_sim.py --out build/sims/occ

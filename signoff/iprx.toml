@@ -147,3 +147,16 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "The flow swaps in scan flops and stitches the chains after synthesis. Functional operation holds scan_en and test_mode low."
+
+# ----------------------------------------------------------------------------
+# Benches
+# ----------------------------------------------------------------------------
+
+# One-sided resets at random times with the RTL's synchronisers. The same
+# run with a random extra resolution cycle in every synchroniser needs a
+# bench model in place of rtl/iprx_sync.sv, which neither the bench nor the
+# mutant check can take, so 'make bench-jitter' makes it.
+[[extra_bench]]
+top      = "iprx_tb"
+files    = ["tb/iprx_tb.sv"]
+plusargs = ["+test=restarts +rounds=12 +verilator+error+limit+1000"]

@@ -75,8 +75,9 @@ The test command, which CI runs through `.ci/run`, is
 It compares the committed vectors in tests/cases with a fresh
 generation (`make check-vectors`), runs the reference model's self-test,
 `signoff run signoff/iprx.toml
---only lock,design,bench,coverage,mutants`, the OCC and four-state reset
-simulations, the flow from synthesis through global placement with its
+--only lock,design,bench,coverage,mutants`, the bench again with a random
+extra resolution cycle in every synchroniser (`make bench-jitter`), the OCC
+and four-state reset simulations, the flow from synthesis through global placement with its
 timing, utilisation and floorplan checks, `signoff run --early` on the
 placed database, and the scan shift simulation of the placed netlist. Its
 last line counts the steps that passed and failed.
