@@ -41,7 +41,7 @@ through routing, 2d756b9 after it).
 | Payload per rxclk (bench workload) | at least 64 bits | 64 | signoff bench on the routed run |
 | Fill cycles per line | at most 57 | 57 | signoff bench on the routed run |
 | Phase loop latency, Kp-only and Ki-only | at most 5 cycles | 5 | signoff bench on the routed run |
-| Mutants caught (all / control) | 85% / 70% | 27 of 30 / 18 of 20 | signoff mutants, commit 673fe5d |
+| Mutants caught (all / control) | 85% / 70% | 28 of 30 / 18 of 20 | signoff mutants, commit 0d4f1a2 |
 | RTL coverage, lines / branches | 90% / 90% | 98.3% / 96.6% | signoff coverage, commit 673fe5d |
 | Synthesised cells at LANES = 4 | about 36,000 | 34,188 | synthesis of the frozen RTL |
 | Utilisation (synthesised cells and macros over the core) | 45% | 42.2%, the macro row sets the width | specification, section 7, commit 472ca91 |
