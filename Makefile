@@ -316,6 +316,53 @@ runs/placement.png: $(PLACE_ODB)
 	    -rd lefs="$(CELL_LEF) $(SRAM_LEF)" -rd width=1600
 
 # ----------------------------------------------------------------------------
+# Test vectors
+# ----------------------------------------------------------------------------
+
+VECTOR_NAMES     = decode_ref.hex loop_ref.hex map_expected.hex packet_ref.hex
+VECTOR_CHECK_DIR = build/vectors
+
+.PHONY: vectors check-vectors
+
+# The testbench reads these, so they are committed
+vectors:
+	$(PYTHON) model/gen_vectors.py --out tests/cases
+
+check-vectors:
+	rm -rf $(VECTOR_CHECK_DIR)
+	$(PYTHON) model/gen_vectors.py --out $(VECTOR_CHECK_DIR)
+	@failed=0; \
+	written="$$(cd $(VECTOR_CHECK_DIR) && LC_ALL=C ls | tr '\n' ' ')"; \
+	if [ "$$written" != "$(VECTOR_NAMES) " ]; then \
+	    echo "check-vectors: the generator wrote $$written, expected $(VECTOR_NAMES)"; failed=1; \
+	fi; \
+	for name in $(VECTOR_NAMES); do \
+	    if cmp -s $(VECTOR_CHECK_DIR)/$$name tests/cases/$$name; then \
+	        echo "check-vectors: tests/cases/$$name equals a fresh generation"; \
+	    else \
+	        echo "check-vectors: tests/cases/$$name differs from a fresh generation"; failed=1; \
+	    fi; \
+	done; \
+	[ $$failed -eq 0 ]
+
+# ----------------------------------------------------------------------------
+# Testbench with synchroniser jitter
+# ----------------------------------------------------------------------------
+
+# Every synchroniser may deliver a change one cycle late, at random, through
+# the bench model tb/iprx_sync_jitter.sv. Sign-off cannot swap it in.
+JITTER_DIR   = build/bench/jitter
+JITTER_SEEDS = 1 2 3 4
+JITTER_TESTS = workload resets config lclkstop
+
+.PHONY: bench-jitter
+
+bench-jitter:
+	$(PYTHON) tb/bench_sim.py --out $(JITTER_DIR) --sync-jitter -j $(THREADS) \
+	    $(foreach seed,$(JITTER_SEEDS),--run "+test=restarts +seed=$(seed) +verilator+seed+$(seed) +verilator+error+limit+1000") \
+	    $(foreach test,$(JITTER_TESTS),--run "+test=$(test) +verilator+seed+5 +verilator+error+limit+1000")
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
@@ -342,12 +389,13 @@ ci:
 	$(MAKE) --no-print-directory $*
 	touch $(CI_DIR)/$*.pass
 
-ci-model:
+ci-model: check-vectors
 	$(PYTHON) model/test_model.py
 
 ci-function:
 	$(SIGNOFF) run signoff/iprx.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
 	    --out $(CI_DIR)/function
+	$(MAKE) --no-print-directory bench-jitter
 
 ci-sims:
 	$(PYTHON) sim/occ_sim.py --out build/sims/occ

@@ -41,7 +41,7 @@ through routing, 2d756b9 after it).
 | Payload per rxclk (bench workload) | at least 64 bits | 64 | signoff bench on the routed run |
 | Fill cycles per line | at most 57 | 57 | signoff bench on the routed run |
 | Phase loop latency, Kp-only and Ki-only | at most 5 cycles | 5 | signoff bench on the routed run |
-| Mutants caught (all / control) | 85% / 70% | 27 of 30 / 18 of 20 | signoff mutants, commit 673fe5d |
+| Mutants caught (all / control) | 85% / 70% | 28 of 30 / 18 of 20 | signoff mutants, commit 0d4f1a2 |
 | RTL coverage, lines / branches | 90% / 90% | 98.3% / 96.6% | signoff coverage, commit 673fe5d |
 | Synthesised cells at LANES = 4 | about 36,000 | 34,188 | synthesis of the frozen RTL |
 | Utilisation (synthesised cells and macros over the core) | 45% | 42.2%, the macro row sets the width | specification, section 7, commit 472ca91 |
@@ -72,9 +72,12 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the reference model's self-test, `signoff run signoff/iprx.toml
---only lock,design,bench,coverage,mutants`, the OCC and four-state reset
-simulations, the flow from synthesis through global placement with its
+It compares the committed vectors in tests/cases with a fresh
+generation (`make check-vectors`), runs the reference model's self-test,
+`signoff run signoff/iprx.toml
+--only lock,design,bench,coverage,mutants`, the bench again with a random
+extra resolution cycle in every synchroniser (`make bench-jitter`), the OCC
+and four-state reset simulations, the flow from synthesis through global placement with its
 timing, utilisation and floorplan checks, `signoff run --early` on the
 placed database, and the scan shift simulation of the placed netlist. Its
 last line counts the steps that passed and failed.
@@ -114,7 +117,8 @@ that passed and failed.
 |---|---|
 | doc/ | specification, interface, design review, integration notes |
 | rtl/ | SystemVerilog, one module per file |
-| tb/ | self-checking testbench and the model's vectors |
+| tb/ | self-checking testbench |
+| tests/cases/ | the model's vectors for the testbench, written by model/gen_vectors.py |
 | model/ | Python reference model, vector generator and self-test |
 | constraints/ | one SDC per mode, the crossing bounds, the external-tree port check |
 | flow/ | Yosys and OpenROAD scripts by stage, settings, own checks |
