@@ -226,7 +226,7 @@ $(PATCH_ODB): $(BUILD_DIR)/6_3.inputs.sha $(ECO_ODB)
 
 $(BUILD_DIR)/7.inputs.sha: FORCE
 	@$(STAMP) $@ --files flow/7_finish.tcl flow/stream_gds.py $(COMMON_TCL) \
-	    --settings CELL_GDS SRAM_GDS LAYER_MAP TOOL_VERSIONS
+	    --settings SRAM_MASTER CELL_GDS SRAM_GDS LAYER_MAP TOOL_VERSIONS
 
 $(FINAL_ODB): $(BUILD_DIR)/7.inputs.sha $(PATCH_ODB)
 	$(OPENROAD_RUN) flow/7_finish.tcl 2>&1 | tee $(LOG_DIR)/7_finish.log

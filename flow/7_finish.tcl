@@ -9,6 +9,31 @@ set_cell_rules
 global_connect
 check_placement
 
+# The met4 strips beside the SRAM pin edges only steered the router. They
+# come out here, so that the final database holds the macros' own
+# obstructions alone.
+set block   [ord::get_db_block]
+set removed 0
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] ne "met4"} {
+        continue
+    }
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $::env(SRAM_MASTER)} {
+            continue
+        }
+        set bounds [$inst getBBox]
+        if {[$box xMin] >= [$bounds xMin] && [$box xMax] <= [$bounds xMax]
+                && [$box yMin] >= [$bounds yMin] && [$box yMax] <= [$bounds yMax]} {
+            odb::dbObstruction_destroy $obstruction
+            incr removed
+            break
+        }
+    }
+}
+puts "finish: $removed met4 strips removed"
+
 foreach net {VDD VSS} {
     check_power_grid -net $net
 }
