@@ -285,20 +285,6 @@ check-clocks-routed: $(EXTRACT_DIR)/ss.spef
 	CLOCK_ODB=$(FINAL_ODB) CLOCK_SPEF=$(EXTRACT_DIR)/ss.spef CLOCK_REPORT=$(REPORT_DIR)/7_final_sinks.txt \
 	    $(OPENROAD_RUN) flow/clock_report.tcl 2>&1 | tee $(REPORT_DIR)/7_final_clocks.txt
 
-# Hand-off views: abstract LEF and a timing model per mode and corner, each
-# from a session of its own
-HANDOFF_DIR     = $(BUILD_DIR)/handoff
-HANDOFF_CORNERS = ss tt ff
-HANDOFF_MODELS  = $(foreach mode,$(TIMING_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/iprx_$(mode)_$(corner).lib))
-
-$(HANDOFF_DIR)/iprx_%.lib: $(EXTRACT_DIR)/ss.spef flow/handoff.tcl
-	mode=$$(echo $* | cut -d_ -f1); corner=$$(echo $* | cut -d_ -f2); \
-	sdc=$$(case $$mode in func) echo $(FUNC_SDC);; shift) echo $(SHIFT_SDC);; capture) echo $(CAPTURE_SDC);; esac); \
-	HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_SDC=$$sdc HANDOFF_DIR=$(HANDOFF_DIR) \
-	    EXTRACT_DIR=$(EXTRACT_DIR) $(OPENROAD_RUN) flow/handoff.tcl 2>&1 | tee $(LOG_DIR)/handoff_$*.log
-
-handoff: $(HANDOFF_MODELS)
-
 # Port registers against the partners' trees, on the routed parasitics
 check-ports-external: $(EXTRACT_DIR)/ss.spef
 	PORT_DB=$(FINAL_ODB) PORT_SPEF_SLOW=$(EXTRACT_DIR)/ss.spef PORT_SPEF_FAST=$(EXTRACT_DIR)/ff.spef \
@@ -313,6 +299,138 @@ runs/layout.png: $(FINAL_GDS)
 runs/placement.png: $(PLACE_ODB)
 	klayout -zz -r flow/layout_image.py -rd def=$(BUILD_DIR)/4_place.def -rd png=$@ \
 	    -rd lefs="$(CELL_LEF) $(SRAM_LEF)" -rd width=1600
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+HANDOFF_DIR      = $(BUILD_DIR)/handoff
+HANDOFF_WORK     = $(BUILD_DIR)/handoff_work
+HANDOFF_CORNERS  = ss tt ff
+CHECK_CORNERS    = ss ff
+CHECK_DIR        = $(HANDOFF_WORK)/checks
+MODEL_SDC_DIR    = $(HANDOFF_WORK)/model_sdc
+FINAL_NETLIST    = $(BUILD_DIR)/7_final.v
+FINAL_SPEF       = $(EXTRACT_DIR)/ss.spef
+STA             ?= sta
+MODEL_TOLERANCE  = 0.030
+
+MODEL_SDC_FILES  = $(patsubst constraints/%,$(MODEL_SDC_DIR)/%,$(wildcard constraints/*.sdc))
+HANDOFF_MODELS   = $(foreach mode,$(TIMING_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/iprx_$(mode)_$(corner).lib))
+HANDOFF_SDC      = $(foreach mode,$(TIMING_MODES),$(HANDOFF_DIR)/iprx_$(mode).sdc)
+HANDOFF_SPEF     = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/iprx_$(corner).spef)
+HANDOFF_OCC      = $(HANDOFF_DIR)/occ_results.csv $(HANDOFF_DIR)/occ_summary.txt
+HANDOFF_VIEWS    = $(HANDOFF_DIR)/iprx.gds $(HANDOFF_DIR)/iprx.lef $(HANDOFF_DIR)/iprx.v $(HANDOFF_DIR)/iprx_pg.v \
+                   $(HANDOFF_MODELS) $(HANDOFF_SDC) $(HANDOFF_SPEF) $(HANDOFF_OCC)
+MODEL_CHECKS     = $(foreach mode,$(TIMING_MODES),$(foreach corner,$(CHECK_CORNERS),$(CHECK_DIR)/model_$(mode)_$(corner)/model.csv))
+
+.PHONY: handoff-views check-views check-views-lef check-views-readers check-views-model
+
+# The views, then their checks
+handoff: check-views
+
+handoff-views: $(HANDOFF_VIEWS)
+
+# Layout, abstract and netlists
+$(HANDOFF_DIR)/iprx.gds: $(FINAL_GDS)
+	mkdir -p $(@D)
+	cp $(FINAL_GDS) $@
+
+$(HANDOFF_DIR)/iprx.lef $(HANDOFF_DIR)/pin_map.csv &: $(FINAL_ODB) flow/handoff_lef.py
+	mkdir -p $(HANDOFF_DIR) $(LOG_DIR)
+	$(OPENROAD) -python -exit -no_splash flow/handoff_lef.py --odb $(FINAL_ODB) \
+	    --lef $(HANDOFF_DIR)/iprx.lef --pin-map $(HANDOFF_DIR)/pin_map.csv \
+	    --horizontal $(PIN_LAYER_H) --vertical $(PIN_LAYER_V) 2>&1 | tee $(LOG_DIR)/handoff_lef.log
+
+$(HANDOFF_DIR)/iprx.v: $(FINAL_ODB)
+	mkdir -p $(@D)
+	cp $(FINAL_NETLIST) $@
+
+$(HANDOFF_DIR)/iprx_pg.v: $(FINAL_ODB) flow/handoff_netlist.tcl
+	mkdir -p $(@D) $(LOG_DIR)
+	HANDOFF_NETLIST=$@ $(OPENROAD_RUN) flow/handoff_netlist.tcl 2>&1 | tee $(LOG_DIR)/handoff_netlist.log
+
+# Extraction writes the three corners together
+$(HANDOFF_SPEF) &: $(FINAL_SPEF)
+	mkdir -p $(HANDOFF_DIR)
+	for corner in $(HANDOFF_CORNERS); do \
+	    cp $(EXTRACT_DIR)/$$corner.spef $(HANDOFF_DIR)/iprx_$$corner.spef || exit 1; \
+	done
+
+# Constraints for the models, without the partners' drivers and loads
+$(MODEL_SDC_DIR)/%.sdc: constraints/%.sdc
+	mkdir -p $(@D)
+	sed -e '/^set_driving_cell /d' -e '/^set_load /d' $< > $@
+	! grep -n 'set_driving_cell\|set_load' $@
+
+# $(1) mode, $(2) corner
+define handoff_model_rule
+$(HANDOFF_DIR)/iprx_$(1)_$(2).lib: $(FINAL_ODB) $(FINAL_SPEF) $(MODEL_SDC_FILES) $(SRAM_LIB) flow/handoff.tcl
+	mkdir -p $$(@D) $(LOG_DIR)
+	HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_MODEL=$$@ HANDOFF_SPEF=$(EXTRACT_DIR)/$(2).spef \
+	    HANDOFF_SDC=$(MODEL_SDC_DIR)/$(notdir $(MODE_SDC_$(1))) \
+	    $(OPENROAD_RUN) flow/handoff.tcl 2>&1 | tee $(LOG_DIR)/handoff_$(1)_$(2).log
+endef
+
+$(foreach mode,$(TIMING_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_model_rule,$(mode),$(corner)))))
+
+# $(1) mode
+define handoff_sdc_rule
+$(HANDOFF_DIR)/iprx_$(1).sdc: $(FINAL_ODB) $(FINAL_SPEF) $(SDC_FILES) $(SRAM_LIB) flow/handoff_sdc.tcl
+	mkdir -p $$(@D) $(LOG_DIR)
+	HANDOFF_MODE=$(1) HANDOFF_SDC=$(MODE_SDC_$(1)) HANDOFF_SDC_OUT=$$@ HANDOFF_SPEF_DIR=$(EXTRACT_DIR) \
+	    $(OPENROAD_RUN) flow/handoff_sdc.tcl 2>&1 | tee $(LOG_DIR)/handoff_sdc_$(1).log
+endef
+
+$(foreach mode,$(TIMING_MODES),$(eval $(call handoff_sdc_rule,$(mode))))
+
+# OCC capture pulses per trigger phase, from the project's own simulation
+$(HANDOFF_OCC) &: sim/occ_sim.py sim/occ_tb.sv design.json $(RTL_FILES)
+	mkdir -p $(HANDOFF_DIR)
+	$(PYTHON) sim/occ_sim.py --out build/sims/handoff_occ | tee $(HANDOFF_DIR)/occ_summary.txt.tmp
+	cp build/sims/handoff_occ/occ_results.csv $(HANDOFF_DIR)/occ_results.csv
+	mv $(HANDOFF_DIR)/occ_summary.txt.tmp $(HANDOFF_DIR)/occ_summary.txt
+
+# ----------------------------------------------------------------------------
+# Hand-off checks
+# ----------------------------------------------------------------------------
+
+check-views: check-views-lef check-views-readers check-views-model
+
+# Abstract against the metal of the layout
+check-views-lef: $(HANDOFF_DIR)/iprx.lef $(HANDOFF_DIR)/iprx.gds
+	mkdir -p $(CHECK_DIR)
+	klayout -zz -r flow/check_views_lef.py -rd gds=$(HANDOFF_DIR)/iprx.gds \
+	    -rd lef=$(HANDOFF_DIR)/iprx.lef 2>&1 | tee $(CHECK_DIR)/lef.txt
+
+# Abstract and each model in OpenROAD, each model in Yosys
+check-views-readers: $(HANDOFF_DIR)/iprx.lef $(HANDOFF_MODELS) flow/check_views_top.v
+	mkdir -p $(CHECK_DIR)
+	$(PYTHON) flow/check_views.py --lef $(HANDOFF_DIR)/iprx.lef --top flow/check_views_top.v \
+	    --out $(CHECK_DIR)/readers --openroad $(OPENROAD) --yosys $(YOSYS) $(HANDOFF_MODELS) \
+	    2>&1 | tee $(CHECK_DIR)/readers.txt
+
+# Port timing of each model against flat timing of the block, at ss and ff.
+# $(1) mode, $(2) corner
+define check_model_rule
+$(CHECK_DIR)/model_$(1)_$(2)/block.csv: $(FINAL_ODB) $(FINAL_SPEF) $(SDC_FILES) $(SRAM_LIB) flow/check_views_model.tcl
+	mkdir -p $$(@D)
+	CHECK_VIEW=block CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_DIR=$$(@D) CHECK_SPEF=$(EXTRACT_DIR)/$(2).spef \
+	    CHECK_SDC=$(MODE_SDC_$(1)) $(OPENROAD_RUN) flow/check_views_model.tcl > $$(@D)/block.log 2>&1
+
+$(CHECK_DIR)/model_$(1)_$(2)/model.csv: $(CHECK_DIR)/model_$(1)_$(2)/block.csv $(HANDOFF_DIR)/iprx_$(1)_$(2).lib \
+        flow/check_views_model.tcl flow/check_views_top.v
+	CHECK_VIEW=model CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_DIR=$$(@D) CHECK_LIB=$(HANDOFF_DIR)/iprx_$(1)_$(2).lib \
+	    CHECK_TOP=flow/check_views_top.v $(STA) -exit -no_init -no_splash -threads $(THREADS) \
+	    flow/check_views_model.tcl > $$(@D)/model.log 2>&1
+endef
+
+$(foreach mode,$(TIMING_MODES),$(foreach corner,$(CHECK_CORNERS),$(eval $(call check_model_rule,$(mode),$(corner)))))
+
+check-views-model: $(MODEL_CHECKS) flow/check_views_model.py
+	$(PYTHON) flow/check_views_model.py --tolerance $(MODEL_TOLERANCE) \
+	    $(foreach mode,$(TIMING_MODES),$(foreach corner,$(CHECK_CORNERS),--run $(mode) $(corner) $(CHECK_DIR)/model_$(mode)_$(corner))) \
+	    | tee $(CHECK_DIR)/model.txt
 
 # ----------------------------------------------------------------------------
 # Continuous integration

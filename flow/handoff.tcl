@@ -1,28 +1,51 @@
 # ============================================================================
-# handoff.tcl    Abstract and timing model of one mode and corner
+# handoff.tcl    Timing model of one mode and corner
 # ============================================================================
 
 # One corner is loaded per session: with several loaded, a fast model took
 # the slow corner's clock-to-output.
-set corner $::env(HANDOFF_CORNER)
 set mode   $::env(HANDOFF_MODE)
+set corner $::env(HANDOFF_CORNER)
+set model  $::env(HANDOFF_MODEL)
 set libs   [dict create ss $::env(SLOW_LIB) tt $::env(TYPICAL_LIB) ff $::env(FAST_LIB)]
 
-set_thread_count $::env(THREADS)
 read_liberty [dict get $libs $corner]
 read_liberty $::env(SRAM_LIB)
 read_db $::env(FINAL_ODB)
-read_spef $::env(EXTRACT_DIR)/$corner.spef
+read_spef $::env(HANDOFF_SPEF)
 
-# Port delays count from the built tree
+# Port delays count from the built tree. The constraints come without their
+# drivers and loads: write_timing_model counted the clock port's driver into
+# every arc, and with parasitics loaded it counted the output load twice.
 set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC)
 set_propagated_clock [all_clocks]
 
-file mkdir $::env(HANDOFF_DIR)
-write_timing_model -library_name iprx_${mode}_${corner} -cell_name iprx \
-    $::env(HANDOFF_DIR)/iprx_${mode}_${corner}.lib
+write_timing_model -library_name iprx_${mode}_${corner} -cell_name iprx $model.tmp
 
-if {$mode eq "func" && $corner eq "tt"} {
-    write_abstract_lef -bloat_occupied_layers $::env(HANDOFF_DIR)/iprx.lef
-}
+# ----------------------------------------------------------------------------
+# Header
+# ----------------------------------------------------------------------------
+
+set corner_names [dict create ss ss_100C_1v60 tt tt_025C_1v80 ff ff_n40C_1v95]
+set header [list \
+    "/* [file tail $model]    Timing model of IPRX, $mode mode, [dict get $corner_names $corner]" \
+    "" \
+    "   Written by flow/handoff.tcl (write_timing_model) from the final netlist," \
+    "   the $corner parasitics and the $mode constraints without drivers and loads." \
+    "" \
+    "   Every figure that involves the SRAM macros is an estimate: the macros" \
+    "   have only a typical view (TT, 1.8 V, 25 C), which serves at every corner." \
+    "" \
+    "   The arcs carry no on-chip variation derate. Clock-to-output arcs give" \
+    "   the latest arrival only, so hold at the partners' registers must be" \
+    "   timed on the netlist and parasitics. */" \
+    ""]
+
+set source [open $model.tmp]
+set text [read $source]
+close $source
+set target [open $model.tmp w]
+puts -nonewline $target "[join $header \n]\n$text"
+close $target
+file rename -force $model.tmp $model
