@@ -313,7 +313,11 @@ MODEL_SDC_DIR    = $(HANDOFF_WORK)/model_sdc
 FINAL_NETLIST    = $(BUILD_DIR)/7_final.v
 FINAL_SPEF       = $(EXTRACT_DIR)/ss.spef
 STA             ?= sta
-MODEL_TOLERANCE  = 0.030
+
+# The models are written with ideal slews at their ports, which puts their
+# clock-to-output arcs ahead of the block's own timing, by up to 0.030 ns at
+# ss in run record "Hand-off views"
+MODEL_TOLERANCE  = 0.040
 
 MODEL_SDC_FILES  = $(patsubst constraints/%,$(MODEL_SDC_DIR)/%,$(wildcard constraints/*.sdc))
 HANDOFF_MODELS   = $(foreach mode,$(TIMING_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/iprx_$(mode)_$(corner).lib))
@@ -323,8 +327,9 @@ HANDOFF_OCC      = $(HANDOFF_DIR)/occ_results.csv $(HANDOFF_DIR)/occ_summary.txt
 HANDOFF_VIEWS    = $(HANDOFF_DIR)/iprx.gds $(HANDOFF_DIR)/iprx.lef $(HANDOFF_DIR)/iprx.v $(HANDOFF_DIR)/iprx_pg.v \
                    $(HANDOFF_MODELS) $(HANDOFF_SDC) $(HANDOFF_SPEF) $(HANDOFF_OCC)
 MODEL_CHECKS     = $(foreach mode,$(TIMING_MODES),$(foreach corner,$(CHECK_CORNERS),$(CHECK_DIR)/model_$(mode)_$(corner)/model.csv))
+NETLIST_CHECKS   = $(foreach mode,$(TIMING_MODES),$(foreach corner,$(CHECK_CORNERS),$(CHECK_DIR)/model_$(mode)_$(corner)/netlist.txt))
 
-.PHONY: handoff-views check-views check-views-lef check-views-readers check-views-model
+.PHONY: handoff-views check-views check-views-lef check-views-readers check-views-model check-views-netlist
 
 # The views, then their checks
 handoff: check-views
@@ -395,7 +400,7 @@ $(HANDOFF_OCC) &: sim/occ_sim.py sim/occ_tb.sv design.json $(RTL_FILES)
 # Hand-off checks
 # ----------------------------------------------------------------------------
 
-check-views: check-views-lef check-views-readers check-views-model
+check-views: check-views-lef check-views-readers check-views-model check-views-netlist
 
 # Abstract against the metal of the layout
 check-views-lef: $(HANDOFF_DIR)/iprx.lef $(HANDOFF_DIR)/iprx.gds
@@ -418,6 +423,12 @@ $(CHECK_DIR)/model_$(1)_$(2)/block.csv: $(FINAL_ODB) $(FINAL_SPEF) $(SDC_FILES) 
 	CHECK_VIEW=block CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_DIR=$$(@D) CHECK_SPEF=$(EXTRACT_DIR)/$(2).spef \
 	    CHECK_SDC=$(MODE_SDC_$(1)) $(OPENROAD_RUN) flow/check_views_model.tcl > $$(@D)/block.log 2>&1
 
+$(CHECK_DIR)/model_$(1)_$(2)/netlist.txt: $(CHECK_DIR)/model_$(1)_$(2)/block.csv $(HANDOFF_DIR)/iprx.v \
+        $(HANDOFF_DIR)/iprx_$(2).spef $(HANDOFF_DIR)/iprx_$(1).sdc flow/check_views_netlist.tcl
+	CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_DIR=$$(@D) CHECK_NETLIST=$(HANDOFF_DIR)/iprx.v \
+	    CHECK_SPEF=$(HANDOFF_DIR)/iprx_$(2).spef CHECK_SDC=$(HANDOFF_DIR)/iprx_$(1).sdc \
+	    $(STA) -exit -no_init -no_splash -threads $(THREADS) flow/check_views_netlist.tcl > $$(@D)/netlist.log 2>&1
+
 $(CHECK_DIR)/model_$(1)_$(2)/model.csv: $(CHECK_DIR)/model_$(1)_$(2)/block.csv $(HANDOFF_DIR)/iprx_$(1)_$(2).lib \
         flow/check_views_model.tcl flow/check_views_top.v
 	CHECK_VIEW=model CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_DIR=$$(@D) CHECK_LIB=$(HANDOFF_DIR)/iprx_$(1)_$(2).lib \
@@ -426,6 +437,11 @@ $(CHECK_DIR)/model_$(1)_$(2)/model.csv: $(CHECK_DIR)/model_$(1)_$(2)/block.csv $
 endef
 
 $(foreach mode,$(TIMING_MODES),$(foreach corner,$(CHECK_CORNERS),$(eval $(call check_model_rule,$(mode),$(corner)))))
+
+# The hand-off netlist, parasitics and resolved SDC in OpenSTA, against the
+# final database with the mode's own constraints
+check-views-netlist: $(NETLIST_CHECKS)
+	cat $(NETLIST_CHECKS) | tee $(CHECK_DIR)/netlist.txt
 
 check-views-model: $(MODEL_CHECKS) flow/check_views_model.py
 	$(PYTHON) flow/check_views_model.py --tolerance $(MODEL_TOLERANCE) \

@@ -37,9 +37,8 @@ set header [list \
     "   Every figure that involves the SRAM macros is an estimate: the macros" \
     "   have only a typical view (TT, 1.8 V, 25 C), which serves at every corner." \
     "" \
-    "   The arcs carry no on-chip variation derate. Clock-to-output arcs give" \
-    "   the latest arrival only, so hold at the partners' registers must be" \
-    "   timed on the netlist and parasitics. */" \
+    "   The arcs carry no on-chip variation derate. A cell derate at the top" \
+    "   level applies to the clock-to-output arcs, not to setup and hold. */" \
     ""]
 
 set source [open $model.tmp]
