@@ -321,7 +321,7 @@ MODEL_TOLERANCE  = 0.040
 
 MODEL_SDC_FILES  = $(patsubst constraints/%,$(MODEL_SDC_DIR)/%,$(wildcard constraints/*.sdc))
 HANDOFF_MODELS   = $(foreach mode,$(TIMING_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/iprx_$(mode)_$(corner).lib))
-HANDOFF_SDC      = $(foreach mode,$(TIMING_MODES),$(HANDOFF_DIR)/iprx_$(mode).sdc)
+HANDOFF_SDC      = $(foreach mode,$(TIMING_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/iprx_$(mode)_$(corner).sdc))
 HANDOFF_SPEF     = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/iprx_$(corner).spef)
 HANDOFF_OCC      = $(HANDOFF_DIR)/occ_results.csv $(HANDOFF_DIR)/occ_summary.txt
 HANDOFF_VIEWS    = $(HANDOFF_DIR)/iprx.gds $(HANDOFF_DIR)/iprx.lef $(HANDOFF_DIR)/iprx.v $(HANDOFF_DIR)/iprx_pg.v \
@@ -332,7 +332,7 @@ NETLIST_CHECKS   = $(foreach mode,$(TIMING_MODES),$(foreach corner,$(CHECK_CORNE
 .PHONY: handoff-views check-views check-views-lef check-views-readers check-views-model check-views-netlist
 
 # The views, then their checks
-handoff: check-views
+handoff: handoff-views check-views
 
 handoff-views: $(HANDOFF_VIEWS)
 
@@ -379,15 +379,16 @@ endef
 
 $(foreach mode,$(TIMING_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_model_rule,$(mode),$(corner)))))
 
-# $(1) mode
+# $(1) mode, $(2) corner
 define handoff_sdc_rule
-$(HANDOFF_DIR)/iprx_$(1).sdc: $(FINAL_ODB) $(FINAL_SPEF) $(SDC_FILES) $(SRAM_LIB) flow/handoff_sdc.tcl
+$(HANDOFF_DIR)/iprx_$(1)_$(2).sdc: $(FINAL_ODB) $(FINAL_SPEF) $(SDC_FILES) $(SRAM_LIB) flow/handoff_sdc.tcl
 	mkdir -p $$(@D) $(LOG_DIR)
-	HANDOFF_MODE=$(1) HANDOFF_SDC=$(MODE_SDC_$(1)) HANDOFF_SDC_OUT=$$@ HANDOFF_SPEF_DIR=$(EXTRACT_DIR) \
-	    $(OPENROAD_RUN) flow/handoff_sdc.tcl 2>&1 | tee $(LOG_DIR)/handoff_sdc_$(1).log
+	HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_SDC=$(MODE_SDC_$(1)) HANDOFF_SDC_OUT=$$@ \
+	    HANDOFF_SPEF=$(EXTRACT_DIR)/$(2).spef $(OPENROAD_RUN) flow/handoff_sdc.tcl 2>&1 \
+	    | tee $(LOG_DIR)/handoff_sdc_$(1)_$(2).log
 endef
 
-$(foreach mode,$(TIMING_MODES),$(eval $(call handoff_sdc_rule,$(mode))))
+$(foreach mode,$(TIMING_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc_rule,$(mode),$(corner)))))
 
 # OCC capture pulses per trigger phase, from the project's own simulation
 $(HANDOFF_OCC) &: sim/occ_sim.py sim/occ_tb.sv design.json $(RTL_FILES)
@@ -424,9 +425,9 @@ $(CHECK_DIR)/model_$(1)_$(2)/block.csv: $(FINAL_ODB) $(FINAL_SPEF) $(SDC_FILES) 
 	    CHECK_SDC=$(MODE_SDC_$(1)) $(OPENROAD_RUN) flow/check_views_model.tcl > $$(@D)/block.log 2>&1
 
 $(CHECK_DIR)/model_$(1)_$(2)/netlist.txt: $(CHECK_DIR)/model_$(1)_$(2)/block.csv $(HANDOFF_DIR)/iprx.v \
-        $(HANDOFF_DIR)/iprx_$(2).spef $(HANDOFF_DIR)/iprx_$(1).sdc flow/check_views_netlist.tcl
+        $(HANDOFF_DIR)/iprx_$(2).spef $(HANDOFF_DIR)/iprx_$(1)_$(2).sdc flow/check_views_netlist.tcl
 	CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_DIR=$$(@D) CHECK_NETLIST=$(HANDOFF_DIR)/iprx.v \
-	    CHECK_SPEF=$(HANDOFF_DIR)/iprx_$(2).spef CHECK_SDC=$(HANDOFF_DIR)/iprx_$(1).sdc \
+	    CHECK_SPEF=$(HANDOFF_DIR)/iprx_$(2).spef CHECK_SDC=$(HANDOFF_DIR)/iprx_$(1)_$(2).sdc \
 	    $(STA) -exit -no_init -no_splash -threads $(THREADS) flow/check_views_netlist.tcl > $$(@D)/netlist.log 2>&1
 
 $(CHECK_DIR)/model_$(1)_$(2)/model.csv: $(CHECK_DIR)/model_$(1)_$(2)/block.csv $(HANDOFF_DIR)/iprx_$(1)_$(2).lib \
