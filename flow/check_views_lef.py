@@ -24,7 +24,6 @@ def read_lef(path, dbu):
     obstructions = {}
     size = None
     pin = None
-    use = None
     in_obs = False
     layer = None
     with open(path) as handle:
@@ -36,8 +35,8 @@ def read_lef(path, dbu):
             if key == "SIZE":
                 size = (float(words[1]), float(words[3]))
             elif key == "PIN":
-                pin, use, layer = words[1], "SIGNAL", None
-                pins[pin] = {"use": use, "shapes": []}
+                pin, layer = words[1], None
+                pins[pin] = {"use": "SIGNAL", "shapes": []}
             elif key == "USE" and pin:
                 pins[pin]["use"] = words[1]
             elif key == "OBS":

@@ -13,7 +13,7 @@ set libs   [dict create ss $::env(SLOW_LIB) tt $::env(TYPICAL_LIB) ff $::env(FAS
 #   setup, hold  data delay from the port less the register's clock latency,
 #                plus the library setup or hold time
 #   c2o_max      latest arrival at the output after the launching clock edge
-#   c2o_min      earliest arrival, which the model does not carry
+#   c2o_min      earliest arrival, shown but not judged
 # Only plain register checks and output delays count. Paths under a
 # set_max_delay bound or from an unclocked start are left out.
 proc figures {stream label} {

@@ -134,6 +134,9 @@ def signal_pins(block, die, layer_edges):
     return pins
 
 
+# Every strap of a supply net on the top layer is a pin shape. The
+# database's own supply pins leave some straps out, and an abstract built
+# from them alone left that metal uncovered.
 def supply_pins(block):
     pins = []
     for bterm in block.getBTerms():
@@ -177,10 +180,9 @@ def write_lef(path, block, die, signals, supplies, obstructions, units):
              f"  SIZE {um(die[2] - die[0])} BY {um(die[3] - die[1])} ;",
              "  SYMMETRY X Y ;"]
 
-    directions = {"INPUT": "INPUT", "OUTPUT": "OUTPUT", "INOUT": "INOUT"}
     for bterm, shapes in sorted(signals, key=lambda pin: pin[0].getName()):
         lines += [f"  PIN {bterm.getName()}",
-                  f"    DIRECTION {directions[bterm.getIoType()]} ;",
+                  f"    DIRECTION {bterm.getIoType()} ;",
                   "    USE SIGNAL ;",
                   "    PORT"]
         for layer, shape, _ in shapes:
@@ -229,7 +231,9 @@ def main():
         signals = signal_pins(block, die, layer_edges)
         supplies = supply_pins(block)
 
-        # Pin keep-outs on each obstructed layer
+        # Each pin is cut out of its layer's obstruction with one spacing
+        # around it but on the outer side, so that a router can land on it
+        # from outside the outline
         holes = {layer: {} for layer in OBS_LAYERS}
         for bterm, shapes in signals:
             for layer, shape, edge in shapes:
