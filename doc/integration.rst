@@ -378,30 +378,45 @@ SRAM at 3 mW.
 ==================
 
 The following views are handed to chip integration. ``make handoff``
-writes them under build/iprx/handoff. None of them is kept in the
+writes them under build/iprx/handoff from the final database and then
+checks them (``make check-views``). None of them is kept in the
 repository.
 
-==========================  ====================================================
-View                        Contents
-==========================  ====================================================
-GDS                         the routed block, cells streamed from the PDK's GDS
-Abstract LEF                outline, signal pins on met2 and met3, the met5
-                            supply straps as supply pins, obstructions
-Liberty                     a timing model for each mode (func, shift, capture)
-                            at ss, tt and ff, each written from the routed
-                            parasitics of its own corner
-Netlist                     the final netlist with supply pins and without them
-SPEF                        extracted parasitics at ss, tt and ff
-SDC                         the constraints of each mode
-OCC simulation results      the pulse count and widths for each OCC and trigger
-                            phase, with a summary
-==========================  ====================================================
+======================================  ==============================================
+File                                    Contents
+======================================  ==============================================
+iprx.gds                                the routed block, cells streamed from the
+                                        PDK's GDS
+iprx.lef                                outline, signal pins on their edges and
+                                        layers, every met5 strap of VDD and VSS as a
+                                        supply pin, li1 to met4 obstructed over the
+                                        block except each signal pin and one spacing
+                                        around it
+pin_map.csv                             every pin with its edge, layer and position
+iprx_MODE_CORNER.lib                    a timing model for each mode (func, shift,
+                                        capture) at ss, tt and ff, each written in a
+                                        session of its own from the routed parasitics
+                                        of its corner
+iprx.v, iprx_pg.v                       the final netlist without and with supply pins
+iprx_CORNER.spef                        extracted parasitics at ss, tt and ff
+iprx_MODE_CORNER.sdc                    the constraints of each mode, with the port
+                                        budgets written out against the register that
+                                        carries the mean clock arrival at that corner
+occ_results.csv, occ_summary.txt        the pulse count and widths for each OCC and
+                                        trigger phase, with a summary
+======================================  ==============================================
 
-For the padded-strip layout ``make handoff`` wrote the abstract and the
-nine timing models only. The GDS, the netlist without supplies and the SPEF
-were written by the flow stages, the OCC results by the OCC simulation,
-and the SDC are the repository's mode constraints. The netlist with
-supplies was not written.
+The timing models are written from the mode constraints without driving
+cells and loads, at ideal port slews, and without the derates, which
+``write_timing_model`` does not carry. Against the derated block their
+setup and hold figures are up to 0.13 ns lower at the front-end inputs and
+0.31 ns at the ring inputs (capture, ss). The check against flat timing of
+the block allows 0.040 ns, because the ideal port slews put clock-to-output
+up to 0.030 ns early at ss. Each file's header states that the SRAM figures
+rest on the typical-only view.
+
+The chip's grid may use met5 between the block's straps. met4 is
+obstructed over the whole block.
 
 12. Open items
 ==============
