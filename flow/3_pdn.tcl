@@ -119,7 +119,53 @@ puts "pdn: met5 strap sets: $south_count in the south band, $north_count in the 
 add_pdn_connect -grid core -layers {met1 met4}
 add_pdn_connect -grid core -layers {met4 met5}
 
+# The SRAM pins on the macros' east and west edges are reached on met4. A
+# channel strap that ran 0.98 um from such an edge left the router no room
+# to step down from the pins, and 6 of its wires shorted to the strap. Each
+# strap is kept PIN_EDGE_KEEPOUT_UM clear of those edges over the macro row:
+# met4 obstructions along the edges, which pdngen cuts its straps around,
+# stand while the grid is built and are removed after it.
+set met4    [$tech findLayer met4]
+set keepout [um_to_dbu $::env(PIN_EDGE_KEEPOUT_UM)]
+set fences  {}
+foreach inst $srams {
+    set box [$inst getBBox]
+    foreach {x0 x1} [list [expr {[$box xMin] - $keepout}] [$box xMin] [$box xMax] [expr {[$box xMax] + $keepout}]] {
+        lappend fences [odb::dbObstruction_create $block $met4 $x0 [$box yMin] $x1 [$box yMax]]
+    }
+}
+
 pdngen
+
+foreach fence $fences {
+    odb::dbObstruction_destroy $fence
+}
+
+# No strap may stand within the keep-out beside a pin edge
+set near 0
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[$sbox isVia] || [$sbox getTechLayer] ne $met4} {
+                continue
+            }
+            foreach inst $srams {
+                set box [$inst getBBox]
+                if {[$sbox yMax] <= [$box yMin] || [$sbox yMin] >= [$box yMax]} {
+                    continue
+                }
+                if {([$sbox xMax] > [$box xMin] - $keepout && [$sbox xMin] < [$box xMin])
+                        || ([$sbox xMin] < [$box xMax] + $keepout && [$sbox xMax] > [$box xMax])} {
+                    puts "pdn: $net_name strap at x [expr {[$sbox xMin] / double($dbu)}] um lies within the keep-out of [$inst getName]"
+                    incr near
+                }
+            }
+        }
+    }
+}
+if {$near > 0} {
+    error "pdn: $near met4 straps beside the SRAM pin edges"
+}
 
 # ----------------------------------------------------------------------------
 # Bar straps

@@ -82,6 +82,8 @@ export CLOCK_ROOTS             =  rxclk u_occ_rx lclk u_occ_l cfg_clk u_cfg_clk_
 export RAIL_WIDTH_UM           =  0.48
 export M4_STRAP_WIDTH_UM       =  1.6
 export M4_STRAP_PITCH_UM       =  27.14
+# met4 straps stand this far from the SRAMs' east and west pin edges
+export PIN_EDGE_KEEPOUT_UM     =  2.5
 export M5_STRAP_WIDTH_UM       =  1.6
 export M5_STRAP_PITCH_UM       =  27.2
 
@@ -139,6 +141,8 @@ export DROUTE_END_ITER         =  14
 export MAX_WIRE_LENGTH_UM      =  650
 export ANTENNA_MARGIN          =  30
 export DIODE_CELL              =  sky130_fd_sc_hd__diode_2
-export ECO_ANTENNA_ROUNDS      =  1
+# Each ECO round routes again and can leave new antenna nets; the rounds
+# stop as soon as the check finds none
+export ECO_ANTENNA_ROUNDS      =  3
 export FILL_CELLS              =  sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
 export DECAP_CELLS             =  sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_12
