@@ -141,8 +141,8 @@ export DROUTE_END_ITER         =  14
 export MAX_WIRE_LENGTH_UM      =  650
 export ANTENNA_MARGIN          =  30
 export DIODE_CELL              =  sky130_fd_sc_hd__diode_2
-# Each ECO round routes again and can leave new antenna nets; the rounds
+# Each ECO round routes again (about 25 min) and can leave new antenna nets; the rounds
 # stop as soon as the check finds none
-export ECO_ANTENNA_ROUNDS      =  3
+export ECO_ANTENNA_ROUNDS      =  2
 export FILL_CELLS              =  sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
 export DECAP_CELLS             =  sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_12

@@ -1,0 +1,72 @@
+#!/usr/bin/env bash
+# ============================================================================
+# 6_2_eco.sh    Antenna ECO rounds on the routed database
+# ============================================================================
+#
+# Each round counts the antenna nets of the routed database and, where there
+# are any, repairs them (6_2_repair.tcl) and routes the touched nets again
+# (6_2_droute.tcl), each step in a process of its own. Where the router stops
+# on a pin without an access point (DRT-1231), the wires around that pin are
+# taken up (6_2_unblock.tcl) and the router step runs again, up to four
+# times; a round whose router still stops is abandoned, and the database it
+# started from stands. The rounds stop when the count is zero or after
+# ECO_ANTENNA_ROUNDS; the last count is reported and what is left goes to
+# sign-off. Any other failure of a step stops the stage.
+set -euo pipefail
+: "${OPENROAD_RUN:?}" "${BUILD_DIR:?}" "${ROUTE_ODB:?}" "${ECO_ODB:?}" "${ECO_ANTENNA_ROUNDS:?}"
+
+work=$BUILD_DIR/eco
+rm -rf "$work"
+mkdir -p "$work" "$BUILD_DIR/reports"
+
+current=$ROUTE_ODB
+round=0
+abandoned=0
+while :; do
+    repair=1
+    [ "$round" -lt "$ECO_ANTENNA_ROUNDS" ] || repair=0
+    ECO_IN=$current ECO_OUT=$work/repaired_$round.odb ECO_ROUND=$round ECO_REPAIR=$repair \
+        ECO_COUNT=$work/antenna_$round.count $OPENROAD_RUN flow/6_2_repair.tcl
+    count=$(cat "$work/antenna_$round.count")
+    if ! [[ $count =~ ^[0-9]+$ ]]; then
+        echo "eco: unreadable antenna count '$count' in round $round" >&2
+        exit 1
+    fi
+    if [ "$count" -eq 0 ] || [ "$repair" -eq 0 ]; then
+        break
+    fi
+    attempt=0
+    while :; do
+        log=$work/droute_${round}_$attempt.log
+        if ECO_IN=$work/repaired_$round.odb ECO_OUT=$work/routed_$round.odb \
+                ECO_DRC_REPORT=$BUILD_DIR/reports/6_2_eco_drc_$round.rpt \
+                $OPENROAD_RUN flow/6_2_droute.tcl 2>&1 | tee "$log"; then
+            break
+        fi
+        pins=$(grep -o 'DRT-1231\] Pin [^ ]* does not have access point' "$log" \
+               | awk '{print $3}' | sort -u | tr '\n' ' ')
+        if [ -z "$pins" ]; then
+            echo "eco: the router failed in round $round without DRT-1231, see $log" >&2
+            exit 1
+        fi
+        attempt=$((attempt + 1))
+        if [ "$attempt" -ge 4 ]; then
+            abandoned=1
+            break
+        fi
+        echo "eco: attempt $attempt of round $round, no access point at: $pins"
+        ECO_IN=$work/repaired_$round.odb ECO_OUT=$work/repaired_$round.odb ECO_PINS="$pins" \
+            $OPENROAD_RUN flow/6_2_unblock.tcl
+    done
+    if [ "$abandoned" -eq 1 ]; then
+        echo "eco: round $round abandoned, the router still stops after $attempt attempts;" \
+             "the database that round started from stands, with $count antenna nets"
+        break
+    fi
+    current=$work/routed_$round.odb
+    round=$((round + 1))
+done
+
+echo "eco: $round antenna rounds, $count antenna nets left"
+cp "$current" "$ECO_ODB.tmp"
+mv "$ECO_ODB.tmp" "$ECO_ODB"

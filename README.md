@@ -93,13 +93,13 @@ is redone when the content of its inputs or settings changes.
 |---|---|---|
 | 1 | flow/1_synth.tcl | hierarchical synthesis, clock gates, scan ports |
 | 2 | flow/2_floorplan.tcl | outline, macro row, channels, pins, taps, scan flops |
-| 3 | flow/3_pdn.tcl | rails, met4 and met5 straps, macro bar straps |
+| 3 | flow/3_pdn.tcl | rails, met4 and met5 straps (kept clear of the SRAM pin edges), macro bar straps |
 | 4.1 | flow/4_1_gplace.tcl | global placement, north strip, scan stitching, port buffers, electrical repair |
 | 4.2 | flow/4_2_place.tcl | legalisation |
 | 5.1 | flow/5_cts.tcl | clock trunks, hubs and leaves, repair after the tree |
 | 5.2 | flow/5_2_hold.tcl | hold repair under the shift-mode constraints |
 | 6.1 | flow/6_route.tcl | global route, timing and antenna repair, fill, detailed route |
-| 6.2 | flow/6_2_eco.tcl | antenna repair on the routed wires and rerouting of the touched nets |
+| 6.2 | flow/6_2_eco.sh with 6_2_repair.tcl, 6_2_droute.tcl, 6_2_unblock.tcl | antenna rounds on the routed wires, each step in a process of its own: repair, reroute of the touched nets, and where the router finds a pin without access, its neighbours' wires taken up |
 | 6.3 | flow/macro_pin_patch.py | patch metal at the router's landings on the SRAM pins |
 | 7 | flow/7_finish.tcl, flow/stream_gds.py | supplies, router check, DEF, netlist, GDS |
 
