@@ -174,6 +174,12 @@ proc is_port_register {iterm} {
 # ----------------------------------------------------------------------------
 
 set die_middle [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2.0 / $dbu}]
+set srams {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::env(SRAM_MASTER)} {
+        lappend srams $inst
+    }
+}
 set trunk_nets {}
 set trunks       {}
 set drivers      {}
@@ -286,6 +292,30 @@ foreach root {u_occ_rx u_occ_l u_cfg_clk_mux} {
         set trunk_x   [expr {$root_x + 12 * ($hub - ([llength $hubs] - 1) / 2.0)}]
         set trunk_net [clock_buffer ${root}_trunk_$hub $buffer_16 $trunk_x $drive_y $root_net]
         lappend trunk_nets $trunk_net
+
+        # A trunk buffer drives its wire and the hub's drivers to within the
+        # slew limit up to TRUNK_REPEAT_UM: the routed rxclk and lclk trunks
+        # of up to 2,100 um met it, and cfg_clk's of 2,630 and 2,900 um, with
+        # five clkbuf_16 each, reached 0.80 ns at ss. Longer trunks get
+        # repeaters spaced evenly between the trunk buffer and the hub.
+        set length  [expr {abs($hub_x - $trunk_x) + abs($hub_y - $drive_y)}]
+        set repeats [expr {int(ceil($length / $::env(TRUNK_REPEAT_UM))) - 1}]
+        for {set k 1} {$k <= $repeats} {incr k} {
+            set share [expr {double($k) / ($repeats + 1)}]
+            set x     [expr {$trunk_x + $share * ($hub_x - $trunk_x)}]
+            set y     [expr {$drive_y + $share * ($hub_y - $drive_y)}]
+            foreach sram $srams {
+                set box [$sram getBBox]
+                if {$x * $dbu > [$box xMin] && $x * $dbu < [$box xMax] && $y * $dbu > [$box yMin] && $y * $dbu < [$box yMax]} {
+                    error "trunk: repeater $k of ${root}_trunk_$hub would lie on [$sram getName]"
+                }
+            }
+            set trunk_net [clock_buffer ${root}_trunk_${hub}_repeat_$k $buffer_16 $x $y $trunk_net]
+            lappend trunk_nets $trunk_net
+        }
+        if {$repeats > 0} {
+            puts "trunk: ${root}_trunk_$hub [format %.0f $length] um to its hub, $repeats repeaters"
+        }
 
         set slot 0
         foreach head $region {

@@ -110,6 +110,9 @@ export CTS_ROOT_BUFFER         =  sky130_fd_sc_hd__clkbuf_16
 export RXCLK_INSERTION_NS      =  3.0
 export LCLK_INSERTION_NS       =  3.5
 export CLOCK_SKEW_NS           =  0.6
+# Longest trunk wire that one clkbuf_16 drives, with its hub's drivers, to
+# within the slew limit at ss (flow/5_cts.tcl)
+export TRUNK_REPEAT_UM         =  2200
 # Latest leaf of each fast clock at placement estimates. These read about
 # 10% over the extracted arrivals of the tree, but not of the root delay
 # chain, whose wires are short, so the routed trees come to about 2.9 and
