@@ -359,12 +359,14 @@ estimate_parasitics -placement
 # Padding
 # ----------------------------------------------------------------------------
 
-# The latest arrival at the leaves and gate copies behind a buffer
+# The latest arrival at the leaves and gate copies behind a buffer, through
+# trunk repeaters and hub drivers
 proc latest_behind {buffer} {
     set latest 0.0
     foreach load [get_pins -of_objects [get_nets ${buffer}_clock] -filter "direction == input"] {
         set inst [get_cells -of_objects $load]
-        if {[string match *_hub_*_drive_* [get_full_name $inst]]} {
+        set name [get_full_name $inst]
+        if {[string match *_hub_*_drive_* $name] || [string match *_trunk_*_repeat_* $name]} {
             set arrival [latest_behind [get_full_name $inst]]
         } else {
             set output  [get_pins -of_objects $inst -filter "direction == output"]
@@ -451,11 +453,13 @@ proc pad_input {name master offset} {
     incr ::pad_count
 }
 
-# A clkbuf_1 ahead of a branch driver adds about 0.25 ns. Branches more
-# than half of that early get one, so the port branches end within about
-# 0.15 ns of the mark.
+# A clkbuf_1 ahead of a branch driver adds about 0.25 ns. Only branches at
+# least that early get one, so that no port branch passes the mark: at a
+# step of 0.15 ns the port registers ended up to 0.10 ns past the other
+# sinks, and lclk's routed skew came to 0.617 ns. The hold that the port
+# registers give up below the mark is padded on their data paths.
 set port_cell sky130_fd_sc_hd__clkbuf_1
-set port_step 0.15
+set port_step 0.25
 # The mark is the latest of the other branches, taken once, since padded
 # port branches that pass it would otherwise raise it round by round.
 set marks [dict create]

@@ -124,6 +124,9 @@ export LCLK_TREE_TARGET_NS     =  3.58
 export PARTNER_FE_TREE_NS      =  3.0
 export PARTNER_LATCH_TREE_NS   =  3.5
 export PARTNER_FAST_SHARE      =  0.40
+# Extra hold that the flow asks at the port outputs against the partners'
+# trees, above the check's own 0.05 ns (flow/iprx_flow.sdc)
+export PORT_HOLD_MARGIN_NS     =  0.20
 export HOLD_SDC                =  $(SHIFT_SDC)
 export HOLD_MARGIN_NS          =  0.10
 
