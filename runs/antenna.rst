@@ -1,0 +1,73 @@
+.. ===========================================================================
+.. antenna.rst    Antenna nets and the ECO router
+.. ===========================================================================
+
+=========================
+Antenna and the ECO stage
+=========================
+
+1. Tool lines before
+====================
+
+Run record "Padded north strip", after one ECO round:
+
+.. code-block:: text
+
+   fail nets: 6 nets over the antenna ratio (worst 876 against 400,
+        net1576 on met2 to u_bridge_l_cfg/_194_/C)
+
+A second ECO round had stalled the router.
+
+2. Causes
+=========
+
+* The repair after global routing sees only the guides. The router reaches
+  the SRAM inputs on met4 along the channels, which the guides do not
+  show, and half of the routed misses were on those pins.
+* The SRAM LEF has no antenna gate area, so nothing protected the macro
+  inputs until the run-time LEF gave each input 0.06 um2 (commit before
+  this round).
+* The ECO round's router stopped with DRT-1231 on a pin whose access was
+  taken by wires left in place.
+
+3. Fixes, in the order tried
+============================
+
+1. Repair on global route with a ratio margin of 30 and five iterations
+   (flow/6_route.tcl). In closure run 1 it went from 409 violations to 0:
+
+   .. code-block:: text
+
+      [INFO GRT-0012] Found 409 antenna violations.
+      [INFO GRT-0302] Inserted 190 jumpers for 180 nets.
+      [INFO GRT-0015] Inserted 583 diodes.
+      [INFO GRT-0012] Found 17 antenna violations.
+      [INFO GRT-0015] Inserted 33 diodes.
+      [INFO GRT-0015] Inserted 3 diodes.
+      [INFO GRT-0012] Found 0 antenna violations.
+
+2. A diode on every SRAM non-clock input net, 3 um outside the pin edge,
+   before that repair (440 diodes, commit be98194). On the trial route of
+   that commit the nets over the ratio after detailed routing fell from 96
+   to 36. Closure run 1 had 41 (43 pins) after detailed routing.
+3. ECO rounds on the routed database. In closure run 1 the first round put
+   81 diodes, rerouted 920 nets, and its router stopped:
+
+   .. code-block:: text
+
+      [ERROR DRT-1231] Pin u_bridge_rx_cfg/u_armed_sync/stage1_reg/RESET_B does not have access point
+      eco: router stopped on 1 pins, 34 nets around them rerouted
+
+   The stage then called the router again in the same session. The router
+   keeps the design it read at its first call, and routed on that stale
+   copy: its last iteration read 2,018 markers where routing had left 161,
+   and sign-off found 22 antenna nets (worst 1,356 against 400, net280 on
+   met3 at output280/A).
+
+   A test of the next version on the same database, each router call in a
+   fresh process, reached the router again and stopped on a second pin of
+   the same reset net (u_bridge_rx_cfg/dst_data[31]_reg/RESET_B). Since
+   commit 7ab98b1 the stage (flow/6_2_eco.sh) runs the repair, the router
+   and the clean-up as separate processes, takes up the wires around every
+   cell of a failing pin's net, and gives a round up after four attempts,
+   keeping the database it started from. It runs two rounds at most.

@@ -1,0 +1,68 @@
+.. ===========================================================================
+.. slew.rst    Slew on the routed wires
+.. ===========================================================================
+
+=====
+Slew
+=====
+
+1. Tool lines before
+====================
+
+Run record "Padded north strip", sign-off electrical check:
+
+.. code-block:: text
+
+   fail slew/func/ss_100C_1v60: up to 60 pins over; worst u_bridge_l_cfg/_152_/C
+        and the antenna diode on its net at 1.224 ns (at most 0.75)
+
+2. Cause
+========
+
+The long routed wires were not seen at placement. The worst nets crossed
+the die: u_fill drives u_bridge_l_cfg from the north strip (y about
+1,142 um) to the bridge at y about 431 um, 700 um of wire from one
+sdfrtp_4, and the scan-enable nets run as far.
+
+3. Fix
+======
+
+The routing stage (flow/6_route.tcl, commit be98194) repairs design rules
+on global-route parasitics inside an incremental global route, before the
+diodes and detailed routing, with a wire-length limit of 650 um: a buf_4
+drives about 650 um of average met1 to met4 wire to 0.6 ns at ss, the
+limit less the repair's 20% margin. On the trial global route this took
+the slew misses from 162 to 34, those left being clock trunk nets and two
+SRAM data inputs.
+
+4. Closure run 1 (commit f3a5dab)
+=================================
+
+.. code-block:: text
+
+   [INFO RSZ-0034] Found 371 slew violations.
+   [INFO RSZ-0036] Found 14 capacitance violations.
+   [INFO RSZ-0037] Found 369 long wires.
+   [INFO RSZ-0039] Resized 283 instances.
+   [INFO RSZ-0038] Inserted 462 buffers in 447 nets.
+
+At sign-off 6 pins remained over, in every mode at ss, all on one clock
+net:
+
+.. code-block:: text
+
+   fail slew/func/ss_100C_1v60: 6 pins over; worst u_cfg_clk_mux_hub_0_drive_0/A
+        0.7993 ns (at most 0.75), u_cfg_clk_mux_hub_0_drive_1/A 0.7992 ns
+
+The net is cfg_clk's trunk from its trunk buffer beside the clock mux (x
+2,836, y 40 um) to its hub 0 at (200, 303) um: 2,900 um of wire and five
+clkbuf_16 inputs on one clkbuf_16. Repair leaves clock nets alone. The
+rxclk and lclk trunks, up to 2,100 um with up to eight drivers, stayed
+within the limit.
+
+Since commit 110a798 a trunk longer than 2,200 um gets clkbuf_16
+repeaters spaced evenly between the trunk buffer and its hub (cfg_clk's
+trunks 0 and 1, of 2,897 and 2,628 um, one each). A first version let the
+balancing read the repeater as a leaf, and cfg_clk's estimated skew rose to
+1.33 ns; commit 94bdf9c follows the repeaters, and the estimate came back
+to 0.41 ns.
