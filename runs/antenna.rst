@@ -71,3 +71,12 @@ A second ECO round had stalled the router.
    and the clean-up as separate processes, takes up the wires around every
    cell of a failing pin's net, and gives a round up after four attempts,
    keeping the database it started from. It runs two rounds at most.
+
+   A test of that stage with one round on closure run 1's routed
+   database: the router stopped once, on the same pin; the clean-up took up
+   688 nets around the 38 cells of that pin's reset net; the second
+   attempt read 5,640 markers at its first iteration, against 24,886 in
+   the same-session retry, since the wires left in place were kept, and
+   ended at 161 markers after 14 iterations, as routing had. The round
+   took the antenna nets from 41 to 3 (u_fill/middle_last, net1085,
+   net4678).
