@@ -80,3 +80,27 @@ A second ECO round had stalled the router.
    ended at 161 markers after 14 iterations, as routing had. The round
    took the antenna nets from 41 to 3 (u_fill/middle_last, net1085,
    net4678).
+
+4. Closure run 2 (commit 94bdf9c)
+=================================
+
+.. code-block:: text
+
+   [INFO GRT-0012] Found 432 antenna violations.
+   [INFO GRT-0012] Found 0 antenna violations.      (after four repair iterations)
+   [INFO ANT-0002] Found 39 net violations.          (after detailed routing)
+   eco: round 0 finds 39 antenna nets
+   eco: 73 cells added or moved
+   eco: 1066 nets rerouted in round 0
+   eco: round 1 finds 5 antenna nets
+   eco: 10 cells added or moved
+   eco: 142 nets rerouted in round 1
+   eco: round 2 finds 2 antenna nets
+   eco: 2 antenna rounds, 2 antenna nets left
+
+The router did not stop on a pin in either round. Sign-off found the same
+2 nets: net1096 on met3 at u_bridge_cfg_rx/dst_data[10]_reg/SCD (1,277
+against 400) and u_fill/net4550 on met1 at u_fill/_1127_/B (513). The
+class has had the three fixes above and stays open in signoff/pending
+with that figure; a third ECO round (about 10 min) was left out of this
+run to keep it within the session.

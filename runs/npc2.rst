@@ -36,3 +36,6 @@ stage, so no repair puts it back. No and2_0 is left in the netlist.
 Closure run 1 (commit f3a5dab): no npc.2 marker. The sign-off command
 reported that nothing failed under the pending row, which has been
 removed.
+
+Closure run 2 (commit 94bdf9c): no npc.2 marker either; the DRC check
+passed every rule.

@@ -90,3 +90,47 @@ came to 0.617 ns against 0.6, with the port registers up to 0.16 ns past
 the other sinks, and the flow's last hold repair, on global-route
 parasitics, had read +0.102 ns at the fill outputs where extraction read
 -0.042 ns.
+
+5. Closure run 2 (commit 94bdf9c)
+=================================
+
+Tree at placement estimates: 4 port branches padded instead of 10, the
+rest as in run 1. Routed arrivals at ss:
+
+====================================  =====  ==================  ======
+Group                                 Sinks  Range (ns)          Mean
+====================================  =====  ==================  ======
+fill_data registers (lclk)            256    2.757 to 3.186      3.035
+other lclk sinks                      411    2.696 to 3.115      2.914
+fe capture registers (rxclk)          192    2.546 to 2.652      2.582
+fe launch registers (rxclk)           120    2.531 to 2.786      2.662
+other rxclk sinks                     3139   2.345 to 2.748      2.533
+====================================  =====  ==================  ======
+
+.. code-block:: text
+
+   clock_report: pass rxclk     3451 sinks  insertion  2.786 ns (limit 3.0)  skew  0.442 ns (limit 0.6)
+   clock_report: pass lclk       667 sinks  insertion  3.186 ns (limit 3.5)  skew  0.490 ns (limit 0.6)
+   slow  fe inputs    setup   224 paths  worst   5.334 ns  0 violated
+   slow  fe outputs   setup   120 paths  worst   3.572 ns  0 violated
+   slow  fill outputs setup   257 paths  worst   1.537 ns  0 violated
+   fast  fe inputs    hold    224 paths  worst   1.276 ns  0 violated
+   fast  fe outputs   hold    120 paths  worst   0.161 ns  0 violated
+   fast  fill outputs hold    257 paths  worst   0.158 ns  0 violated
+   port_external: PASS
+
+Before and after per port group, worst slack in ns:
+
+============  ==========================  ====================  ====================
+Ports         Padded north strip (0.6)    Closure run 1         Closure run 2
+============  ==========================  ====================  ====================
+fe inputs     +5.153 / +1.918             +5.338 / +1.289       +5.334 / +1.276
+fe outputs    +4.758 / -0.646             +4.570 / -0.018       +3.572 / +0.161
+fill outputs  +4.130 / -1.284             +2.526 / -0.042       +1.537 / +0.158
+============  ==========================  ====================  ====================
+
+(setup at ss / hold at ff; the first column took 0.6 of the partners'
+trees at ff, the others 0.40.) The rxclk port registers arrive 0.2 to
+0.45 ns under 3.0 ns and the fill registers 0.3 to 0.75 ns under 3.5 ns:
+the tree is limited by its other sinks and the insertion limits, and the
+data paths carry the rest.

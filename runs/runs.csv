@@ -34,3 +34,4 @@ global route with buffered channels (trial),6_route,1.620,0.000,-0.282,0,,,
 routed layout with buffered channels and ECO (make signoff in a clean clone),7_final,2.673,0.000,0.053,0,13,375740,
 routed layout with the padded north strip (make signoff),7_final,2.707,0.000,0.042,0,7,,
 closure run 1 (make signoff in a clean clone of f3a5dab),7_final,2.015,0.000,0.035,0,6,391262,41432
+closure run 2 (make signoff in a clean clone of 94bdf9c),7_final,0.983,0.000,0.095,0,0,394795,41796

@@ -66,3 +66,25 @@ trunks 0 and 1, of 2,897 and 2,628 um, one each). A first version let the
 balancing read the repeater as a leaf, and cfg_clk's estimated skew rose to
 1.33 ns; commit 94bdf9c follows the repeaters, and the estimate came back
 to 0.41 ns.
+
+5. Closure run 2 (commit 94bdf9c)
+=================================
+
+No clock pin is over the limit: cfg_clk's trunks carry their repeaters.
+8 pins at ss (1 at tt) remain, on two data nets:
+
+.. code-block:: text
+
+   u_store/g_bank[1].u_sram/u_macro/din0[1]   0.750   1.131   (VIOLATED)
+   ANTENNA_215 to ANTENNA_219, sram_diode_56  0.750   0.848   (VIOLATED)
+   u_bridge_l_cfg/_197_/C                     0.750   0.805   (VIOLATED)
+
+The first net is driven by a buf_12 south of bank 1 at (746, 620) um, and
+its pin is on bank 1's west edge at y = 738 um. The router took it east
+along the macro's south edge, up the channel east of bank 1, west across
+the north strip and down the channel west of it, about 1.5 mm, partly on
+met1; the antenna repair put five diodes on it. The second is the old
+crossing from the north strip to u_bridge_l_cfg. Both stay open in
+signoff/pending. A repair on the routed wires (repair_design on
+extracted parasitics in the ECO stage, now that its router runs in a
+process of its own) is the next step; it has not been run.

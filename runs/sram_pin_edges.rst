@@ -71,3 +71,11 @@ feed its rows.
 A development run of that commit, stopped after routing, ended detailed
 routing with 149 markers: 89 NS Metal, which the patch stage mends, and 60
 on the strips. None was with VDD or at bank 6.
+
+5. Closure run 2 (commit 94bdf9c)
+=================================
+
+Detailed routing left 137 markers, 83 NS Metal and 54 on the strips, none
+with VDD. At sign-off every routing rule passed, with no short (the
+pending row of the old overlaps found nothing and was removed), the
+KLayout deck found no marker, and LVS passed 10 of 10.
