@@ -22,9 +22,14 @@ Port, register and packet formats are given in *IPRX receiver core:
 interface*, and the design in *IPRX receiver core: specification*.
 
 Layout figures in these notes come from the routed layout of run record
-"Padded north strip" (flow of commit a9afb27 through routing, 2d756b9
-after it), called the padded-strip layout below. Every figure that involves
-the SRAMs is an estimate (section 10).
+"Closure run 2" (make signoff in a clean clone of commit 94bdf9c), called
+the closure layout below, where a section says so. Pins, scan chains and
+supply straps are given from the routed layout of run record "Padded north
+strip", called the padded-strip layout. In the closure layout the scan_in
+and scan_out positions, the chains' domains and lengths and the 25 supply
+pin straps of each net (VDD from y = 38.08 to 1,177.85 um, VSS from 24.48
+to 1,164.25 um) were read from its database and are the same. Every
+figure that involves the SRAMs is an estimate (section 10).
 
 2. Pins
 =======
@@ -129,23 +134,24 @@ partner's own figures.
 Each clock tree is built by the flow in four clkbuf_16 levels below its OCC
 or clock mux, and insertion delay counts from the clock pin to every
 register and SRAM clock pin. The following table gives the trees of the
-padded-strip layout at ss on extracted parasitics, with the arrival at the
-port registers.
+closure layout at ss on extracted parasitics (flow/clock_report.tcl), with
+the arrival at the port registers.
 
 ========  =====  =========  ========  ===============================  ===============
 Clock     Sinks  Insertion  Skew      Port registers                   Limits
 ========  =====  =========  ========  ===============================  ===============
-rxclk     3,451  2.723 ns   0.440 ns  fe inputs 2.337 to 2.519 ns,     3.0 / 0.6 ns
-                                      fe outputs 2.388 to 2.613 ns
-lclk      667    2.553 ns   0.445 ns  fill outputs 2.135 to 2.553 ns   3.5 / 0.6 ns
-cfg_clk   382    2.485 ns   0.331 ns  none                             none / 0.6 ns
+rxclk     3,451  2.786 ns   0.442 ns  fe inputs 2.546 to 2.652 ns,     3.0 / 0.6 ns
+                                      fe outputs 2.531 to 2.786 ns
+lclk      667    3.186 ns   0.490 ns  fill outputs 2.757 to 3.186 ns   3.5 / 0.6 ns
+cfg_clk   382    2.730 ns   0.375 ns  none                             none / 0.6 ns
 ========  =====  =========  ========  ===============================  ===============
 
-The trees are being rebuilt so that the port registers launch with the
-partners' trees. The rxclk port registers are to arrive at about 2.8 to
-3.0 ns and the fill registers at about 3.3 to 3.5 ns at ss, with every other
-sink of the same clock within 0.6 ns below them. The figures in the table
-belong to the padded-strip layout and will change with the new trees.
+The port registers are brought up to the other sinks of their clock, and
+each fast clock is delayed as a whole as far as its insertion limit
+allows. They still arrive 0.2 to 0.5 ns (rxclk) and 0.3 to 0.75 ns (lclk)
+before the partners' trees of section 3.2; the flow pads the data paths of
+the fe and fill outputs for the hold that this costs at ff, so hold at
+the partners holds as long as their trees are as assumed.
 
 4. Port timing
 ==============
@@ -169,18 +175,17 @@ ring_data_out, ring_frame_out (out)
 =====================================  ========  ==============================  ==========================
 
 The port check also times the front-end and fill ports against the
-partners' trees of section 3.2, setup at ss and hold at ff. A block tree
-that arrives earlier than its partner's costs hold at the fe and fill
-outputs and setup at the fe inputs. The padded-strip layout gave the
-following worst slacks. Its check still took 0.6 of the partners' trees
-at ff, the share used before the derivation of 0.40.
+partners' trees of section 3.2, setup at ss and hold at ff, with 0.40 of
+those trees at ff. A block tree that arrives earlier than its partner's
+costs hold at the fe and fill outputs and setup at the fe inputs. The
+closure layout gave the following worst slacks; every port passed.
 
 ============  ===========  ============================================
 Ports         Setup, ss    Hold, ff
 ============  ===========  ============================================
-fe inputs     +5.153 ns    +1.918 ns
-fe outputs    +4.758 ns    -0.646 ns (fe_pi_code[12], 120 ports missed)
-fill outputs  +4.130 ns    -1.284 ns (fill_data[240], 257 ports missed)
+fe inputs     +5.334 ns    +1.276 ns
+fe outputs    +3.572 ns    +0.161 ns (fe_thresh[47])
+fill outputs  +1.537 ns    +0.158 ns (fill_data[235])
 ============  ===========  ============================================
 
 5. Fill bus outside the block
@@ -273,8 +278,7 @@ to the following rules.
 
 The OCC simulation checks each OCC at 200 phases of the scan_en fall over
 one fast-clock period, and every phase gives two full pulses and no runt
-(402 checks passed in the sign-off run of run record "Padded north
-strip").
+(402 checks passed in the make signoff of run record "Closure run 2").
 
 7.3 Scan chains
 ---------------
@@ -307,8 +311,8 @@ Chain  Domain   Flops  scan_in x (um)     scan_out x (um)
 15     lclk     330    3,277.27           3,279.11
 =====  =======  =====  =================  ==================
 
-The scan shift simulation of the padded-strip netlist passed all 16
-chains, and shift timing met at every corner (worst hold +0.075 ns at ff).
+The scan shift simulation of the closure layout's netlist passed all 16
+chains, and shift timing met at every corner (worst hold +0.095 ns at ff).
 
 8. Power
 ========
@@ -334,10 +338,12 @@ met5.
 
 The specification limits static IR drop to 3% of the supply per rail, and
 the limit is shared with the chip's grid. The block's own static drop is
-3.96 mV (0.22% of 1.8 V) from ideal supplies at its met5 pins, an estimate
-that takes each SRAM at 3 mW. The chip's grid may therefore drop at most
-2.78% (50 mV) per rail up to the block's straps. The sign-off power of the
-padded-strip layout is 94.5 mW, also an estimate.
+3.97 mV (0.22% of 1.8 V) from ideal supplies at its met5 pins in the
+closure layout, an estimate that takes each SRAM at 3 mW. The chip's grid
+may therefore drop at most 2.78% (50 mV) per rail up to the block's
+straps. The sign-off power of the closure layout is 96.5 mW, also an
+estimate. Inside the macro row the block's met4 straps stand at least
+2.5 um from every SRAM pin edge.
 
 9. Keep-outs
 ============
@@ -421,25 +427,19 @@ obstructed over the whole block.
 12. Open items
 ==============
 
-The block is not signed off. The following items are open on the
-padded-strip layout.
+The block is not signed off. The following items are open on the closure
+layout (run record "Closure run 2"); they stand in signoff/pending.
 
-* The router leaves 7 markers on met4 where a jog beside an SRAM pin
-  overlaps the macro's abstract obstruction by 0.05 x 0.04 um. The macro's
-  layout has no met4 there.
-* 6 nets exceed the antenna ratio after the ECO round (worst 876 against
-  400).
-* 60 pins have a slew over 0.75 ns at ss (worst 1.224 ns).
-* DRC finds one npc.2 marker, where a decap_12 from fill placement abuts an
-  and2_0.
-* Hold at ff against the partners' trees fails at the fe and fill outputs
-  (section 4). The trees are being rebuilt for it (section 3.3), and the
-  check is to take 0.40 of the partners' trees at ff.
-* The clock insertion, skew and port register figures of section 3.3 will
-  change with the new trees.
-* ``make handoff`` does not yet write every view of section 11. The mode
-  constraints call a procedure of the sign-off installation to find the
-  mean clock arrival, so the handed-off SDC must be written out without it.
-  The abstract of the padded-strip layout obstructs every layer up to met5
-  over the block.
+* 2 nets exceed the antenna ratio after two ECO rounds: net1096 on met3
+  at u_bridge_cfg_rx/dst_data[10]_reg/SCD (1,277 against 400) and
+  u_fill/net4550 on met1 (513).
+* 8 pins exceed the 0.75 ns slew limit at ss, and one at tt, on two nets:
+  the data input din0[1] of bank 1's SRAM (1.131 ns), whose wire the router
+  took about 1.5 mm round the macro, with the diodes on that net, and one
+  pin in u_bridge_l_cfg (0.805 ns).
+* The sign-off record of the closure layout was renewed after its run,
+  and no clean make signoff of the commit that carries it has been made.
+  Release 1.0 is not made.
+* The timing models carry no derates and assume ideal port slews
+  (section 11).
 * Every SRAM figure rests on the typical-only view (section 10).

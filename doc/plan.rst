@@ -764,16 +764,30 @@ cells that level the near hubs, 0.2 to 0.31 ns each, set the insertion
 delay. A stage of the four levels takes 0.31 to 0.52 ns on rxclk, and the
 pin, port buffer and OCC mux together 0.61 ns.
 
-The port registers launch with the partners' trees. The rxclk port
-registers, which are the front-end pin registers and the registers that
-drive fe_pi_code, fe_thresh and fe_gain, arrive at or just under 3.0 ns at
-ss. The registers that drive fill_data and fill_strobe arrive at or just
-under 3.5 ns. Every other sink of the same clock lies within the 0.6 ns skew
-limit below them. A port register that arrives earlier than its partner's
-tree costs hold at the fe and fill outputs by the difference at ff. In the
-layout of run record "Padded north strip" the rxclk port registers arrived
-at 2.34 to 2.61 ns and the fill registers at 2.14 to 2.55 ns at ss, and
-hold at ff against the partners' trees failed at the fe and fill outputs.
+The port registers are brought up to the other sinks of their clock, the
+whole clock is then delayed as far as its insertion limit allows, and the
+hold that remains against the partners' trees is padded on the data paths.
+The port registers, which are the front-end pin registers, the registers
+that drive fe_pi_code, fe_thresh and fe_gain, and those that drive
+fill_data and fill_strobe, get leaves and branches of their own. A port
+branch whose latest leaf lies a whole clkbuf_1 step (0.25 ns) or more
+ahead of the latest other branch of its clock gets a clkbuf_1 ahead of its
+driver, so that no port register passes the other sinks. A chain of
+clkbuf_8 ahead of the root buffer then delays the whole clock until its
+latest leaf, at placement estimates, comes within a stage of 3.18 ns for
+rxclk and 3.58 ns for lclk. The estimates read about 10% over the routed
+arrivals, so the routed trees stay under 3.0 and 3.5 ns. A port register
+that arrives earlier than its partner's tree costs hold at the fe and fill
+outputs by the difference at ff. The flow's constraints add virtual clocks
+at the partners' fast-corner trees with minimum output delays alone, so
+every hold repair pads those outputs, and ask 0.20 ns more than the port
+check, for the drift between global-route and extracted parasitics. A
+trunk wire longer than 2,200 um gets clkbuf_16 repeaters spaced evenly to
+its hub; only cfg_clk's two longest trunks have one. In the layout of run
+record "Closure run 2" the rxclk port registers arrived at 2.53 to 2.79 ns
+and the fill registers at 2.76 to 3.19 ns at ss, lclk's skew was 0.490 ns,
+and with the padded data paths hold at ff against the partners' trees
+passed at every port (worst +0.158 ns, at the fill outputs).
 
 At ff the partners' trees are taken as 0.40 of their ss values (1.20 ns and
 1.40 ns). A partner tree is built of the same library's clock buffers, so

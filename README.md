@@ -11,14 +11,25 @@ on the fill bus at lclk. A register ring configures it. rxclk runs at
 
 ![Routed layout](runs/layout.png)
 
-The core is not signed off. It is routed to GDS, and `make signoff` has
-run from a clean checkout (run records "make signoff from a clean
-checkout", "Buffered channels and ECO" and "Padded north strip"). On the
-latest layout timing meets in every mode and corner, LVS is clean, the
-SRAM pins, clock ports and OCC registers are buffered, and bench, gate
-simulation, equivalence, crossings, power, IR drop and the clock trees
-pass. Still open are 7 router overlaps with the macros' abstract obstruction (the macro layout has no met4 there), 6 antenna nets, slew on 60 pins at ss, one npc.2 marker and fast-corner hold at the front-end and fill outputs against the partners' trees. The open items stand in
-signoff/pending.
+The core is not signed off. The latest `make signoff`, from a clean clone
+of commit 94bdf9c (run record "Closure run 2"), ended with `SIGNOFF FAIL`:
+two items are open and three checks failed on bookkeeping alone.
+
+* Closed in that run: timing in every mode and corner (worst setup +0.983
+  ns, worst hold +0.095 ns, TNS 0), routing rules with no short, DRC and
+  LVS clean, the clock trees (rxclk 2.786 ns insertion and 0.442 ns skew,
+  lclk 3.186 / 0.490 ns, cfg_clk 2.730 / 0.375 ns), the port registers
+  against the partners' trees at both corners, scan shift, OCC, four-state
+  reset, utilisation, IR drop, power, bench, gate simulation, equivalence
+  and crossings.
+* Open (signoff/pending): 2 antenna nets after two ECO rounds, and slew on
+  8 pins at ss on two long routed data nets (worst 1.131 ns against 0.75).
+* Failed on bookkeeping: the routing and DRC checks each found nothing
+  under a pending row of an item this round closed (the rows are removed
+  since), and the record check found the figures moved by this round's
+  changes (renewed since in runs/signoff.csv by `signoff run --record` on
+  the same build). A clean `make signoff` of the commit that carries the
+  renewed rows and record has not been run.
 
 The RTL is frozen at commit 673fe5d. From there on every RTL change needs
 a report, a review finding or a failing test as its reason. At freeze the
@@ -33,30 +44,33 @@ core of 3,433.9 x 1,144.6 um. The macro row binds and needs 3,540 um with
 The table compares the specification's targets with the latest measured
 figures. SRAM timing and power rest on the macro's typical-only view, so
 every figure that involves the SRAMs is an estimate. "Routed" figures come
-from the layout of run record "Padded north strip" (flow of commit a9afb27
-through routing, 2d756b9 after it).
+from run record "Closure run 2" (make signoff in a clean clone of commit
+94bdf9c, THREADS=7).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Payload per rxclk (bench workload) | at least 64 bits | 64 | signoff bench on the routed run |
-| Fill cycles per line | at most 57 | 57 | signoff bench on the routed run |
-| Phase loop latency, Kp-only and Ki-only | at most 5 cycles | 5 | signoff bench on the routed run |
-| Mutants caught (all / control) | 85% / 70% | 28 of 30 / 18 of 20 | signoff mutants, commit 0d4f1a2 |
-| RTL coverage, lines / branches | 90% / 90% | 98.3% / 96.6% | signoff coverage, commit 673fe5d |
-| Synthesised cells at LANES = 4 | about 36,000 | 34,188 | synthesis of the frozen RTL |
-| Utilisation (synthesised cells and macros over the core) | 45% | 42.2%, the macro row sets the width | specification, section 7, commit 472ca91 |
-| Global-route overflow before detailed routing | none | 0 | run record "Macro row congestion", commit 2336248 |
-| Setup slack, worst mode and corner (routed) | at least 0 | +2.707 ns (func and capture, ss) | run record "Padded north strip" |
-| Hold slack, worst mode and corner (routed) | at least 0 | +0.042 ns (func, ff) | run record "Padded north strip" |
-| rxclk insertion delay at ss (routed, own script) | at most 3.0 ns | 2.723 ns | run record "Padded north strip" |
-| lclk insertion delay at ss (routed, own script) | at most 3.5 ns | 2.553 ns | run record "Padded north strip" |
-| Skew rxclk / lclk / cfg_clk (routed, own script) | at most 0.6 ns | 0.440 / 0.445 / 0.331 ns | run record "Padded north strip" |
-| Static IR drop | at most 3% | 0.22% (3.96 mV), estimate | signoff ir, run record "Padded north strip" |
-| Router markers at sign-off, DRC, LVS | none | 7, no short / 1 (npc.2) / clean | run record "Padded north strip" |
-| Antenna nets | none | 6 | run record "Padded north strip" |
-| OCC, 200 trigger phases per OCC | two full pulses, no runt | 402 passed, 0 failed | sim/occ_sim.py, CI on commit 2336248 |
-| Outputs after each domain's reset (four-state) | no X | 32 passed, 0 failed | sim/reset_sim.py, CI on commit 2336248 |
-| Scan shift, every chain at 25 MHz | every bit | 16 of 16 chains on the routed netlist | sim/scan_shift_sim.py, run record "Buffered channels and ECO" |
+| Payload per rxclk (bench workload) | at least 64 bits | 64 | signoff bench, closure run 2 |
+| Fill cycles per line | at most 57 | 57 | signoff bench, closure run 2 |
+| Phase loop latency, Kp-only and Ki-only | at most 5 cycles | 5 | signoff bench, closure run 2 |
+| Mutants caught (all / control) | 85% / 70% | 28 of 30 / 18 of 20 | signoff mutants, closure run 2 |
+| RTL coverage, lines / branches | 90% / 90% | 98.5% / 96.9% | signoff coverage, closure run 2 |
+| Synthesised cells at LANES = 4 | about 36,000 | 34,164 | signoff figures, closure run 2 |
+| Utilisation (synthesised cells and macros over the core) | 45% | 42.16%, the macro row sets the width | flow/utilisation.py, closure run 2 |
+| Die area | at most 4,300,000 um2 | 4,294,574 um2 (3,564.08 x 1,204.96 um) | signoff figures, closure run 2 |
+| Global-route overflow before detailed routing | none | 0 | 6_route log, closure run 2 |
+| Setup slack, worst mode and corner (routed) | at least 0 | +0.983 ns (func, ss, fill_data[107]) | closure run 2 |
+| Hold slack, worst mode and corner (routed) | at least 0 | +0.095 ns (ff, every mode) | closure run 2 |
+| rxclk insertion delay at ss (routed, own script) | at most 3.0 ns | 2.786 ns | closure run 2 |
+| lclk insertion delay at ss (routed, own script) | at most 3.5 ns | 3.186 ns | closure run 2 |
+| Skew rxclk / lclk / cfg_clk (routed, own script) | at most 0.6 ns | 0.442 / 0.490 / 0.375 ns | closure run 2 |
+| Port hold at ff against the partners' trees (own script) | at least 0 | fe outputs +0.161 ns, fill outputs +0.158 ns | closure run 2 |
+| Static IR drop | at most 3% | 0.22% (3.97 mV), estimate | signoff ir, closure run 2 |
+| Routing shorts and rules, DRC, LVS | none | 0 / 0 / clean | closure run 2 |
+| Antenna nets | none | 2 (open) | closure run 2 |
+| Slew at ss | at most 0.75 ns | 8 pins over on two nets, worst 1.131 ns (open) | closure run 2 |
+| OCC, 200 trigger phases per OCC | two full pulses, no runt | 402 passed, 0 failed | sim/occ_sim.py, closure run 2 |
+| Outputs after each domain's reset (four-state) | no X | 32 passed, 0 failed | sim/reset_sim.py, closure run 2 |
+| Scan shift, every chain at 25 MHz | every bit | 16 of 16 chains of the final netlist | sim/scan_shift_sim.py, closure run 2 |
 
 ## Tools
 
@@ -111,6 +125,29 @@ utilisation) and writes the hand-off views (`make handoff`: abstract LEF
 and a timing model per mode and corner). Its last line counts the steps
 that passed and failed.
 
+## Hand-off
+
+`make handoff` (part of `make signoff`) writes under build/iprx/handoff the
+GDS, an abstract LEF with the pin map, the netlist with and without
+supplies, SPEF at ss, tt and ff, the SDC and a Liberty timing model for
+each mode and corner (each model written in a session with that corner
+alone), and the OCC results, then checks that OpenROAD, OpenSTA and Yosys
+read them and that each model's port timing lies within 0.040 ns of the
+block's own at ss and ff. doc/integration.rst gives the views, the pins,
+clocks, port budgets, resets, test use, power and the open items; run
+record "Hand-off views" gives the checks. None of the views is committed.
+
+## Release 1.0
+
+Release 1.0 has not been made. It needs SIGNOFF PASS from one clean
+`make signoff` of the release commit, followed by `signoff run
+signoff/iprx.toml --release` on that commit. The last clean run (closure
+run 2, commit 94bdf9c) left 2 antenna nets and 8 slew pins open and its
+record check failed on the figures that its own changes moved; the record
+has been renewed since, but no clean run of a commit that carries it has
+been made. Until then every view and figure here belongs to a design that
+is not signed off.
+
 ## Layout of the repository
 
 | Folder | Contents |
@@ -124,4 +161,4 @@ that passed and failed.
 | flow/ | Yosys and OpenROAD scripts by stage, settings, own checks |
 | sim/ | OCC, four-state reset and scan shift simulations |
 | signoff/ | sign-off configuration, locked limits, open items |
-| runs/ | run table, run records and the placement picture |
+| runs/ | run table (runs.csv), the sign-off record (signoff.csv), run records, slack and path excerpts, the layout and placement pictures |
