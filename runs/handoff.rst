@@ -300,3 +300,24 @@ loaded were read at ff:
 * The fast-corner hold at the front-end and fill outputs against the
   partners' trees stays open (signoff/pending). The models reproduce the
   block's own clock-to-output and do not change it.
+
+Views of closure run 2
+======================
+
+``make signoff`` of run record "Closure run 2" (clean clone of commit
+94bdf9c) built every view from that run's final database and checked
+them in the same make, with no step restarted. Every check passed:
+
+.. code-block:: text
+
+   check_views_lef: passed          (648 of 648 pins on metal of their layer, supplies VDD VSS on met5)
+   18 passed, 0 failed               (OpenROAD and Yosys read each of the nine models)
+   check_views_model: 3540 figures compared, 0 outside 0.040 ns or missing
+   check_views_netlist: func ss: worst setup 0.9827 ns (database 0.9827), hold 0.4636 ns (database 0.4636)
+   check_views_netlist: func ff: worst setup 4.6844 ns (database 4.6844), hold 0.0947 ns (database 0.0947)
+
+The largest model difference was 0.030 ns (shift, ss, scan outputs'
+clock-to-output). Each model carries its own corner's figures: at the fe
+outputs the ff model gives a shortest clock-to-output of 1.479 ns and the
+ss model 4.251 ns, so no fast model took the slow corner's delays. The
+models' figures rest on the typical-only SRAM view and are estimates.

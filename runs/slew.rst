@@ -85,6 +85,37 @@ along the macro's south edge, up the channel east of bank 1, west across
 the north strip and down the channel west of it, about 1.5 mm, partly on
 met1; the antenna repair put five diodes on it. The second is the old
 crossing from the north strip to u_bridge_l_cfg. Both stay open in
-signoff/pending. A repair on the routed wires (repair_design on
-extracted parasitics in the ECO stage, now that its router runs in a
-process of its own) is the next step; it has not been run.
+signoff/pending.
+
+6. Repair on the routed wires (tried, not in the flow)
+======================================================
+
+A slew round ahead of the antenna rounds was tried on a copy of closure
+run 2's routed database, in a process of its own: extraction of the
+routed wires at ss (max rules), a count of the pins over the limit, then
+remove_fillers, global_route -start_incremental, repair_design with the
+same wire-length limit and margins as the routing stage, detailed
+placement, the wires of every net within 3 um of a new or moved cell taken
+up, and global_route -end_incremental. It counted the same 8 pins as
+sign-off, and the repair worked on them, but the incremental global route
+stopped:
+
+.. code-block:: text
+
+   eco: slew round finds 8 pins over the limit at ss
+   [INFO RSZ-0034] Found 18 slew violations.
+   [INFO RSZ-0036] Found 9 capacitance violations.
+   [INFO RSZ-0037] Found 20 long wires.
+   [INFO RSZ-0039] Resized 8 instances.
+   [INFO RSZ-0038] Inserted 23 buffers in 39 nets.
+   eco: 134 cells added or moved
+   eco: 849 nets rerouted in the slew round
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: u_occ_l_hub_2_drive_7_clock
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+The 849 nets taken up were far more than the 39 that the repair touched,
+since every net near a moved cell goes, clock nets with their double
+spacing among them, and the incremental route had to fit them all at once
+beside the macro channels. The round was not kept in the flow. Taking up
+only the nets whose pins changed, leaving clock nets in place, and
+reading the congestion map of that route are the next steps.
