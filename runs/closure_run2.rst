@@ -115,7 +115,12 @@ other rxclk sinks                     3139   2.345 to 2.748      2.533
 * The router's own check at the finish stage lists 34 same-net markers
   (31 spacing on li1 inside one net, 3 NS Metal); sign-off's routing
   rules and the KLayout deck found none. The two were not reconciled.
-* make's last line is given in section 4.
+* The ECO steps take up every signal net within reach of a new or moved
+  cell, clock nets included, so a few clock wires are routed again after
+  the tree was measured at global route; the extracted trees above come
+  from the final wires.
+* make's last line was ``7 passed, 1 failed``: only the sign-off command
+  failed. It took 2 h 26 min.
 
 4. After the run
 ================
@@ -131,4 +136,22 @@ record and rows has not been run.
 5. Closing lines
 ================
 
-RECORD_RUN_LINES
+make signoff of commit 94bdf9c, in a clean clone:
+
+.. code-block:: text
+
+   SIGNOFF FAIL iprx (not signed off): 24 passed; failed: routing, drc, record; open: antenna, electrical; not applicable: lock, frozen, rebuilt, levels, faults
+   7 passed, 1 failed
+
+``signoff run signoff/iprx.toml --record --out build/signoff-record -j 6``
+on the same build, with the renewed pending rows (the routing and DRC
+checks now pass every item, and the record check does not apply to a
+recording run):
+
+.. code-block:: text
+
+   SIGNOFF OPEN iprx (not signed off): 26 passed; open: antenna, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The lock check reads "not applicable" in both, since the clone stood
+outside the project's workspace; the lock copy in the repository is
+unchanged since commit a81bfd2.

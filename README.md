@@ -28,8 +28,9 @@ two items are open and three checks failed on bookkeeping alone.
   under a pending row of an item this round closed (the rows are removed
   since), and the record check found the figures moved by this round's
   changes (renewed since in runs/signoff.csv by `signoff run --record` on
-  the same build). A clean `make signoff` of the commit that carries the
-  renewed rows and record has not been run.
+  the same build, whose verdict with the renewed rows was `SIGNOFF OPEN`:
+  26 passed, open antenna and electrical). A clean `make signoff` of the
+  commit that carries the renewed rows and record has not been run.
 
 The RTL is frozen at commit 673fe5d. From there on every RTL change needs
 a report, a review finding or a failing test as its reason. At freeze the
