@@ -82,35 +82,58 @@ repair_timing -setup -hold -hold_margin 0.10
 
 # The router reaches the SRAM inputs on met4 along the channels, which the
 # global routes do not show, and half of the routed antenna misses were on
-# those pins. Each input net gets a diode in the channel beside its pin.
+# those pins. Each input net gets a diode 3 um outside its pin.
+#
+# The macros are placed R90 and MXR90, so addr0[7:1], csb0 and web0 lie on
+# the south edge and addr1[3:1] and csb1 on the north edge. Set beside the
+# east or west edge at the pin's height, their diodes stood at a macro
+# corner up to 180 um away, and the wire to them took two short address
+# nets of bank 1 over the SRAM pin net bound. Each diode therefore goes
+# out from the edge that its pin lies on.
 set diode_master [[ord::get_db] findMaster $::env(DIODE_CELL)]
+set gap    [expr {3 * $dbu}]
 set diodes 0
+set facing 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $::env(SRAM_MASTER)} {
         continue
     }
     set bounds [$inst getBBox]
-    set middle [expr {([$bounds xMin] + [$bounds xMax]) / 2}]
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || ![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"
                 || [$net getSigType] eq "CLOCK"} {
             continue
         }
-        set box [$iterm getBBox]
-        if {[$box xMin] < $middle} {
-            set x [expr {[$bounds xMin] - 3 * $dbu - [$diode_master getWidth]}]
+        set box   [$iterm getBBox]
+        set west  [expr {[$box xMin] - [$bounds xMin]}]
+        set east  [expr {[$bounds xMax] - [$box xMax]}]
+        set south [expr {[$box yMin] - [$bounds yMin]}]
+        set north [expr {[$bounds yMax] - [$box yMax]}]
+        set edge  [expr {min($west, $east, $south, $north)}]
+        if {$west == $edge} {
+            set x [expr {[$bounds xMin] - $gap - [$diode_master getWidth]}]
+            set y [$box yMin]
+        } elseif {$east == $edge} {
+            set x [expr {[$bounds xMax] + $gap}]
+            set y [$box yMin]
+        } elseif {$south == $edge} {
+            set x [$box xMin]
+            set y [expr {[$bounds yMin] - $gap - [$diode_master getHeight]}]
+            incr facing
         } else {
-            set x [expr {[$bounds xMax] + 3 * $dbu}]
+            set x [$box xMin]
+            set y [expr {[$bounds yMax] + $gap}]
+            incr facing
         }
         set diode [odb::dbInst_create $block $diode_master sram_diode_$diodes]
-        $diode setLocation $x [$box yMin]
+        $diode setLocation $x $y
         $diode setPlacementStatus PLACED
         [$diode findITerm DIODE] connect $net
         incr diodes
     }
 }
-puts "route: $diodes diodes beside the SRAM inputs"
+puts "route: $diodes diodes beside the SRAM inputs, $facing of them on the south and north edges"
 
 pad_cells
 clear_channels

@@ -332,3 +332,114 @@ addr0[4] beside it (185.4 of 198.3 um). The longest SRAM pin net fell from
 databases with the stated bounds. net1481 stands in signoff/pending under
 the check's own key.
 
+
+6. SRAM input diodes on the south and north edges
+=================================================
+
+In closure run 4 (commit 62462a5) the SRAM pin net check failed on two
+short address nets of bank 1.
+
+.. code-block:: text
+
+   sram_nets: FAIL net1481 routed 212.2 um, limit 171.4 um (gain1498/X -> u_store/g_bank\[1\].u_sram/u_macro/addr0[5])
+   sram_nets: FAIL net1482 routed 232.2 um, limit 201.3 um (gain1499/X -> u_store/g_bank\[1\].u_sram/u_macro/addr0[4])
+
+Neither wire goes round the bank. The gain buffers were put in by the
+gain buffering of repair_design in 4_1_gplace.tcl. They are first found in
+4_1_gplace.odb, and each splits a write address bit between bank 1's pin
+and the load_slew buffer of bank 0's pin. gain1498 stands at (624.22,
+612.00) um from 4_place.odb to 7_final.odb. gain1499 stands at (610.42,
+603.84) um and one row lower, at (610.42, 601.12) um, after the
+legalisation of the global route stage. Their reach is 30.3 and 49.5 um.
+The pins are met3 stubs of 0.38 by 1.06 um on the south edge of bank 1,
+and each route reaches its pin from below on met2 with a short met3 jog.
+Nothing on that side blocks the direct path, which takes about 36 um of
+net1481 and 51 um of net1482.
+
+The rest of each wire runs to the net's SRAM input diode. The macros are
+placed R90 and MXR90, so addr0[7:1], csb0 and web0 of every bank lie on
+the south edge and addr1[3:1] and csb1 on the north edge. The diode step
+in 6_1_groute.tcl chose only between the west and the east edge, by the
+pin's x against the middle of the macro, and put the diode at the pin's
+height. These 104 of the 440 diodes therefore stood at a corner of the
+macro. sram_diode_92 of net1481 was placed at (482.54, 622.88) um, 162 um
+from addr0[5], and sram_diode_91 of net1482 at (480.70, 625.60) um, 159 um
+from addr0[4]. The detour is made by the global route. The guide of
+net1481 carries a met1 box 145 um long at y 593.4 to 600.3 um towards the
+diode, and its detailed wire on 6_route.odb and on 7_final.odb follows
+that guide (met1 from x 489.67 to 627.21 um at y 599.6 and 600.3 um). The
+guide of net1482 has a met3 box 138 um long, and its wire runs on met3
+along y 591.26 um. Guide and wire lengths agree within 5 um on both nets.
+
+Closure run 4's congestion report names two overflowed gcells, both in
+the mouth of the channel between bank 0 and bank 1 (x 469.2 to 476.1 um,
+y 621.0 to 634.8 um, vertical capacity 14, usage 15). The diodes of bank
+0's and bank 1's south pins stood in that mouth. No gcell of bank 1's
+south pin band is named. Counted on the guides, the gcell row of the band
+(y 621.0 to 627.9 um, x 614 to 662 um) holds 1 to 5 met3 and 1 to 3 met2
+wires. Its tracks less the obstructions and the layer adjustments come to
+about 6 on met3 and 8 to 9 on met2 (an estimate, not the router's own
+figure), and met4 is unused, so the band has room.
+
+Each diode is now placed 3 um outside the edge that its pin lies on, below
+a south pin or above a north pin at the pin's x, and as before beside an
+east or west pin at its height. The step prints the count of south and
+north diodes. flow/sram_nets.py and its bound are unchanged.
+
+The change was tried on a copy of closure run 4's 5_cts.odb through
+6_1_groute.tcl at four threads. The unchanged flow was run the same way
+and gave the repair, antenna and congestion figures and the guide lengths
+of closure run 4. Guide lengths below are summed over each net's routing
+guides on met1 to met4, gcell centre to centre, and taken against the
+check's bound with the reach and span of flow/sram_nets.py. They were
+measured with a script outside the repository.
+
+=======================================  ================  ================
+Figure (6_1_groute.odb)                  Unchanged flow    Trial
+=======================================  ================  ================
+SRAM pin nets over the bound, guides     2 of 915          0 of 915
+net1481 guide length / limit             213.9 / 171.4 um  34.5 / 172.7 um
+net1482 guide length / limit             227.7 / 201.3 um  48.3 / 201.3 um
+net1463 (bank 5 addr0[7]) guide / limit  338.1 / 375.8 um  138.0 / 375.8 um
+Guide length of all SRAM pin nets        125,731.8 um      123,896.4 um
+South pin diodes (72), median / max      149.7 / 180.9 um  4.5 / 7.3 um
+North pin diodes (32), median / max      81.3 / 90.8 um    4.5 / 7.9 um
+East and west pin diodes (336), max      15.7 um           15.7 um
+Overflowed gcells in the report          2                 1
+Slew misses after the second repair      22                22
+Antenna violations after the repair      0                 0
+=======================================  ================  ================
+
+The guides of bank 1's south and north input nets changed as follows
+(guide length against the bound, um). Nets that also reach bank 0 keep
+their long span.
+
+=========  ======================  ===============  ===============
+Pin        Net                     Unchanged flow   Trial
+=========  ======================  ===============  ===============
+addr0[1]   u_store/net2938         407.1 / 931.2    407.1 / 931.2
+addr0[2]   u_store/net2939         510.6 / 951.5    427.8 / 951.5
+addr0[3]   u_store/net2940         420.9 / 933.5    414.0 / 933.5
+addr0[4]   net1482                 227.7 / 201.3    48.3 / 201.3
+addr0[5]   net1481                 213.9 / 171.4    34.5 / 172.7
+addr0[6]   u_store/net2943         441.6 / 963.5    434.7 / 963.5
+addr0[7]   u_store/net2944         434.7 / 975.4    434.7 / 975.4
+addr1[1]   net4486                 641.7 / 1,175.9  627.9 / 1,175.9
+addr1[2]   net4485                 745.2 / 1,209.2  683.1 / 1,209.2
+addr1[3]   net5754, trial net4484  627.9 / 1,072.5  724.5 / 1,349.4
+csb0 web0  g_bank[1] _0_           117.3 / 275.5    89.7 / 275.5
+csb1       g_bank[1] _1_           89.7 / 267.1     89.7 / 267.1
+=========  ======================  ===============  ===============
+
+The trial's one overflowed gcell is at bank 1's north edge (x 510.6 to
+517.5 um, y 1104.0 to 1110.9 um, capacity 0, usage 1, net u_fill/_0764_),
+away from the new diodes. The channel mouth gcells of bank 0 and bank 1 are
+no longer named. The second repair put in 52 buffers against 53, and the
+antenna repair 694 diodes against 696.
+
+Detailed routing, the ECO rounds and the SRAM pin net check on a routed
+database were not run on the change, so the routed lengths are not yet
+shown. Timing after the diode step, the router's DRC and the pin access
+of the new diodes were not checked either. The row of the SRAM pin net
+check in signoff/pending is left as it is until a routed run shows the
+two nets within their bound.
