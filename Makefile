@@ -217,13 +217,13 @@ $(ROUTE_ODB): $(BUILD_DIR)/6.inputs.sha $(GROUTE_ODB)
 	$(OPENROAD_RUN) flow/6_route.tcl 2>&1 | tee $(LOG_DIR)/6_route.log
 
 $(BUILD_DIR)/6_2.inputs.sha: FORCE
-	@$(STAMP) $@ --files flow/6_2_eco.sh flow/6_2_check.tcl flow/6_2_repair.tcl flow/6_2_droute.tcl flow/6_2_unblock.tcl \
+	@$(STAMP) $@ --files flow/6_2_eco.sh flow/6_2_check.tcl flow/6_2_repair.tcl flow/6_2_droute.tcl flow/6_2_unblock.tcl flow/6_2_access.py \
 	    flow/eco_procs.tcl $(COMMON_TCL) $(SDC_FILES) \
 	    --settings PARTNER_FE_TREE_NS PARTNER_LATCH_TREE_NS PARTNER_FAST_SHARE PORT_HOLD_MARGIN_NS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER \
 	    ECO_ROUNDS DROUTE_END_ITER MAX_WIRE_LENGTH_UM RC_RULES_MAX DIODE_CELL SRAM_MASTER CHANNEL_FACE_UM CHANNEL_MOUTH_UM PADDED_CELLS NORTH_STRIP_CELLS FILL_CELLS DECAP_CELLS TOOL_VERSIONS
 
 $(ECO_ODB): $(BUILD_DIR)/6_2.inputs.sha $(ROUTE_ODB)
-	OPENROAD_RUN="$(OPENROAD_RUN)" bash flow/6_2_eco.sh 2>&1 | tee $(LOG_DIR)/6_2_eco.log
+	OPENROAD_RUN="$(OPENROAD_RUN)" OPENROAD_PYTHON="$(OPENROAD) -python -exit -no_splash" bash flow/6_2_eco.sh 2>&1 | tee $(LOG_DIR)/6_2_eco.log
 
 # The router lands on the turned macros' met4 pins through necks under the
 # minimum width; patch metal widens each landing

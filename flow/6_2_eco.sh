@@ -10,15 +10,19 @@
 # misses get a larger driver and no buffers: the resizer, run on closure run
 # 2's routed database, buffered 20 nets on wire-load estimates, the new
 # buffers drove up to 2.77 ns of slew, and the router left 137 markers.
-# Where the router stops on a pin without an access point (DRT-1231), the
-# wires around that pin are taken up (6_2_unblock.tcl) and the router step
-# runs again, up to four times; a round whose router still stops is
-# abandoned, and the database it started from stands. The rounds stop when
-# every count is zero or after ECO_ROUNDS; the last counts are reported and
-# what is left goes to sign-off. Any other failure of a step stops the
-# stage.
+# Before the router starts, the access check (6_2_access.py) runs the
+# router's pin access on the repaired database. A kept wire that ends on a
+# pin at a worker's edge, with none of the pin's access points beyond it,
+# stops the router (DRT-1231), so such nets lose their wires
+# (6_2_unblock.tcl) and the check runs again. A pin that still fails stops
+# the stage. Where the router stops on a pin all the same, the wires around
+# that pin are taken up and the router step runs again, up to four times.
+# A round whose router still stops is abandoned, and the database it
+# started from stands. The rounds stop when every count is zero or after
+# ECO_ROUNDS; the last counts are reported and what is left goes to
+# sign-off. Any other failure of a step stops the stage.
 set -euo pipefail
-: "${OPENROAD_RUN:?}" "${BUILD_DIR:?}" "${ROUTE_ODB:?}" "${ECO_ODB:?}" "${ECO_ROUNDS:?}"
+: "${OPENROAD_RUN:?}" "${OPENROAD_PYTHON:?}" "${THREADS:?}" "${BUILD_DIR:?}" "${ROUTE_ODB:?}" "${ECO_ODB:?}" "${ECO_ROUNDS:?}"
 
 work=$BUILD_DIR/eco
 rm -rf "$work"
@@ -43,6 +47,25 @@ while :; do
     fi
     ECO_IN=$current ECO_OUT=$work/repaired_$round.odb ECO_ROUND=$round ECO_COUNTS="$counts" \
         $OPENROAD_RUN flow/6_2_repair.tcl
+
+    access=$work/access_$round
+    status=0
+    $OPENROAD_PYTHON flow/6_2_access.py --odb "$work/repaired_$round.odb" --threads "$THREADS" \
+        --report "$BUILD_DIR/reports/6_2_access_$round.rpt" --nets "$access.nets" || status=$?
+    if [ "$status" -eq 2 ] && [ -s "$access.nets" ]; then
+        echo "eco: kept wires on pins without access in round $round:" $(cat "$access.nets")
+        ECO_IN=$work/repaired_$round.odb ECO_OUT=$work/repaired_$round.odb ECO_NETS=$access.nets \
+            $OPENROAD_RUN flow/6_2_unblock.tcl
+        status=0
+        $OPENROAD_PYTHON flow/6_2_access.py --odb "$work/repaired_$round.odb" --threads "$THREADS" \
+            --report "$BUILD_DIR/reports/6_2_access_${round}_recheck.rpt" --nets "$access.recheck.nets" \
+            || status=$?
+    fi
+    if [ "$status" -ne 0 ]; then
+        echo "eco: access check failed in round $round (status $status), see $BUILD_DIR/reports/6_2_access_$round*.rpt" >&2
+        exit 1
+    fi
+
     attempt=0
     while :; do
         log=$work/droute_${round}_$attempt.log

@@ -191,3 +191,141 @@ horizontal guide on met1 against 68.8 mm on met3, and 283 guides longer
 than 100 um on met1 against 177 on met3. The router follows the guides.
 A higher met1 adjustment in the strip, which would move such runs to met3,
 was not tried.
+
+8. Router stops on kept wires at a worker edge
+==============================================
+
+In closure run 4 (commit 62462a5) the router of ECO round 0 stopped twice,
+and the clean-up took up 627 and then 797 nets before the third attempt
+routed:
+
+.. code-block:: text
+
+   eco: 59 nets rerouted in round 0
+   [ERROR DRT-1231] Pin u_bridge_rx_cfg/u_armed_sync/stage1_reg/RESET_B does not have access point
+   eco: 38 cells on the nets of the pins without access, 627 nets around them rerouted
+   [ERROR DRT-1231] Pin g_lane\[0\].u_lane/u_adapt/sign_sum\[10\]_reg/RESET_B does not have access point
+   eco: 38 cells on the nets of the pins without access, 797 nets around them rerouted
+
+The two pins are on two reset nets of 38 pins each, net823
+(u_bridge_rx_cfg) and net798 (g_lane[0].u_lane/u_adapt), and neither net
+was among the 59 that the round routed again. The placement of the
+round's repaired database was compared with 6_route.odb. The repair added
+56 diodes, resized u_fill/_1086_ and moved 9 cells by at most 2.72 um.
+Neither flop moved, the fill and decap cells around both are the same,
+and the nearest changed cell is 37.8 um from stage1_reg (ANTENNA_700)
+and 102 um from sign_sum[10]_reg (ANTENNA_704). The ECO's cells did not
+take the access.
+
+The cause is in the wires that 6_route left on the two pins. RESET_B of
+sdfrtp is a met1 bar 3.73 um long, and on both flops its east end reaches
+55 nm past a line of the global routing grid (6.9 um cells) that is also
+the edge of the router's first-iteration workers, which are 7 cells wide.
+The kept reset wire ends on the pin exactly on that line, where the
+routing stage's workers met, while every access point of the pin lies
+west of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Worker edge
+     - Kept wire ends at
+     - Preferred access point
+   * - u_bridge_rx_cfg/u_armed_sync/stage1_reg/RESET_B
+     - x = 531.3 um (cell 77)
+     - (531.300, 294.610) met1
+     - (527.850, 294.610)
+   * - g_lane[0].u_lane/u_adapt/sign_sum[10]_reg/RESET_B
+     - x = 434.7 um (cell 63)
+     - (434.700, 69.870) met1
+     - (434.470, 69.530)
+
+The worker east of the line finds the wire on the pin but none of the
+pin's access points inside its box, and stops (DRT-1231). The net need
+not be one that the round routes, as neither reset net was. The clean-up
+only succeeded because the nets it took up included the two reset nets.
+
+The fix is a check before the router (flow/6_2_access.py, called from
+flow/6_2_eco.sh after the repair step). It runs the router's pin access on
+the repaired database. Every standard-cell pin of a net without wires must
+have a preferred access point, and where a kept wire ends or has a via on
+a pin exactly on a grid line, the pin must have a preferred access point
+on each side of the line. The kept nets that fail lose their wires
+(flow/6_2_unblock.tcl with ECO_NETS), and the check runs again. A pin
+that still fails stops the stage before the router starts. The retry
+after a router stop is kept.
+
+The trial ran flow/6_2_eco.sh with ECO_ROUNDS = 1 at four threads on a
+copy of closure run 4's 6_route.odb. The first check failed on the
+repaired database, and the second passed after 11 nets were taken up:
+
+.. code-block:: text
+
+   access: FAIL wire_without_access net823 u_bridge_rx_cfg/u_armed_sync/stage1_reg/RESET_B 531.300 294.610 met1
+   access: FAIL wire_without_access net798 g_lane\[0\].u_lane/u_adapt/sign_sum\[10\]_reg/RESET_B 434.700 69.870 met1
+   access: 59 nets to route with 329 pins, 41154 kept with 151 wire points on grid lines, 11 failing, 11 kept nets to take up
+   eco: 11 nets with wires on pins without access rerouted
+   access: 70 nets to route with 522 pins, 41143 kept with 140 wire points on grid lines, 0 failing, 0 kept nets to take up
+   eco: round 1 finds 2 antenna nets, 0 slew and 0 capacitance misses
+
+The other nine nets are three more sdfrtp resets (net817, net848 and
+net4459) and six li1 gate pins. The three resets end on grid lines that
+are not first-iteration edges (cells 47, 61 and 149). The router's whole list of access points
+cannot be read from Python, so the check compares against the preferred
+points only, and some of these nine may have routed as they were. In the
+routed result net823 lands at (531.070, 294.610) and net798 at its
+preferred point.
+
+The check was also run on the trial's routed database, the input of the
+next round. It found 4 kept nets, among them net817 and net848 again at
+the same points after the router had routed them afresh, and the next
+round would take up those nets before routing:
+
+.. code-block:: text
+
+   access: 0 nets to route with 0 pins, 41213 kept with 145 wire points on grid lines, 4 failing, 4 kept nets to take up
+
+The round is compared in the following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round 0
+     - Closure run 4 (eight threads)
+     - Trial (four threads)
+   * - Nets routed again by the repair
+     - 59
+     - 59
+   * - Nets taken up before the router
+     - 0
+     - 11
+   * - Router attempts
+     - 3
+     - 1
+   * - Nets taken up after a router stop
+     - 627 and 797
+     - 0
+   * - Markers after iteration 0
+     - 3,017 (third attempt)
+     - 749
+   * - Markers at the end (met4)
+     - 150
+     - 150
+   * - Antenna nets found by round 1
+     - 3
+     - 2
+   * - Check end to routed database (the trial's with two access checks
+       of 2.5 min each)
+     - 12.3 min
+     - 14.4 min
+
+The log's retry path of flow/6_2_unblock.tcl, rewritten beside the new
+mode, was run once on the trial's repaired database with stage1_reg's
+pin. It took up 627 nets, as in closure run 4.
+
+The trial covered round 0 and the counts of round 1 only. Rounds 1 to 3,
+the macro pin patch and a clean make signoff with the change were not
+run. Macro pins are not checked. Wire points away from grid lines are not
+checked either, on the assumption that the router ends a wire inside a
+cell only at an access point.

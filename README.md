@@ -117,7 +117,7 @@ is redone when the content of its inputs or settings changes.
 | 5.2 | flow/5_2_hold.tcl | hold repair under the shift-mode constraints |
 | 6.1 | flow/6_1_groute.tcl | global route, timing repair and a second repair on the repair's own routes, channels kept clear, scan inputs reattached, SRAM input diodes, antenna repair, fill |
 | 6.2 | flow/6_route.tcl | detailed route |
-| 6.3 | flow/6_2_eco.sh with 6_2_check.tcl, 6_2_repair.tcl, 6_2_droute.tcl, 6_2_unblock.tcl | up to four repair rounds on the routed wires, each step in a process of its own: antenna, slew and capacitance counts on extracted wires, diodes for the failing gates and a larger driver for each slew miss, reroute of the nets whose pins changed, and where the router finds a pin without access, its neighbours' wires taken up |
+| 6.3 | flow/6_2_eco.sh with 6_2_check.tcl, 6_2_repair.tcl, 6_2_access.py, 6_2_droute.tcl, 6_2_unblock.tcl | up to four repair rounds on the routed wires, each step in a process of its own: antenna, slew and capacitance counts on extracted wires, diodes for the failing gates and a larger driver for each slew miss, an access point check before the router that takes up kept wires ending on a pin at a worker's edge, reroute of the nets whose pins changed, and where the router still finds a pin without access, its neighbours' wires taken up |
 | 6.4 | flow/macro_pin_patch.py | patch metal at the router's landings on the SRAM pins |
 | 7 | flow/7_finish.tcl, flow/stream_gds.py | supplies, router check, DEF, netlist, GDS |
 
