@@ -50,7 +50,7 @@ VIEWS           = $(SRAM_LEF) $(SRAM_LIB) $(LAYER_RC)
 .PHONY: all synth synth-lanes floorplan pdn gplace place cts groute route eco final \
         views ci-flow check-utilisation check-floorplan check-clocks \
         check-timing timing-place timing-cts check-floorplan-placed check-clocks-routed check-ports-external \
-        check-sram-nets check-scan-hops report-scan-hops \
+        check-sram-nets check-scan-hops report-scan-hops report-clock-branches report-clock-branches-routed report-clock-drift \
         handoff image clean-flow FORCE
 
 # The default builds through the trial clock tree and runs every report on
@@ -190,7 +190,7 @@ CTS_TIMING    = $(foreach mode,$(TIMING_MODES),$(REPORT_DIR)/5_cts_timing/$(mode
 $(BUILD_DIR)/5.inputs.sha: FORCE
 	@$(STAMP) $@ --files flow/5_cts.tcl $(COMMON_TCL) $(SDC_FILES) \
 	    --settings PARTNER_FE_TREE_NS PARTNER_LATCH_TREE_NS PARTNER_FAST_SHARE PORT_HOLD_MARGIN_NS CTS_BUFFERS CTS_ROOT_BUFFER OCC_INSTANCES RXCLK_TREE_TARGET_NS LCLK_TREE_TARGET_NS TRUNK_REPEAT_UM SRAM_MASTER \
-	    PADDED_CELLS NORTH_STRIP_CELLS TOOL_VERSIONS
+	    CLOCK_BALANCE_WINDOW_NS CLOCK_BALANCE_ROUNDS PADDED_CELLS NORTH_STRIP_CELLS TOOL_VERSIONS
 
 $(CTS_TREE_ODB): $(BUILD_DIR)/5.inputs.sha $(PLACE_ODB)
 	$(OPENROAD_RUN) flow/5_cts.tcl 2>&1 | tee $(LOG_DIR)/5_cts.log
@@ -295,6 +295,20 @@ check-clocks: $(CTS_ODB)
 check-clocks-routed: $(EXTRACT_DIR)/ss.spef
 	CLOCK_ODB=$(FINAL_ODB) CLOCK_SPEF=$(EXTRACT_DIR)/ss.spef CLOCK_REPORT=$(REPORT_DIR)/7_final_sinks.txt \
 	    $(OPENROAD_RUN) flow/clock_report.tcl 2>&1 | tee $(REPORT_DIR)/7_final_clocks.txt
+
+# Sink arrivals per leaf and branch, on placement estimates after the tree
+# and on the routed parasitics, and the drift between them
+report-clock-branches: $(CTS_ODB)
+	CLOCK_ODB=$(CTS_ODB) BRANCH_REPORT=$(REPORT_DIR)/5_cts_branches.csv \
+	    $(OPENROAD_RUN) flow/clock_branches.tcl 2>&1 | tail -n 1
+
+report-clock-branches-routed: $(EXTRACT_DIR)/ss.spef
+	CLOCK_ODB=$(FINAL_ODB) CLOCK_SPEF=$(EXTRACT_DIR)/ss.spef BRANCH_REPORT=$(REPORT_DIR)/7_final_branches.csv \
+	    $(OPENROAD_RUN) flow/clock_branches.tcl 2>&1 | tail -n 1
+
+report-clock-drift: report-clock-branches report-clock-branches-routed
+	$(PYTHON) flow/clock_drift.py $(REPORT_DIR)/5_cts_branches.csv $(REPORT_DIR)/7_final_branches.csv \
+	    --csv $(REPORT_DIR)/7_final_clock_drift.csv --source "$(BUILD_DIR)" 2>&1 | tee $(REPORT_DIR)/7_final_clock_drift.txt
 
 # Port registers against the partners' trees, on the routed parasitics
 check-ports-external: $(EXTRACT_DIR)/ss.spef
@@ -608,10 +622,10 @@ ci-scan: $(GPLACE_ODB) $(SCAN_CHAIN_LIST)
 
 SIGNOFF_DIR    = build/signoff-steps
 SIGNOFF_STEPS  = signoff-command signoff-clocks signoff-ports signoff-scan signoff-occ signoff-reset signoff-utilisation \
-                 signoff-sram-nets signoff-scan-hops handoff
+                 signoff-sram-nets signoff-scan-hops signoff-clock-drift handoff
 
 .PHONY: signoff signoff-command signoff-clocks signoff-ports signoff-scan signoff-occ signoff-reset signoff-utilisation \
-        signoff-sram-nets signoff-scan-hops
+        signoff-sram-nets signoff-scan-hops signoff-clock-drift
 
 # Builds to GDS, then runs the sign-off command and the own checks. Every
 # step runs even when another fails, and the last line counts them.
@@ -642,6 +656,8 @@ signoff-ports: check-ports-external
 signoff-sram-nets: check-sram-nets
 
 signoff-scan-hops: report-scan-hops
+
+signoff-clock-drift: report-clock-drift
 
 signoff-scan: $(FINAL_ODB)
 	$(PYTHON) sim/scan_shift_sim.py --odb $(FINAL_ODB) --chains $(SCAN_CHAIN_LIST) --out build/scan/final

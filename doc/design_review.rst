@@ -242,3 +242,35 @@ that covers it. Run records are named by their title.
      - A bound assertion that the held data stay stable from launch until
        acknowledge, in the bench runs and under synchroniser jitter.
      - make bench-checks, make bench-jitter
+   * - L9
+     - The tree step had no skew target. Leaves under one branch driver
+       spread by up to 0.2 ns, and a padded fill port branch passed the
+       other lclk branches by 0.244 ns, so lclk's routed skew came to
+       0.619 ns against 0.6 ns.
+     - high
+     - Every leaf and gate copy is balanced against its clock's latest
+       sink, within a window of 0.25 ns at placement estimates that
+       leaves room for the measured drift to extracted parasitics. The
+       stage fails when a clock spreads wider.
+     - tree stage's balance check, own clock report on extracted
+       parasitics (make signoff), leaf drift table (run record "Clock
+       balance")
+   * - L10
+     - The diodes of the SRAM inputs on the south and north macro edges
+       were placed beside the east or west edge, up to 181 um from their
+       pins, and the wire to them took two short bank 1 address nets over
+       the SRAM pin net bound.
+     - medium
+     - Each diode is placed 3 um outside the edge that its pin lies on.
+     - SRAM pin net length check (make signoff)
+   * - L11
+     - The ECO round's router stopped twice on reset pins (DRT-1231)
+       whose kept wires ended on the pin exactly at a worker's edge, with
+       every access point on the other side. Its clean-up took up 627
+       and 797 nets before the third attempt routed.
+     - medium
+     - An access check runs the router's pin access on the repaired
+       database before every reroute, and the kept nets that it flags
+       lose their wires first.
+     - ECO trial on closure run 4's routed database (run record
+       "Antenna", section 8), ECO log of each closure run

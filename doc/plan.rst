@@ -789,6 +789,19 @@ and the fill registers at 2.76 to 3.19 ns at ss, lclk's skew was 0.490 ns,
 and with the padded data paths hold at ff against the partners' trees
 passed at every port (worst +0.158 ns, at the fill outputs).
 
+Every leaf buffer and gate copy is then balanced against its clock's
+latest sink, which is taken once as the mark. A leaf whose registers are
+clocked more than 0.20 ns ahead of the mark gets a clkbuf_1, clkbuf_2 or
+clkbuf_8 ahead of its clock input, chosen by the median delay of the
+buffers placed so far (0.22 to 0.25 ns at ss) to land it near the middle
+of that reach. A leaf that a buffer takes more than 0.03 ns past the mark
+loses it again. After the repair that follows the tree, the stage stops
+with an error if any clock's sinks spread wider than 0.25 ns at placement
+estimates. Between placement estimates and extracted parasitics the
+leaves of one branch drift alike, and the branches of one clock drifted
+apart by up to 0.26 ns in closure run 4, so the window leaves 0.09 ns of
+the 0.6 ns limit. The balance adds no delay to a clock's latest sink.
+
 At ff the partners' trees are taken as 0.40 of their ss values (1.20 ns and
 1.40 ns). A partner tree is built of the same library's clock buffers, so
 it scales from ss to ff as they do, and the share is the largest ff-to-ss

@@ -183,6 +183,7 @@ foreach inst [$block getInsts] {
     }
 }
 set trunk_nets {}
+set leaf_cells   [dict create]
 set trunks       {}
 set drivers      {}
 set port_drivers {}
@@ -219,6 +220,7 @@ foreach root {u_occ_rx u_occ_l u_cfg_clk_mux} {
                 [lindex $sink 0] connect $net
             }
             lappend leaves($kind) [list [[$block findInst $name] findITerm A] $x $y]
+            dict lappend leaf_cells $root $name
             incr leaf_count
         }
     }
@@ -268,6 +270,7 @@ foreach root {u_occ_rx u_occ_l u_cfg_clk_mux} {
             $copy setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
             $copy setPlacementStatus PLACED
             lappend leaves($kind) [list [$copy findITerm CLK] $x $y]
+            dict lappend leaf_cells $root [$copy getName]
         }
         puts "trunk: [$gate getName] [llength $gated(port)] port and [llength $gated(other)] other registers on [llength $groups] copies"
     }
@@ -516,6 +519,161 @@ detailed_placement
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Leaf balance
+# ----------------------------------------------------------------------------
+
+# The padding above works a hub or a branch at a time, so that leaves and
+# gate copies under one driver still spread by up to 0.2 ns, and a port
+# branch can pass the others by 0.25 ns. Here every leaf and gate copy
+# whose registers are clocked more than the window ahead of the clock's
+# latest sink gets a buffer ahead of its clock input. The window leaves
+# room for the drift from placement estimates to extracted parasitics,
+# which in closure run 4 spread over 0.21 to 0.26 ns between branches of
+# one clock.
+proc leaf_arrival {name} {
+    set cell   [get_cells $name]
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    set latest 0.0
+    set earliest 1e9
+    foreach load [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+        set arrival [get_property $load arrival_max_rise]
+        if {![string is double -strict $arrival]} {
+            error "balance: no arrival at [get_full_name $load]"
+        }
+        set latest   [expr {max($latest, $arrival)}]
+        set earliest [expr {min($earliest, $arrival)}]
+    }
+    return [list $earliest $latest]
+}
+
+proc clock_spread {root} {
+    set earliest 1e9
+    set latest   0.0
+    foreach name [dict get $::leaf_cells $root] {
+        lassign [leaf_arrival $name] low high
+        set earliest [expr {min($earliest, $low)}]
+        set latest   [expr {max($latest, $high)}]
+    }
+    return [list $earliest $latest]
+}
+
+# Buffers by their own delay at ss ahead of a leaf's clock input, renewed
+# each round from the median of the buffers placed so far. A buffer lands
+# its leaf near the middle of the reach below the mark, which is each
+# clock's latest sink before the balance. The reach is 0.05 ns short of
+# the window, since the repair and legalisation after this move arrivals
+# by a few picoseconds.
+set balance_window $::env(CLOCK_BALANCE_WINDOW_NS)
+set balance_reach  [expr {$balance_window - 0.05}]
+set balance_delay  [dict create \
+    sky130_fd_sc_hd__clkbuf_1  0.32 \
+    sky130_fd_sc_hd__clkbuf_2  0.17 \
+    sky130_fd_sc_hd__clkbuf_8  0.14]
+set balance_marks  [dict create]
+set balance_pads   [dict create]
+set balance_banned [dict create]
+set balance_count  0
+dict for {root names} $leaf_cells {
+    dict set balance_marks $root [lindex [clock_spread $root] 1]
+}
+
+proc balance_choice {name early} {
+    set choice ""
+    set best   1e9
+    set banned [expr {[dict exists $::balance_banned $name] ? [dict get $::balance_banned $name] : {}}]
+    dict for {master delay} $::balance_delay {
+        set miss [expr {abs($early - $delay - $::balance_reach / 2.0)}]
+        if {$master ni $banned && $delay < $early + 0.02 && $miss < $best} {
+            set choice $master
+            set best   $miss
+        }
+    }
+    return $choice
+}
+
+# The delay that a buffer adds varies by up to 0.15 ns with its leaf and
+# with the buffers placed beside it on the same branch. A leaf that ends
+# more than 0.03 ns past the mark loses its last buffer, and that master
+# is not tried on it again.
+for {set round 0} {$round < $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
+    set padded  0
+    set removed 0
+    dict for {root names} $leaf_cells {
+        set mark [dict get $balance_marks $root]
+        foreach name $names {
+            lassign [leaf_arrival $name] - arrival
+            set inst [$block findInst $name]
+
+            # Past the mark
+            if {$arrival > $mark + 0.03 && [dict exists $balance_pads $name]} {
+                set pads  [dict get $balance_pads $name]
+                set pad   [$block findInst [lindex $pads end]]
+                set net   [[$pad findITerm A] getNet]
+                set out   [[$pad findITerm X] getNet]
+                dict lappend balance_banned $name [[$pad getMaster] getName]
+                foreach load [$out getITerms] {
+                    if {[$load isInputSignal]} {
+                        $load disconnect
+                        $load connect $net
+                    }
+                }
+                odb::dbInst_destroy $pad
+                odb::dbNet_destroy $out
+                if {[llength $pads] > 1} {
+                    dict set balance_pads $name [lrange $pads 0 end-1]
+                } else {
+                    dict unset balance_pads $name
+                }
+                incr removed
+                continue
+            }
+
+            # Early by more than the reach
+            set early [expr {$mark - $arrival}]
+            if {$early <= $balance_reach} {
+                continue
+            }
+            set choice [balance_choice $name $early]
+            if {$choice eq ""} {
+                continue
+            }
+            set input [$inst findITerm [expr {[string match *sdlclkp* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+            set net   [$input getNet]
+            lassign [$inst getLocation] x y
+            set pad   ${name}_balance_$balance_count
+            $input disconnect
+            $input connect [clock_buffer $pad $choice \
+                [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 2.72}] $net]
+            dict lappend balance_pads $name $pad
+            incr balance_count
+            incr padded
+        }
+    }
+    puts "balance: $padded leaves delayed and $removed buffers taken out in round $round"
+    if {$padded == 0 && $removed == 0} {
+        break
+    }
+    pad_cells
+    detailed_placement
+    estimate_parasitics -placement
+
+    set own [dict create]
+    dict for {name pads} $balance_pads {
+        foreach pad $pads {
+            set cell [get_cells $pad]
+            set delay [expr {[get_property [get_pins -of_objects $cell -filter "name == X"] arrival_max_rise] - \
+                             [get_property [get_pins -of_objects $cell -filter "name == A"] arrival_max_rise]}]
+            dict lappend own [get_property $cell ref_name] $delay
+        }
+    }
+    dict for {master delays} $own {
+        set sorted [lsort -real $delays]
+        dict set balance_delay $master [lindex $sorted [expr {[llength $sorted] / 2}]]
+        puts [format "balance: %s %.3f ns median over %d buffers" $master [dict get $balance_delay $master] [llength $sorted]]
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Repair after the tree
 # ----------------------------------------------------------------------------
 
@@ -528,6 +686,27 @@ pad_cells
 detailed_placement
 
 check_placement
+
+# Spread of every clock's sinks against the window, on placement estimates
+set over 0
+dict for {root names} $leaf_cells {
+    lassign [clock_spread $root] earliest latest
+    set skew [expr {$latest - $earliest}]
+    set verdict [expr {$skew > $balance_window ? "FAIL" : "pass"}]
+    if {$verdict eq "FAIL"} {
+        incr over
+    }
+    puts [format "balance: %-4s %-14s sinks %.3f to %.3f ns, skew %.3f ns (window %.3f ns)" \
+        $verdict $root $earliest $latest $skew $balance_window]
+    set ends [lsort -real -index 1 [lmap name $names {list $name [lindex [leaf_arrival $name] 1]}]]
+    foreach end [list [lindex $ends 0] [lindex $ends end]] {
+        set pads [expr {[dict exists $balance_pads [lindex $end 0]] ? [llength [dict get $balance_pads [lindex $end 0]]] : 0}]
+        puts [format "balance:      %-40s latest sink %.3f ns, %d buffers ahead" {*}$end $pads]
+    }
+}
+if {$over > 0} {
+    error "balance: $over clocks spread wider than the window"
+}
 report_clock_skew -setup
 report_clock_latency
 

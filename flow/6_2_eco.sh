@@ -14,8 +14,10 @@
 # router's pin access on the repaired database. A kept wire that ends on a
 # pin at a worker's edge, with none of the pin's access points beyond it,
 # stops the router (DRT-1231), so such nets lose their wires
-# (6_2_unblock.tcl) and the check runs again. A pin that still fails stops
-# the stage. Where the router stops on a pin all the same, the wires around
+# (6_2_unblock.tcl) and the check runs again. The check reads only the
+# preferred access points and is stricter than the router, so a pin that
+# still fails is reported and the router runs. A check that cannot run
+# stops the stage. Where the router stops on a pin all the same, the wires around
 # that pin are taken up and the router step runs again, up to four times.
 # A round whose router still stops is abandoned, and the database it
 # started from stands. The rounds stop when every count is zero or after
@@ -61,8 +63,11 @@ while :; do
             --report "$BUILD_DIR/reports/6_2_access_${round}_recheck.rpt" --nets "$access.recheck.nets" \
             || status=$?
     fi
-    if [ "$status" -ne 0 ]; then
-        echo "eco: access check failed in round $round (status $status), see $BUILD_DIR/reports/6_2_access_$round*.rpt" >&2
+    if [ "$status" -eq 2 ]; then
+        echo "eco: access check still fails in round $round, see $BUILD_DIR/reports/6_2_access_${round}_recheck.rpt;" \
+            "the router runs with its retry"
+    elif [ "$status" -ne 0 ]; then
+        echo "eco: access check could not run in round $round (status $status)" >&2
         exit 1
     fi
 

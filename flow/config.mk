@@ -125,6 +125,11 @@ export CLOCK_SKEW_NS           =  0.6
 # Longest trunk wire that one clkbuf_16 drives, with its hub's drivers, to
 # within the slew limit at ss (flow/5_cts.tcl)
 export TRUNK_REPEAT_UM         =  2200
+# Widest spread of a clock's sinks at placement estimates after the tree.
+# Closure run 4's branches drifted apart by up to 0.26 ns (lclk) on the
+# way to extracted parasitics, which leaves 0.09 ns of the 0.6 ns limit.
+export CLOCK_BALANCE_WINDOW_NS =  0.25
+export CLOCK_BALANCE_ROUNDS    =  10
 # Latest leaf of each fast clock at placement estimates. These read about
 # 10% over the extracted arrivals of the tree, but not of the root delay
 # chain, whose wires are short, so the routed trees come to about 2.9 and

@@ -252,9 +252,10 @@ the repaired database. Every standard-cell pin of a net without wires must
 have a preferred access point, and where a kept wire ends or has a via on
 a pin exactly on a grid line, the pin must have a preferred access point
 on each side of the line. The kept nets that fail lose their wires
-(flow/6_2_unblock.tcl with ECO_NETS), and the check runs again. A pin
-that still fails stops the stage before the router starts. The retry
-after a router stop is kept.
+(flow/6_2_unblock.tcl with ECO_NETS), and the check runs again. Because
+the check reads only the preferred access points, a pin that still fails
+on the second check is reported and the router runs, with its retry after
+a stop. A check that cannot run stops the stage.
 
 The trial ran flow/6_2_eco.sh with ECO_ROUNDS = 1 at four threads on a
 copy of closure run 4's 6_route.odb. The first check failed on the
