@@ -169,6 +169,277 @@ clear_channels
 detailed_placement
 check_placement
 
+# ----------------------------------------------------------------------------
+# Detours
+# ----------------------------------------------------------------------------
+
+# Where a channel mouth is full to the track, the global route settles its
+# last overflow by sending a short net round a bank. After the antenna
+# repair's reroutes, u_store/write_data[0][26] took 2,091 um of guides for
+# 136 um between its pins, and no driver meets the slew limit over that. The resizer buffers along the placement's
+# Steiner tree and does not see it. A net of up to four pins whose guides
+# run more than twice its pins' extent plus 300 um gets repeaters spaced
+# evenly along its guides, at most DETOUR_REPEAT_UM apart, and its far
+# loads hang on the last of them.
+proc point_of {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        set box [$iterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    return [list $x $y]
+}
+
+proc manhattan {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc box_distance {box point} {
+    lassign $box x0 y0 x1 y1
+    lassign $point x y
+    return [expr {max(0, $x0 - $x, $x - $x1) + max(0, $y0 - $y, $y - $y1)}]
+}
+
+# Guide boxes from the one nearest the first point to the one nearest the
+# second, by breadth-first search over boxes that touch, as points: the
+# first point, the boxes' centres and the second point
+proc guide_path {boxes from to} {
+    set count [llength $boxes]
+    set start 0
+    set end   0
+    for {set i 0} {$i < $count} {incr i} {
+        if {[box_distance [lindex $boxes $i] $from] < [box_distance [lindex $boxes $start] $from]} {
+            set start $i
+        }
+        if {[box_distance [lindex $boxes $i] $to] < [box_distance [lindex $boxes $end] $to]} {
+            set end $i
+        }
+    }
+    set previous [dict create $start -1]
+    set queue    [list $start]
+    while {[llength $queue] > 0 && ![dict exists $previous $end]} {
+        set i     [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        lassign [lindex $boxes $i] ax0 ay0 ax1 ay1
+        for {set j 0} {$j < $count} {incr j} {
+            if {[dict exists $previous $j]} {
+                continue
+            }
+            lassign [lindex $boxes $j] bx0 by0 bx1 by1
+            if {$bx0 <= $ax1 && $ax0 <= $bx1 && $by0 <= $ay1 && $ay0 <= $by1} {
+                dict set previous $j $i
+                lappend queue $j
+            }
+        }
+    }
+    if {![dict exists $previous $end]} {
+        return {}
+    }
+    set points [list $to]
+    for {set i $end} {$i >= 0} {set i [dict get $previous $i]} {
+        lassign [lindex $boxes $i] x0 y0 x1 y1
+        lappend points [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+    }
+    lappend points $from
+    return [lreverse $points]
+}
+
+proc path_length {points} {
+    set length 0
+    for {set i 1} {$i < [llength $points]} {incr i} {
+        incr length [manhattan [lindex $points $i-1] [lindex $points $i]]
+    }
+    return $length
+}
+
+# The point at a distance along the path, each step taken in x, then in y
+proc path_point {points distance} {
+    for {set i 1} {$i < [llength $points]} {incr i} {
+        lassign [lindex $points $i-1] x0 y0
+        lassign [lindex $points $i] x1 y1
+        set step_x [expr {abs($x1 - $x0)}]
+        set step_y [expr {abs($y1 - $y0)}]
+        if {$distance <= $step_x} {
+            return [list [expr {$x0 + ($x1 > $x0 ? 1 : -1) * $distance}] $y0]
+        }
+        if {$distance <= $step_x + $step_y} {
+            return [list $x1 [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($distance - $step_x)}]]
+        }
+        set distance [expr {$distance - $step_x - $step_y}]
+    }
+    return [lindex $points end]
+}
+
+# A point on an SRAM goes out to the nearest edge of it
+proc off_macros {point} {
+    lassign $point x y
+    set clear [expr {round(2.0 * [[ord::get_db_block] getDefUnits])}]
+    foreach box $::sram_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+            set moves [list [list [expr {$x - $x0}] [expr {$x0 - $clear}] $y] \
+                            [list [expr {$x1 - $x}] [expr {$x1 + $clear}] $y] \
+                            [list [expr {$y - $y0}] $x [expr {$y0 - $clear}]] \
+                            [list [expr {$y1 - $y}] $x [expr {$y1 + $clear}]]]
+            lassign [lindex [lsort -integer -index 0 $moves] 0] - x y
+        }
+    }
+    return [list $x $y]
+}
+
+set sram_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::env(SRAM_MASTER)} {
+        set box [$inst getBBox]
+        lappend sram_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+
+# The session's routes reach the database's guides only when it is
+# written, so they are read back from a guide file
+proc read_guides {file} {
+    set guides [dict create]
+    set handle [open $file]
+    set name   ""
+    while {[gets $handle line] >= 0} {
+        set fields [regexp -all -inline {\S+} $line]
+        if {[llength $fields] == 5 && $name ne ""} {
+            dict lappend guides $name [lrange $fields 0 3]
+        } elseif {[llength $fields] == 1 && [lindex $fields 0] ni {( )}} {
+            set name [lindex $fields 0]
+        }
+    }
+    close $handle
+    if {[dict size $guides] == 0} {
+        error "route: no guides in $file"
+    }
+    return $guides
+}
+
+proc detours {} {
+    set found {}
+    set dbu  [[ord::get_db_block] getDefUnits]
+    set file $::env(BUILD_DIR)/reports/6_1_guides.txt
+    write_guides $file
+    set guides [read_guides $file]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [llength [$net getBTerms]] > 0} {
+            continue
+        }
+        set iterms [$net getITerms]
+        if {[llength $iterms] < 2 || [llength $iterms] > 4} {
+            continue
+        }
+        if {![dict exists $guides [$net getName]]} {
+            continue
+        }
+        set boxes  [dict get $guides [$net getName]]
+        set length 0
+        foreach box $boxes {
+            lassign $box x0 y0 x1 y1
+            incr length [expr {max($x1 - $x0, $y1 - $y0)}]
+        }
+        set xs {}
+        set ys {}
+        foreach iterm $iterms {
+            lassign [point_of $iterm] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set extent [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                          + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {$length > 2 * $extent + 300 * $dbu} {
+            lappend found [list $net $boxes $length $extent]
+        }
+    }
+    return $found
+}
+
+# The repeaters' own routes can send another net round, so the step runs
+# up to three times.
+set repeat_master [[ord::get_db] findMaster $::env(DETOUR_BUFFER)]
+set repeat_step   [expr {$::env(DETOUR_REPEAT_UM) * $dbu}]
+set repeaters 0
+for {set pass 0} {$pass < 3} {incr pass} {
+    set found [detours]
+    set placed $repeaters
+    if {[llength $found] == 0} {
+        break
+    }
+    global_route -start_incremental
+    foreach entry $found {
+        lassign $entry net boxes length extent
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            continue
+        }
+        set origin [point_of $driver]
+
+        # Far loads are those that the guides take round
+        set far      {}
+        set farthest {}
+        foreach iterm [$net getITerms] {
+            if {$iterm eq $driver} {
+                continue
+            }
+            set point [point_of $iterm]
+            set path  [guide_path $boxes $origin $point]
+            if {[llength $path] == 0} {
+                continue
+            }
+            set along [path_length $path]
+            if {$along > 2 * [manhattan $origin $point] + 300 * $dbu} {
+                lappend far $iterm
+                if {$farthest eq "" || $along > [path_length $farthest]} {
+                    set farthest $path
+                }
+            }
+        }
+        if {[llength $far] == 0} {
+            continue
+        }
+
+        set along [path_length $farthest]
+        set count [expr {int(ceil(double($along) / $repeat_step)) - 1}]
+        set input $net
+        for {set k 1} {$k <= $count} {incr k} {
+            lassign [off_macros [path_point $farthest [expr {$along * $k / ($count + 1)}]]] x y
+            set name   detour_$repeaters
+            set inst   [odb::dbInst_create $block $repeat_master $name]
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+            [$inst findITerm A] connect $input
+            set input  [odb::dbNet_create $block ${name}_net]
+            [$inst findITerm X] connect $input
+            incr repeaters
+        }
+        foreach iterm $far {
+            $iterm disconnect
+            $iterm connect $input
+        }
+        puts [format "route: %s takes %.0f um of guides for %.0f um between its pins, %d repeaters" \
+            [$net getName] [expr {$length / double($dbu)}] [expr {$extent / double($dbu)}] $count]
+    }
+    global_connect
+    pad_cells
+    clear_channels
+    detailed_placement
+    global_route -end_incremental -allow_congestion
+    estimate_parasitics -global_routing
+    puts "route: [llength $found] detoured nets, [expr {$repeaters - $placed}] repeaters in pass $pass"
+    if {$repeaters == $placed} {
+        break
+    }
+}
+puts "route: [llength [detours]] detoured nets left, $repeaters repeaters,\
+      [sta::max_slew_violation_count] slew misses"
+
 # Fill and decap go in ahead of the router, which then keeps clear of them
 filler_placement [concat $::env(DECAP_CELLS) $::env(FILL_CELLS)]
 global_connect

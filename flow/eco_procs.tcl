@@ -160,7 +160,12 @@ proc upsize_drivers {report} {
     close $file
     set done [dict create]
     foreach pin $pins {
+        # The timer prints bus and generate indices bare, the database
+        # keeps them escaped
         set iterm [$block findITerm $pin]
+        if {$iterm eq "NULL"} {
+            set iterm [$block findITerm [string map {[ \\[ ] \\]} $pin]]
+        }
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
             error "eco: no pin $pin in the design"
         }
