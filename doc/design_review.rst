@@ -274,3 +274,13 @@ that covers it. Run records are named by their title.
        lose their wires first.
      - ECO trial on closure run 4's routed database (run record
        "Antenna", section 8), ECO log of each closure run
+   * - L12
+     - The antenna repair's reroutes can send a short net round a bank
+       where a write channel's mouth is full: u_store/write_data[0][26]
+       took 2,091 um of guides for 136 um, and its slew reached 2.33 ns.
+       The ECO's slew repair then stopped on the pin's unescaped name.
+     - high
+     - Nets of up to four pins that the guides take round get repeaters
+       along their guides after the antenna repair. The ECO looks pins up
+       under both name forms.
+     - sign-off slew, routing stage log, ECO log

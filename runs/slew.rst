@@ -354,3 +354,71 @@ found no slew pin over the limit in any mode or corner. The worst clock
 slew at tt is 142.67 ps against 150 ps. lclk's skew on the project's own
 measurement rose to 0.619 ns against 0.6 ns, with the changed gate copies
 (run record "Closure run 4").
+
+14. Detours after the antenna repair
+====================================
+
+The first clean make signoff of commit 0882372 stopped in its first ECO
+round. The round counted 8 slew and 2 capacitance misses on the extracted
+wires, among them 2.33 ns at u_store/g_bank[0].u_sram/wire3159/A and
+2.17 ns at the Q pin of u_store/write_data[0][26]_reg, and the slew repair
+then stopped on the pin name:
+
+.. code-block:: text
+
+   eco: round 0 finds 25 antenna nets, 8 slew and 2 capacitance misses
+   Error: 6_2_repair.tcl, 42 eco: no pin u_store/g_bank[0].u_sram/wire3159/A in the design
+
+The timer prints generate indices bare, while the database keeps them
+escaped, so the repair now looks the pin up under both forms. Closure runs
+3 and 4 had had no such pin among their misses.
+
+The net u_store/write_data[0][26] joins a flop at (520, 613) um, a scan
+input at (514, 605) um and wire3159, the buffer of bank 0's din0[26] in
+the write channel of banks 0 and 1 at (481, 703) um, 136 um of pin extent
+in all. Its guides in 6_1_groute.odb ran 2,091 um, west round bank 0 to
+x = 28 um, across the north strip and down the channel from its north
+mouth, and its routed wire 1,854 um. No driver meets the slew limit over
+that, and the resizer buffers along the placement's Steiner tree and does
+not see the route. The first global route was the same as closure run 4's
+(same congestion report, no overflow, 274,931 of 1,907,233 in use). The
+net still ran straight up the channel after the second repair. The detour
+was made by the incremental routes of the antenna repair, which inserted
+727 and then 39 diodes and routed their nets again through the channel's
+south mouth. That mouth was full in the first global route as well
+(capacity 21, usage 22 at x 476.1 to 483.0 um, y 627.9 to 634.8 um).
+Counted on the guides, 92 nets cross the mouth at y = 630 um, 47 of them
+SRAM pin nets and 43 other nets, of which about 30 pass the macro row from
+south to north.
+
+Across closure runs 3 and 4 and this run, the nets of up to four pins whose
+guides ran more than twice their pin extent plus 300 um were few: 2, 0 and
+2 nets, among them u_fill/_0768_ and u_fill/_0730_, whose drivers the ECO
+stage had to resize.
+
+After the antenna repair the routing stage now writes the session's
+guides, finds every net of up to four pins whose guides exceed twice its
+pin extent plus 300 um, and follows the guides from the driver to each
+load. Loads whose path runs more than twice their distance plus 300 um
+are taken round by the guides. Buffers (buf_4) go at even steps of at
+most 400 um along the longest such path, the far loads hang on the last
+of them, and the nets are routed again incrementally. The step runs up to
+three times and prints the nets that are left. A net whose guides are
+long only as a tree, with no load taken round, is left to the ECO stage.
+
+On a copy of this run's 5_cts.odb (eight threads), through the routing
+stage:
+
+.. code-block:: text
+
+   route: u_store/write_data\[0\]\[26\] takes 2091 um of guides for 136 um between its pins, 4 repeaters
+   route: 3 detoured nets, 4 repeaters in pass 0
+   route: 2 detoured nets, 0 repeaters in pass 1
+   route: 2 detoured nets left, 4 repeaters, 27 slew misses
+
+The net itself now has 435 um of guides along the south side of bank 1,
+and the four repeater nets 366 to 580 um. Of the nets of up to four pins,
+u_fill/_0768_ alone is left with guides of 535 um for 64 um of extent. The
+SRAM pin net guides stay within the bound of the layout check record (0
+of 903 signal nets over). Detailed routing of the change was not run
+before the clean run that follows.

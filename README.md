@@ -113,9 +113,9 @@ is redone when the content of its inputs or settings changes.
 | 3 | flow/3_pdn.tcl | rails, met4 and met5 straps (kept clear of the SRAM pin edges), macro bar straps |
 | 4.1 | flow/4_1_gplace.tcl | global placement, north strip, scan stitching, port buffers, electrical repair |
 | 4.2 | flow/4_2_place.tcl | legalisation |
-| 5.1 | flow/5_cts.tcl | clock trunks, hubs and leaves, repair after the tree |
+| 5.1 | flow/5_cts.tcl | clock trunks, hubs and leaves, port branches and root delay, every leaf balanced within 0.25 ns of its clock's latest sink (the stage fails wider), repair after the tree |
 | 5.2 | flow/5_2_hold.tcl | hold repair under the shift-mode constraints |
-| 6.1 | flow/6_1_groute.tcl | global route, timing repair and a second repair on the repair's own routes, channels kept clear, scan inputs reattached, SRAM input diodes, antenna repair, fill |
+| 6.1 | flow/6_1_groute.tcl | global route, timing repair and a second repair on the repair's own routes, channels kept clear, scan inputs reattached, SRAM input diodes beside their pins, antenna repair, repeaters along short nets that the routes take round a bank, fill |
 | 6.2 | flow/6_route.tcl | detailed route |
 | 6.3 | flow/6_2_eco.sh with 6_2_check.tcl, 6_2_repair.tcl, 6_2_access.py, 6_2_droute.tcl, 6_2_unblock.tcl | up to four repair rounds on the routed wires, each step in a process of its own: antenna, slew and capacitance counts on extracted wires, diodes for the failing gates and a larger driver for each slew miss, an access point check before the router that takes up kept wires ending on a pin at a worker's edge, reroute of the nets whose pins changed, and where the router still finds a pin without access, its neighbours' wires taken up |
 | 6.4 | flow/macro_pin_patch.py | patch metal at the router's landings on the SRAM pins |
@@ -126,7 +126,9 @@ signoff/iprx.toml`, the own checks that the command does not make (clock
 insertion and skew on extracted parasitics, port registers against the
 partners' trees, scan shift of the final netlist, OCC, four-state reset,
 utilisation, the routed length of every SRAM pin net and the scan hops
-against their bounds) and writes the hand-off views (`make handoff`: abstract LEF
+against their bounds), writes the table of every clock leaf's arrival
+after the tree against its extracted arrival (`make report-clock-drift`),
+and writes the hand-off views (`make handoff`: abstract LEF
 and a timing model per mode and corner). Its last line counts the steps
 that passed and failed.
 
