@@ -22,7 +22,7 @@ Port, register and packet formats are given in *IPRX receiver core:
 interface*, and the design in *IPRX receiver core: specification*.
 
 Layout figures in these notes come from the routed layout of run record
-"Closure run 4" (make signoff in a clean clone of commit 62462a5), called
+"Closure run 5" (make signoff in a clean clone of commit e6f5869), called
 the closure layout below, where a section says so. The input margins of
 section 11.2 come from the hand-off check of run record "Closure run 2".
 The fe output register range counts the threshold and phase code
@@ -143,16 +143,18 @@ the arrival at the port registers.
 ========  =====  =========  ========  ===============================  ===============
 Clock     Sinks  Insertion  Skew      Port registers                   Limits
 ========  =====  =========  ========  ===============================  ===============
-rxclk     3,451  2.739 ns   0.399 ns  fe inputs 2.430 to 2.537 ns,     3.0 / 0.6 ns
-                                      fe outputs 2.429 to 2.672 ns
-lclk      667    3.135 ns   0.619 ns  fill outputs 2.581 to 3.135 ns   3.5 / 0.6 ns
-cfg_clk   382    2.750 ns   0.428 ns  none                             none / 0.6 ns
+rxclk     3,451  2.898 ns   0.413 ns  fe inputs 2.513 to 2.754 ns,     3.0 / 0.6 ns
+                                      fe outputs 2.508 to 2.725 ns
+lclk      667    3.242 ns   0.438 ns  fill outputs 2.834 to 3.223 ns   3.5 / 0.6 ns
+cfg_clk   382    2.775 ns   0.192 ns  none                             none / 0.6 ns
 ========  =====  =========  ========  ===============================  ===============
 
 The port registers are brought up to the other sinks of their clock, and
 each fast clock is delayed as a whole as far as its insertion limit
-allows. They still arrive 0.2 to 0.5 ns (rxclk) and 0.3 to 0.75 ns (lclk)
-before the partners' trees of section 3.2; the flow pads the data paths of
+allows, and every leaf is then balanced to within 0.25 ns of its clock's
+latest sink at placement estimates. The port registers still arrive 0.25
+to 0.5 ns (rxclk) and 0.3 to 0.7 ns (lclk) before the partners' trees of
+section 3.2; the flow pads the data paths of
 the fe and fill outputs for the hold that this costs at ff, so hold at
 the partners holds as long as their trees are as assumed.
 
@@ -186,9 +188,9 @@ closure layout gave the following worst slacks; every port passed.
 ============  ===========  ============================================
 Ports         Setup, ss    Hold, ff
 ============  ===========  ============================================
-fe inputs     +5.249 ns    +1.311 ns
-fe outputs    +3.693 ns    +0.105 ns (fe_thresh[44])
-fill outputs  +1.657 ns    +0.163 ns (fill_data[83])
+fe inputs     +5.268 ns    +1.235 ns
+fe outputs    +3.608 ns    +0.096 ns (fe_thresh[44])
+fill outputs  +1.574 ns    +0.164 ns (fill_data[83])
 ============  ===========  ============================================
 
 5. Fill bus outside the block
@@ -281,7 +283,7 @@ to the following rules.
 
 The OCC simulation checks each OCC at 200 phases of the scan_en fall over
 one fast-clock period, and every phase gives two full pulses and no runt
-(402 checks passed in the make signoff of run record "Closure run 4").
+(402 checks passed in the make signoff of run record "Closure run 5").
 
 7.3 Scan chains
 ---------------
@@ -345,7 +347,7 @@ the limit is shared with the chip's grid. The block's own static drop is
 3.96 mV (0.22% of 1.8 V) from ideal supplies at its met5 pins in the
 closure layout, an estimate that takes each SRAM at 3 mW. The chip's grid
 may therefore drop at most 2.78% (50 mV) per rail up to the block's
-straps. The sign-off power of the closure layout is 96.3 mW, also an
+straps. The sign-off power of the closure layout is 97.6 mW, also an
 estimate. Inside the macro row the block's met4 straps stand at least
 2.5 um from every SRAM pin edge.
 
@@ -522,20 +524,19 @@ own constraints.
 12. Open items
 ==============
 
-The block is not signed off. The sign-off command's release run passes
-every check on the closure layout (run record "Closure run 4"), and the
-following items of the project's own checks are open; they stand in
-signoff/pending.
+Release 1.0 is signed off on the closure layout: the sign-off command's
+release run passed every check, and every own check of the same make
+signoff passed (run record "Closure run 5"). signoff/pending holds no open
+row. The following points remain for the chip team.
 
-* lclk's skew is 0.619 ns against the 0.6 ns limit at ss, from
-  u_store/g_bank[6].read_data[31]_reg (2.516 ns) to u_fill/fill_data[65]_reg
-  (3.135 ns).
-* Two short address nets of bank 1 (net1481 and net1482 to addr0[5] and
-  addr0[4]) are longer than the project's own length bound (212.2 and
-  232.2 um against 171.4 and 201.3 um); their slew passes.
-* The timing figures of the sign-off record were renewed after the run
-  on its build. Release 1.0 is not declared while the two items above are
-  open.
+* lclk's skew (0.438 ns against 0.6 ns) is set by the drift between the
+  tree's hubs from placement estimates to extracted parasitics, which
+  spread over 0.297 ns in the closure layout, more than the 0.26 ns that
+  the flow's balance window was sized for. A new layout of the block can
+  come out closer to the limit.
+* The net u_fill/_0768_ has guides of 535 um for 64 um of pin extent, and
+  its driver was sized up twice by the ECO stage to meet the slew limit.
+
 * The timing models carry no derates, so the chip adds them (section
   11.2), and they assume ideal port slews (section 11).
 * Every SRAM figure rests on the typical-only view (section 10).

@@ -330,3 +330,8 @@ the macro pin patch and a clean make signoff with the change were not
 run. Macro pins are not checked. Wire points away from grid lines are not
 checked either, on the assumption that the router ends a wire inside a
 cell only at an access point.
+
+In closure run 5 (clean make signoff of commit e6f5869) the access check
+took up 12 kept nets before the router of round 0 and 6 before that of
+round 1. Both routers ran on their first attempt, with no DRT-1231. The
+rounds went 21, 1 and 0 antenna nets.

@@ -129,9 +129,29 @@ closure run 4's tree and stops:
    balance: FAIL u_cfg_clk_mux  sinks 2.842 to 3.291 ns, skew 0.449 ns (window 0.250 ns)
    Error: 5_cts.tcl, 709 balance: 3 clocks spread wider than the window
 
-5. Not yet shown
+5. Closure run 5
 ================
 
-The extracted skew of the balanced tree, its clock slew at tt, and the
-port registers against the partners' trees are shown only by a routed
-run. They are given in the run record of the next closure run.
+In closure run 5 (clean make signoff of commit e6f5869) the tree stage
+balanced the three clocks to 0.221, 0.200 and 0.191 ns at placement
+estimates, the same as the trial. On extracted parasitics the project's
+clock report read:
+
+.. code-block:: text
+
+   clock_report: pass rxclk     3451 sinks  insertion  2.898 ns (limit 3.0)  skew  0.413 ns (limit 0.6)
+   clock_report: pass lclk       667 sinks  insertion  3.242 ns (limit 3.5)  skew  0.438 ns (limit 0.6)
+   clock_report: pass cfg_clk    382 sinks  insertion  2.775 ns (limit none)  skew  0.192 ns (limit 0.6)
+
+The leaves' drift spread over 0.297 ns on lclk, 0.231 ns on rxclk and
+0.189 ns on cfg_clk (runs/clock_branches_run5.csv). lclk's is wider than
+the 0.26 ns that the window's margin was taken from, and the skew passes
+because the earliest and latest leaves did not drift at the extremes
+together. The drift follows the hubs, from -0.09 ns on average at lclk's
+hub 6 beside the OCC to -0.33 ns at hubs 2 and 9. The insertion delays
+stay under their limits (0.102 and 0.258 ns left), the worst clock slew at
+tt is 131.37 ps, and the port registers against the partners' trees pass
+at both corners (fill outputs +1.574 / +0.164 ns, fe outputs hold
++0.096 ns). The SRAM read-data capture passed in every mode and corner of
+the sign-off timing. A per-hub drift estimate in the balance was not
+tried.

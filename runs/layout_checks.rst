@@ -443,3 +443,8 @@ shown. Timing after the diode step, the router's DRC and the pin access
 of the new diodes were not checked either. The row of the SRAM pin net
 check in signoff/pending is left as it is until a routed run shows the
 two nets within their bound.
+
+In closure run 5 (clean make signoff of commit e6f5869) the SRAM pin net
+check passed on the final database: no net over its bound among 903
+signal nets, the longest 720.8 um. net1481 and net1482 of closure run 4
+are no longer over it.

@@ -11,24 +11,22 @@ on the fill bus at lclk. A register ring configures it. rxclk runs at
 
 ![Routed layout](runs/layout.png)
 
-The core is not signed off by the project's rule, which needs SIGNOFF PASS
-and every own script passing. The latest `make signoff`, from a clean
-clone of commit 62462a5 (run record "Closure run 4"), passed every check
-of the sign-off command but for two pending rows that the run itself made
-stale and the record of two timing figures, and its own scripts missed two
-items.
+Release 1.0 of the core is signed off by the project's rule, which needs
+SIGNOFF PASS and every own script passing. `signoff run
+signoff/iprx.toml --release` gave `SIGNOFF PASS iprx: 30 passed` on
+commit 1573b4f, on the build of `make signoff` from a clean clone of
+commit e6f5869 (run record "Closure run 5"), and every own script of that
+make passed: clock insertion and skew, the port registers against the
+partners' trees, scan shift, OCC, four-state reset, utilisation, the SRAM
+pin net lengths, the scan hops and the hand-off view checks.
 
-* Closed in that run: timing in every mode and corner (worst setup +0.859
-  ns, worst hold +0.030 ns, TNS 0), slew and clock slew, antennas (28 nets
-  after detailed routing, 0 after three ECO rounds), routing rules, DRC
-  and LVS clean, rxclk's tree (2.739 ns insertion, 0.399 ns skew) and
-  cfg_clk's (2.750 / 0.428 ns), lclk's insertion (3.135 ns), the port
-  registers against the partners' trees at both corners, scan hops within
-  their bounds, scan shift, OCC, four-state reset, utilisation, IR drop,
-  power, bench, gate simulation, equivalence and crossings.
-* Open (signoff/pending, own checks): lclk's skew is 0.619 ns against 0.6
-  ns, and two short SRAM address nets of bank 1 exceed the project's own
-  length bound (their slew passes).
+* Timing closes in every mode and corner (worst setup +1.084 ns, worst
+  hold +0.041 ns, TNS 0). DRC, LVS, antennas, slew, clock slew and the
+  routing rules are clean.
+* The trees at ss on extracted parasitics: rxclk 2.898 ns insertion and
+  0.413 ns skew, lclk 3.242 / 0.438 ns, cfg_clk 2.775 / 0.192 ns.
+* IR drop (0.22%) and power (97.6 mW) are estimates, since the SRAM
+  views are typical only.
 
 The RTL is frozen at commit 673fe5d. From there on every RTL change needs
 a report, a review finding or a failing test as its reason. At freeze the
@@ -43,36 +41,36 @@ core of 3,433.9 x 1,144.6 um. The macro row binds and needs 3,540 um with
 The table compares the specification's targets with the latest measured
 figures. SRAM timing and power rest on the macro's typical-only view, so
 every figure that involves the SRAMs is an estimate. "Routed" figures come
-from run record "Closure run 4" (make signoff in a clean clone of commit
-62462a5, THREADS=8).
+from run record "Closure run 5" (make signoff in a clean clone of commit
+e6f5869, THREADS=8).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Payload per rxclk (bench workload) | at least 64 bits | 64 | signoff bench, closure run 4 |
-| Fill cycles per line | at most 57 | 57 | signoff bench, closure run 4 |
-| Phase loop latency, Kp-only and Ki-only | at most 5 cycles | 5 | signoff bench, closure run 4 |
-| Mutants caught (all / control) | 85% / 70% | 28 of 30 / 18 of 20 | signoff mutants, closure run 4 |
-| RTL coverage, lines / branches | 90% / 90% | 98.5% / 96.9% | signoff coverage, closure run 4 |
-| Synthesised cells at LANES = 4 | about 36,000 | 34,164 | signoff figures, closure run 4 |
-| Utilisation (synthesised cells and macros over the core) | 45% | 42.16%, the macro row sets the width | flow/utilisation.py, closure run 4 |
-| Die area | at most 4,300,000 um2 | 4,294,574 um2 (3,564.08 x 1,204.96 um) | signoff figures, closure run 4 |
-| Global-route overflow before detailed routing | none | 0 | 6_1_groute log, closure run 4 |
-| Setup slack, worst mode and corner (routed) | at least 0 | +0.859 ns (func, ss, fill_data[106]) | closure run 4 |
-| Hold slack, worst mode and corner (routed) | at least 0 | +0.030 ns (shift, ff) | closure run 4 |
-| rxclk insertion delay at ss (routed, own script) | at most 3.0 ns | 2.739 ns | closure run 4 |
-| lclk insertion delay at ss (routed, own script) | at most 3.5 ns | 3.135 ns | closure run 4 |
-| Skew rxclk / lclk / cfg_clk (routed, own script) | at most 0.6 ns | 0.399 / 0.619 (open) / 0.428 ns | closure run 4 |
-| Port hold at ff against the partners' trees (own script) | at least 0 | fe outputs +0.105 ns, fill outputs +0.163 ns | closure run 4 |
-| Static IR drop | at most 3% | 0.22% (3.96 mV), estimate | signoff ir, closure run 4 |
-| Routing shorts and rules, DRC, LVS | none | 0 / 0 / clean | closure run 4 |
-| Antenna nets | none | 0 | closure run 4 |
-| Slew at ss | at most 0.75 ns | 0 pins over | closure run 4 |
-| Clock slew at tt | at most 150 ps | 142.67 ps worst | signoff clocks, closure run 4 |
-| SRAM pin net length (own script) | own bound, 2 x max(reach, span) + 100 um | 2 of 903 nets over (open) | flow/sram_nets.py, closure run 4 |
-| Scan hops (own script) | own bounds, 300 um, lclk 900 um, ports 1,800 um | 0 over | flow/scan_hops.py, closure run 4 |
-| OCC, 200 trigger phases per OCC | two full pulses, no runt | 402 passed, 0 failed | sim/occ_sim.py, closure run 4 |
-| Outputs after each domain's reset (four-state) | no X | 32 passed, 0 failed | sim/reset_sim.py, closure run 4 |
-| Scan shift, every chain at 25 MHz | every bit | 16 of 16 chains of the final netlist | sim/scan_shift_sim.py, closure run 4 |
+| Payload per rxclk (bench workload) | at least 64 bits | 64 | signoff bench, closure run 5 |
+| Fill cycles per line | at most 57 | 57 | signoff bench, closure run 5 |
+| Phase loop latency, Kp-only and Ki-only | at most 5 cycles | 5 | signoff bench, closure run 5 |
+| Mutants caught (all / control) | 85% / 70% | 28 of 30 / 18 of 20 | signoff mutants, closure run 5 |
+| RTL coverage, lines / branches | 90% / 90% | 98.5% / 96.9% | signoff coverage, closure run 5 |
+| Synthesised cells at LANES = 4 | about 36,000 | 34,164 | signoff figures, closure run 5 |
+| Utilisation (synthesised cells and macros over the core) | 45% | 42.16%, the macro row sets the width | flow/utilisation.py, closure run 5 |
+| Die area | at most 4,300,000 um2 | 4,294,574 um2 (3,564.08 x 1,204.96 um) | signoff figures, closure run 5 |
+| Global-route overflow before detailed routing | none | 0 | 6_1_groute log, closure run 5 |
+| Setup slack, worst mode and corner (routed) | at least 0 | +1.084 ns (func, ss, fill_data[108]) | closure run 5 |
+| Hold slack, worst mode and corner (routed) | at least 0 | +0.041 ns (shift, ff) | closure run 5 |
+| rxclk insertion delay at ss (routed, own script) | at most 3.0 ns | 2.898 ns | closure run 5 |
+| lclk insertion delay at ss (routed, own script) | at most 3.5 ns | 3.242 ns | closure run 5 |
+| Skew rxclk / lclk / cfg_clk (routed, own script) | at most 0.6 ns | 0.413 / 0.438 / 0.192 ns | closure run 5 |
+| Port hold at ff against the partners' trees (own script) | at least 0 | fe outputs +0.096 ns, fill outputs +0.164 ns | closure run 5 |
+| Static IR drop | at most 3% | 0.22% (3.96 mV), estimate | signoff ir, closure run 5 |
+| Routing shorts and rules, DRC, LVS | none | 0 / 0 / clean | closure run 5 |
+| Antenna nets | none | 0 | closure run 5 |
+| Slew at ss | at most 0.75 ns | 0 pins over | closure run 5 |
+| Clock slew at tt | at most 150 ps | 131.37 ps worst | signoff clocks, closure run 5 |
+| SRAM pin net length (own script) | own bound, 2 x max(reach, span) + 100 um | 0 of 903 nets over | flow/sram_nets.py, closure run 5 |
+| Scan hops (own script) | own bounds, 300 um, lclk 900 um, ports 1,800 um | 0 over | flow/scan_hops.py, closure run 5 |
+| OCC, 200 trigger phases per OCC | two full pulses, no runt | 402 passed, 0 failed | sim/occ_sim.py, closure run 5 |
+| Outputs after each domain's reset (four-state) | no X | 32 passed, 0 failed | sim/reset_sim.py, closure run 5 |
+| Scan shift, every chain at 25 MHz | every bit | 16 of 16 chains of the final netlist | sim/scan_shift_sim.py, closure run 5 |
 
 ## Tools
 
@@ -147,17 +145,26 @@ record "Hand-off views" gives the checks. None of the views is committed.
 
 ## Release 1.0
 
-`signoff run signoff/iprx.toml --release` passed on commit 8ab560e, on the
-build of closure run 4 (commit 62462a5; the commits between change only
-records and pending rows):
+Release 1.0 is declared on commit 1573b4f. Its build is that of `make
+signoff THREADS=8` from a clean clone of commit e6f5869, beside the locked
+limits, uninterrupted (run record "Closure run 5"). The commits between
+e6f5869 and 1573b4f change only records, docs, the sign-off record of the
+timing figures and the pending rows. The closing lines were these.
 
-    SIGNOFF PASS iprx: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    make signoff (e6f5869):
+    SIGNOFF FAIL iprx (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+    10 passed, 1 failed      (the sign-off command, on the record alone)
 
-Release 1.0 is not declared, because the project's rule for sign-off also
-needs every own script to pass, and two do not: lclk's skew is 0.619 ns
-against the specification's 0.6 ns, and two short SRAM address nets of
-bank 1 exceed the project's own length bound (run record "Closure run 4",
-signoff/pending).
+    signoff run signoff/iprx.toml --record --only slack,constrained,exceptions (same build):
+    SIGNOFF PARTIAL iprx (not signed off): 3 passed; not applicable: record; not run: ...
+
+    signoff run signoff/iprx.toml --release (same build, commit 1573b4f):
+    SIGNOFF PASS iprx: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The record failed in the make only because one figure moved (7,788
+excepted endpoints against 7,790 recorded), and the record run renewed
+it. Every own script of the make passed. signoff/pending holds no open
+row.
 
 ## Layout of the repository
 
