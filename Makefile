@@ -571,9 +571,9 @@ check-views-model: $(MODEL_CHECKS) flow/check_views_model.py
 
 SIGNOFF   ?= signoff
 CI_DIR     = build/ci
-CI_STEPS   = ci-model ci-function ci-sims ci-flow ci-early ci-scan
+CI_STEPS   = ci-model ci-function ci-sims ci-flow ci-early ci-scan ci-eco1
 
-.PHONY: ci ci-model ci-function ci-sims ci-early ci-scan
+.PHONY: ci ci-model ci-function ci-sims ci-early ci-scan ci-eco1
 
 # Every step runs even when an earlier one fails, and the last line counts them
 ci:
@@ -616,25 +616,43 @@ ci-scan: $(GPLACE_ODB) $(SCAN_CHAIN_LIST)
 	$(PYTHON) sim/scan_shift_sim.py --odb $(GPLACE_ODB) --chains $(SCAN_CHAIN_LIST) \
 	    --out build/scan/gplace
 
+# ECO 1 on the patched copy: the sign-off bench and the model's own tests.
+# The saturation runs take about ten minutes, so only 'make eco1-saturate'
+# and the sign-off faults run them.
+ci-eco1: eco1-src
+	$(SIGNOFF) run signoff/iprx_eco1.toml --only lock,design,bench -j $(THREADS) --out $(CI_DIR)/eco1
+	$(MAKE) --no-print-directory eco1-model
+
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
-SIGNOFF_DIR    = build/signoff-steps
-SIGNOFF_STEPS  = signoff-command signoff-clocks signoff-ports signoff-scan signoff-occ signoff-reset signoff-utilisation \
-                 signoff-sram-nets signoff-scan-hops signoff-clock-drift handoff
+SIGNOFF_DIR        = build/signoff-steps
+SIGNOFF_STEPS      = signoff-command signoff-clocks signoff-ports signoff-scan signoff-occ signoff-reset signoff-utilisation \
+                     signoff-sram-nets signoff-scan-hops signoff-clock-drift handoff
+ECO1_SIGNOFF_STEPS = eco1-signoff-command eco1-check eco1-signoff-clocks eco1-signoff-ports eco1-signoff-scan \
+                     eco1-signoff-occ eco1-signoff-reset eco1-signoff-utilisation eco1-signoff-sram-nets \
+                     eco1-signoff-scan-hops eco1-signoff-clock-drift eco1-handoff
 
 .PHONY: signoff signoff-command signoff-clocks signoff-ports signoff-scan signoff-occ signoff-reset signoff-utilisation \
         signoff-sram-nets signoff-scan-hops signoff-clock-drift
 
-# Builds to GDS, then runs the sign-off command and the own checks. Every
-# step runs even when another fails, and the last line counts them.
+# Builds 1.0 to GDS and the ECO 1 layout on it, then runs the sign-off
+# command and the own checks on both, the steps of release 1.1 named
+# eco1-*. Every step runs even when another fails, and the last line counts
+# them. eco/eco1.mk is read at the end of this file, so the ECO's layout is
+# made in the recipe rather than named as a prerequisite. The two releases'
+# steps run side by side, each group in order, after the 1.0 parasitics
+# that both read.
 signoff: $(FINAL_GDS)
+	$(MAKE) --no-print-directory $(EXTRACT_DIR)/ss.spef $(ECO1_FINAL_GDS)
 	rm -rf $(SIGNOFF_DIR)
 	mkdir -p $(SIGNOFF_DIR)
-	-$(MAKE) -k --no-print-directory $(addsuffix -mark,$(SIGNOFF_STEPS))
+	-$(MAKE) -k --no-print-directory $(addsuffix -mark,$(SIGNOFF_STEPS)) > $(SIGNOFF_DIR)/release_1.0.log 2>&1 & \
+	$(MAKE) -k --no-print-directory $(addsuffix -mark,$(ECO1_SIGNOFF_STEPS)) > $(SIGNOFF_DIR)/release_1.1.log 2>&1 & \
+	wait
 	@passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
+	for step in $(SIGNOFF_STEPS) $(ECO1_SIGNOFF_STEPS); do \
 	    if [ -f $(SIGNOFF_DIR)/$$step.pass ]; then passed=$$((passed + 1)); echo "signoff: $$step passed"; \
 	    else failed=$$((failed + 1)); echo "signoff: $$step FAILED"; fi; \
 	done; \
@@ -674,3 +692,9 @@ clean-flow:
 	rm -rf $(BUILD_DIR)
 
 FORCE:
+
+# ----------------------------------------------------------------------------
+# ECO 1
+# ----------------------------------------------------------------------------
+
+include eco/eco1.mk

@@ -131,11 +131,11 @@ Address  Name           Kind  Reset       Fields
                                           rt_latency
 0x08     STATUS         RO    0x0000      bit 0 aligned (rxclk), bit 1 reading a line
                                           (lclk)
-0x09     LINES          RO    0x0000      published lines, wraps (rxclk)
-0x0A     CRC_ERRORS     RO    0x0000      lines with a bad CRC, wraps (rxclk)
-0x0B     DESKEW_ERRORS  RO    0x0000      flushes of the lane FIFOs, wraps (rxclk)
-0x0C     HEADER_ERRORS  RO    0x0000      headers of another type, wraps (rxclk)
-0x0D     OVERRUNS       RO    0x0000      overruns, wraps (lclk)
+0x09     LINES          RO    0x0000      published lines (rxclk)
+0x0A     CRC_ERRORS     RO    0x0000      lines with a bad CRC (rxclk)
+0x0B     DESKEW_ERRORS  RO    0x0000      flushes of the lane FIFOs (rxclk)
+0x0C     HEADER_ERRORS  RO    0x0000      headers of another type (rxclk)
+0x0D     OVERRUNS       RO    0x0000      overruns (lclk)
 0x0E     LAST_LINE      RO    0x0000      bits 11..0 line number of the last line
                                           started on the fill bus (lclk)
 0x10+l   LANE_PI        RO    0x0000      bits 6..0 fe_pi_code of lane l
@@ -144,6 +144,11 @@ Address  Name           Kind  Reset       Fields
 0x22+4l  LANE_THRESH2   RO    0x0030      bits 5..0 threshold 2 of lane l
 0x23+4l  LANE_GAIN      RO    0x0010      bits 4..0 gain of lane l
 =======  =============  ====  ==========  ===========================================
+
+LINES wraps from 0xFFFF to 0. The error counters CRC_ERRORS,
+DESKEW_ERRORS, HEADER_ERRORS and OVERRUNS wrap in the same way in release
+1.0, and hold at 0xFFFF from release 1.1. A reset of a counter's own
+domain clears it, and resets of the other domains leave it unchanged.
 
 The reset values of the configuration are loop_enable 1, adapt_enable 1,
 reverse_scan 0, rgb_order 0 (RGB), fill_enable 1, Kp 8, Ki 1, adapt_bound

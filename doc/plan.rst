@@ -537,6 +537,28 @@ transfer of the whole register set is forced. An rxclk or lclk reset
 therefore keeps the programmed configuration, and a cfg reset restores the
 defaults everywhere.
 
+4.10 Status counters
+--------------------
+
+Five 16-bit counters report the traffic. Each counts in its own domain, is
+cleared only by a reset of that domain and reaches the register ring in the
+domain's status snapshot. The counters are listed below.
+
+==============  ======  ===================================================
+Counter         Domain  Counts one for
+==============  ======  ===================================================
+LINES           rxclk   each published line (section 4.5)
+CRC_ERRORS      rxclk   each packet with a bad CRC (section 4.5)
+DESKEW_ERRORS   rxclk   each flush of the lane FIFOs (section 4.4)
+HEADER_ERRORS   rxclk   each header of another type (section 4.5)
+OVERRUNS        lclk    each overrun of the reader (section 4.8)
+==============  ======  ===================================================
+
+LINES wraps from 0xFFFF to 0 in every release. In release 1.0 the four
+error counters wrap in the same way. From release 1.1 an error counter
+holds at 0xFFFF until its domain is reset, because a host that polls the
+counters slowly could not otherwise tell 65,536 errors from none.
+
 5. Crossings
 ============
 

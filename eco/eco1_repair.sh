@@ -1,0 +1,43 @@
+#!/usr/bin/env bash
+# ============================================================================
+# eco1_repair.sh    Repair rounds on the routed ECO
+# ============================================================================
+#
+# Each round counts antenna nets and slew and capacitance misses on the
+# extracted wires (flow/6_2_check.tcl). Where there are any, diodes and
+# larger drivers go on the ECO's own nets (eco1_repair.tcl) and the touched
+# nets are routed again (eco1_route.sh). A miss that remains after
+# ECO1_REPAIR_ROUNDS fails the stage.
+set -euo pipefail
+: "${OPENROAD_RUN:?}" "${BUILD_DIR:?}" "${ECO1_ROUTE_ODB:?}" "${ECO1_REPAIR_ODB:?}" "${ECO1_REPAIR_ROUNDS:?}" \
+  "${ECO1_NETS_REPORT:?}" "${ECO1_REPAIR_NETS:?}"
+
+work=$BUILD_DIR/eco
+: > "$ECO1_REPAIR_NETS"
+current=$ECO1_ROUTE_ODB
+round=0
+while :; do
+    ECO_IN=$current ECO_ROUND=eco1_$round ECO_COUNT=$work/counts_$round.txt ECO_SPEF=$work/check_$round.spef \
+        $OPENROAD_RUN flow/6_2_check.tcl
+    counts=$(cat "$work/counts_$round.txt")
+    if ! [[ $counts =~ ^([0-9]+)\ ([0-9]+)\ ([0-9]+)$ ]]; then
+        echo "eco1: unreadable counts '$counts' in round $round" >&2
+        exit 1
+    fi
+    if [ "$((BASH_REMATCH[1] + BASH_REMATCH[2] + BASH_REMATCH[3]))" -eq 0 ]; then
+        break
+    fi
+    if [ "$round" -ge "$ECO1_REPAIR_ROUNDS" ]; then
+        echo "eco1: antenna, slew and capacitance misses left after $round rounds: $counts" >&2
+        exit 1
+    fi
+    ECO_IN=$current ECO_OUT=$work/repaired_$round.odb ECO_ROUND=eco1_$round ECO_COUNTS="$counts" \
+        $OPENROAD_RUN eco/eco1_repair.tcl
+    ECO1_EDIT_ODB=$work/repaired_$round.odb ECO1_ROUTE_ODB=$work/routed_$round.odb bash eco/eco1_route.sh
+    current=$work/routed_$round.odb
+    round=$((round + 1))
+done
+
+echo "eco1: $round repair rounds; antenna nets, slew and capacitance misses left: $counts"
+cp "$current" "$ECO1_REPAIR_ODB.tmp"
+mv "$ECO1_REPAIR_ODB.tmp" "$ECO1_REPAIR_ODB"
