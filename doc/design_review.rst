@@ -284,3 +284,72 @@ that covers it. Run records are named by their title.
        along their guides after the antenna repair. The ECO looks pins up
        under both name forms.
      - sign-off slew, routing stage log, ECO log
+
+4. ECO 1 findings
+=================
+
+ECO 1 makes the four error counters hold at 0xFFFF (release 1.1). Its
+hazards were worked through on the patched RTL and the ECO's database.
+The table gives each case, its fix or the reason that none is needed, and
+the check that covers it. The run record is named "ECO 1".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A counter's new enable could meet a clock gate, and the hold would
+       then rest on the gate's latch. None of the four counters sits
+       behind a clock gate: the parser and deskew counters run on the
+       rxclk tree and OVERRUNS on lclk, not on the fill bus's gated
+       clock. The status bridges capture the counters through their own
+       capture gates, enabled from the synchronised request, and the
+       counter value is held stable until acknowledged.
+     - low
+     - None needed. The ECO holds a counter with a data multiplexer
+       between its 1.0 data and its own output, selected by the all-ones
+       decode.
+     - sign-off equiv and crossings on the ECO netlist, ``+test=saturate``
+       reads 0xFFFF over the ring
+   * - E2
+     - A reset of the counter's domain in mid-count, or while the counter
+       holds at 0xFFFF, must clear it, and counting must resume.
+     - medium
+     - The counters keep their asynchronous clear. The select is a decode
+       of the counter's outputs, so it is low after the clear.
+     - ``+test=saturate`` (each domain reset alone in mid-traffic, reads
+       0, then 1 and 2), bench ``resets`` and ``restarts``, the four-state
+       reset simulation of the patched RTL
+   * - E3
+     - The cone comparison matches nets by simulated signatures. A net
+       that agrees on the patterns by chance can be taken as a select: a
+       first try took one that fitted five CRC_ERRORS bits and failed on
+       other patterns.
+     - high
+     - The select that fits the most flip-flops is taken first, the
+       patched netlist is simulated again with a second seed, and the
+       edit list is rejected on any difference.
+     - eco/eco1_diff.py second-seed check, sign-off equiv
+   * - E4
+     - A select drives the 16 multiplexers of its counter, and new cells
+       load 1.0 nets. The first routed try had 70 slew misses (1.83 ns on
+       a select) and two antenna nets.
+     - high
+     - New nets of eight loads or more get a buffer, the new drivers are
+       sized at placement against 0.5 ns, new loads of a 1.0 net that
+       misses its slew move behind a buffer, and repair rounds put diodes
+       and larger drivers on the ECO's own nets.
+     - eco1-check counts, sign-off electrical and antenna
+   * - E5
+     - Sign-off's bench never counts to 0xFFFF, so a mutant that lets a
+       counter wrap again survives it.
+     - medium
+     - The saturation run takes every counter 16 events past 0xFFFF on
+       the patched RTL (about 10 minutes, outside CI). A fault entry
+       plants a wrapping CRC_ERRORS and expects that run to fail.
+     - ``make eco1-saturate``, sign-off faults

@@ -170,3 +170,14 @@ eco1-check: $(ECO1_REPORTS)/eco1_counts.txt $(ECO1_TIMING)
 	     END { if (n != 2 * $(words $(ECO1_TIMING))) { print "eco1: " n " timing lines, expected " 2 * $(words $(ECO1_TIMING)); exit 1 } \
 	           if (bad) { print "eco1: " bad " negative slacks"; exit 1 } }' $(ECO1_TIMING) || status=1; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Pictures of the ECO regions for the run record
+# ----------------------------------------------------------------------------
+
+.PHONY: eco1-image
+
+eco1-image: $(ECO1_FINAL_ODB) eco/eco1_image.py
+	klayout -zz -r eco/eco1_image.py -rd def=$(ECO1_DIR)/7_final.def \
+	    -rd lefs="$(CELL_LEF) $(ECO1_SRAM_LEF)" -rd edits=$(ECO1_EDITS) \
+	    -rd png=runs/eco1_region -rd width=900

@@ -52,7 +52,7 @@ for name, master, x, y, orient in placed:
     x0 = float(x) / units_per_um
     y0 = float(y) / units_per_um
     box = pya.DBox(x0, y0, x0 + w, y0 + h)
-    if name in added:
+    if name in added or name.startswith("eco1_"):
         top.shapes(new).insert(box)
         points.append((x0, y0))
     elif name in rewired:

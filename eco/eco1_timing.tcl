@@ -23,8 +23,15 @@ close $file
 # The reconnected data pins, and the paths through the new cells where the
 # database holds them
 set pins {}
+# Brackets of generate and bus indices are escaped, or the pattern reads
+# them as a character class
 foreach item [dict get $edits rewire] {
-    lappend pins [get_pins -quiet "[dict get $item inst]/[dict get $item pin]"]
+    set name [string map {[ \\[ ] \\]} "[dict get $item inst]/[dict get $item pin]"]
+    set pin  [get_pins -quiet $name]
+    if {[llength $pin] != 1 || [get_full_name $pin] ne "[dict get $item inst]/[dict get $item pin]"} {
+        error "eco1: pin $name matches [llength $pin] pins"
+    }
+    lappend pins $pin
 }
 set pins [concat {*}$pins]
 if {[llength $pins] != [llength [dict get $edits rewire]]} {
@@ -34,9 +41,9 @@ set cells [get_cells -quiet eco1_*]
 
 set stream [open $::env(ECO1_TIMING_OUT) w]
 foreach {kind delay} {setup max hold min} {
-    set endpoint [get_property [lindex [find_timing_paths -to $pins -path_delay $delay] 0] slack]
+    set endpoint [get_property [lindex [find_timing_paths -to $pins -path_delay $delay -sort_by_slack] 0] slack]
     if {[llength $cells]} {
-        set through [format %.4f [get_property [lindex [find_timing_paths -through $cells -path_delay $delay] 0] slack]]
+        set through [format %.4f [get_property [lindex [find_timing_paths -through $cells -path_delay $delay -sort_by_slack] 0] slack]]
     } else {
         set through NA
     }
