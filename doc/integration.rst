@@ -395,6 +395,13 @@ writes them under build/iprx/handoff from the final database and then
 checks them (``make check-views``). None of them is kept in the
 repository.
 
+Release 1.1 has the same set of views, written from the ECO's final
+database under build/iprx_eco1/handoff by ``make eco1-handoff`` and checked
+in the same way. Its outline, pins, pin order, clock tree and placement
+are those of 1.0, so only the netlist, the parasitics, the timing models
+and the GDS change. Integration that holds 1.0's abstract can take 1.1's
+GDS and models without a new floorplan.
+
 ======================================  ==============================================
 File                                    Contents
 ======================================  ==============================================

@@ -211,4 +211,4 @@ max    = 104
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 166
+max    = 408

@@ -11,6 +11,12 @@ on the fill bus at lclk. A register ring configures it. rxclk runs at
 
 ![Routed layout](runs/layout.png)
 
+Release 1.1 adds ECO 1 to release 1.0: the error counters CRC_ERRORS,
+DESKEW_ERRORS, HEADER_ERRORS and OVERRUNS hold at 0xFFFF instead of
+wrapping. It is made as a scripted stage on 1.0's routed database (section
+"Release 1.1" below). Release 1.0 stays as it was, and make still rebuilds
+its database.
+
 Release 1.0 of the core is signed off by the project's rule, which needs
 SIGNOFF PASS and every own script passing. `signoff run
 signoff/iprx.toml --release` gave `SIGNOFF PASS iprx: 30 passed` on
@@ -38,39 +44,44 @@ core of 3,433.9 x 1,144.6 um. The macro row binds and needs 3,540 um with
 
 ## Targets and results
 
-The table compares the specification's targets with the latest measured
-figures. SRAM timing and power rest on the macro's typical-only view, so
-every figure that involves the SRAMs is an estimate. "Routed" figures come
-from run record "Closure run 5" (make signoff in a clean clone of commit
-e6f5869, THREADS=8).
+The table compares the specification's targets with the measured
+figures, each with the release it was measured on. SRAM timing and power
+rest on the macro's typical-only view, so every figure that involves the
+SRAMs is an estimate. Release 1.0 figures come from run record "Closure
+run 5" (make signoff in a clean clone of commit e6f5869, THREADS=8), and
+release 1.1 figures from run record "ECO 1".
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Payload per rxclk (bench workload) | at least 64 bits | 64 | signoff bench, closure run 5 |
-| Fill cycles per line | at most 57 | 57 | signoff bench, closure run 5 |
-| Phase loop latency, Kp-only and Ki-only | at most 5 cycles | 5 | signoff bench, closure run 5 |
-| Mutants caught (all / control) | 85% / 70% | 28 of 30 / 18 of 20 | signoff mutants, closure run 5 |
-| RTL coverage, lines / branches | 90% / 90% | 98.5% / 96.9% | signoff coverage, closure run 5 |
-| Synthesised cells at LANES = 4 | about 36,000 | 34,164 | signoff figures, closure run 5 |
-| Utilisation (synthesised cells and macros over the core) | 45% | 42.16%, the macro row sets the width | flow/utilisation.py, closure run 5 |
-| Die area | at most 4,300,000 um2 | 4,294,574 um2 (3,564.08 x 1,204.96 um) | signoff figures, closure run 5 |
-| Global-route overflow before detailed routing | none | 0 | 6_1_groute log, closure run 5 |
-| Setup slack, worst mode and corner (routed) | at least 0 | +1.084 ns (func, ss, fill_data[108]) | closure run 5 |
-| Hold slack, worst mode and corner (routed) | at least 0 | +0.041 ns (shift, ff) | closure run 5 |
-| rxclk insertion delay at ss (routed, own script) | at most 3.0 ns | 2.898 ns | closure run 5 |
-| lclk insertion delay at ss (routed, own script) | at most 3.5 ns | 3.242 ns | closure run 5 |
-| Skew rxclk / lclk / cfg_clk (routed, own script) | at most 0.6 ns | 0.413 / 0.438 / 0.192 ns | closure run 5 |
-| Port hold at ff against the partners' trees (own script) | at least 0 | fe outputs +0.096 ns, fill outputs +0.164 ns | closure run 5 |
-| Static IR drop | at most 3% | 0.22% (3.96 mV), estimate | signoff ir, closure run 5 |
-| Routing shorts and rules, DRC, LVS | none | 0 / 0 / clean | closure run 5 |
-| Antenna nets | none | 0 | closure run 5 |
-| Slew at ss | at most 0.75 ns | 0 pins over | closure run 5 |
-| Clock slew at tt | at most 150 ps | 131.37 ps worst | signoff clocks, closure run 5 |
-| SRAM pin net length (own script) | own bound, 2 x max(reach, span) + 100 um | 0 of 903 nets over | flow/sram_nets.py, closure run 5 |
-| Scan hops (own script) | own bounds, 300 um, lclk 900 um, ports 1,800 um | 0 over | flow/scan_hops.py, closure run 5 |
-| OCC, 200 trigger phases per OCC | two full pulses, no runt | 402 passed, 0 failed | sim/occ_sim.py, closure run 5 |
-| Outputs after each domain's reset (four-state) | no X | 32 passed, 0 failed | sim/reset_sim.py, closure run 5 |
-| Scan shift, every chain at 25 MHz | every bit | 16 of 16 chains of the final netlist | sim/scan_shift_sim.py, closure run 5 |
+| Target | Limit | Measured | Release | Source |
+|---|---|---|---|---|
+| Payload per rxclk (bench workload) | at least 64 bits | 64 | 1.0 | signoff bench, closure run 5 |
+| Fill cycles per line | at most 57 | 57 | 1.0 | signoff bench, closure run 5 |
+| Phase loop latency, Kp-only and Ki-only | at most 5 cycles | 5 | 1.0 | signoff bench, closure run 5 |
+| Mutants caught (all / control) | 85% / 70% | 28 of 30 / 18 of 20 | 1.0 | signoff mutants, closure run 5 |
+| RTL coverage, lines / branches | 90% / 90% | 98.5% / 96.9% | 1.0 | signoff coverage, closure run 5 |
+| Synthesised cells at LANES = 4 | about 36,000 | 34,164 | 1.0 | signoff figures, closure run 5 |
+| Utilisation (synthesised cells and macros over the core) | 45% | 42.16%, the macro row sets the width | 1.0 | flow/utilisation.py, closure run 5 |
+| Die area | at most 4,300,000 um2 | 4,294,574 um2 (3,564.08 x 1,204.96 um) | 1.0 | signoff figures, closure run 5 |
+| Global-route overflow before detailed routing | none | 0 | 1.0 | 6_1_groute log, closure run 5 |
+| Setup slack, worst mode and corner (routed) | at least 0 | +1.084 ns (func, ss, fill_data[108]) | 1.0 | closure run 5 |
+| Hold slack, worst mode and corner (routed) | at least 0 | +0.041 ns (shift, ff) | 1.0 | closure run 5 |
+| rxclk insertion delay at ss (routed, own script) | at most 3.0 ns | 2.898 ns | 1.0 | closure run 5 |
+| lclk insertion delay at ss (routed, own script) | at most 3.5 ns | 3.242 ns | 1.0 | closure run 5 |
+| Skew rxclk / lclk / cfg_clk (routed, own script) | at most 0.6 ns | 0.413 / 0.438 / 0.192 ns | 1.0 | closure run 5 |
+| Port hold at ff against the partners' trees (own script) | at least 0 | fe outputs +0.096 ns, fill outputs +0.164 ns | 1.0 | closure run 5 |
+| Static IR drop | at most 3% | 0.22% (3.96 mV), estimate | 1.0 | signoff ir, closure run 5 |
+| Routing shorts and rules, DRC, LVS | none | 0 / 0 / clean | 1.0 | closure run 5 |
+| Antenna nets | none | 0 | 1.0 | closure run 5 |
+| Slew at ss | at most 0.75 ns | 0 pins over | 1.0 | closure run 5 |
+| Clock slew at tt | at most 150 ps | 131.37 ps worst | 1.0 | signoff clocks, closure run 5 |
+| SRAM pin net length (own script) | own bound, 2 x max(reach, span) + 100 um | 0 of 903 nets over | 1.0 | flow/sram_nets.py, closure run 5 |
+| Scan hops (own script) | own bounds, 300 um, lclk 900 um, ports 1,800 um | 0 over | 1.0 | flow/scan_hops.py, closure run 5 |
+| OCC, 200 trigger phases per OCC | two full pulses, no runt | 402 passed, 0 failed | 1.0 | sim/occ_sim.py, closure run 5 |
+| Outputs after each domain's reset (four-state) | no X | 32 passed, 0 failed | 1.0 | sim/reset_sim.py, closure run 5 |
+| Scan shift, every chain at 25 MHz | every bit | 16 of 16 chains of the final netlist | 1.0 | sim/scan_shift_sim.py, closure run 5 |
+| Setup slack, worst mode and corner (routed) | at least 0 | +1.084 ns (func, ss, fill_data[108]) | 1.1 | ECO 1 |
+| Hold slack, worst mode and corner (routed) | at least 0 | +0.040 ns (shift, ff) | 1.1 | ECO 1 |
+| Error counters past 0xFFFF (saturation run, RTL) | hold at 0xFFFF | each counter read at 0xFFFF after 65,552 events | 1.1 | make eco1-saturate, ECO 1 |
+| Cells moved by the ECO | none | 0 | 1.1 | signoff frozen, ECO 1 |
 
 ## Tools
 
