@@ -15,3 +15,19 @@ iprx,setup_slack_ns,1.08375
 iprx,synth_cells,34164
 iprx,timed_endpoints,34531
 iprx,wire_length_um,1.8944e+06
+iprx-eco1,bench_fill_cycles_per_line,57
+iprx-eco1,bench_payload_bits_per_rxclk,64
+iprx-eco1,bench_pi_latency_cycles,5
+iprx-eco1,cell_area_um2,398367
+iprx-eco1,core_area_um2,4.19307e+06
+iprx-eco1,die_area_um2,4.29457e+06
+iprx-eco1,excepted_endpoints,7788
+iprx-eco1,exceptions,47
+iprx-eco1,hold_slack_ns,0.040022
+iprx-eco1,max_delays_ns,179.393
+iprx-eco1,period_ns,12.121
+iprx-eco1,power_mw,97.6194
+iprx-eco1,setup_slack_ns,1.08375
+iprx-eco1,synth_cells,34226
+iprx-eco1,timed_endpoints,34531
+iprx-eco1,wire_length_um,1.90874e+06

@@ -105,8 +105,12 @@ assertion on the bridges' held data (`make bench-checks`) and with a random
 extra resolution cycle in every synchroniser (`make bench-jitter`), the OCC
 and four-state reset simulations, the flow from synthesis through global placement with its
 timing, utilisation and floorplan checks, `signoff run --early` on the
-placed database, and the scan shift simulation of the placed netlist. Its
-last line counts the steps that passed and failed.
+placed database, the scan shift simulation of the placed netlist, and for
+release 1.1 `signoff run signoff/iprx_eco1.toml --only lock,design,bench`
+on the patched copy with the patched model's own tests. Its last line
+counts the steps that passed and failed. The saturation run of release 1.1
+takes about ten minutes and runs only in `make eco1-saturate` and in
+sign-off's faults.
 
 ## Flow
 
@@ -130,6 +134,19 @@ is redone when the content of its inputs or settings changes.
 | 6.4 | flow/macro_pin_patch.py | patch metal at the router's landings on the SRAM pins |
 | 7 | flow/7_finish.tcl, flow/stream_gds.py | supplies, router check, DEF, netlist, GDS |
 
+`make eco1` makes release 1.1 on 1.0's final database, under
+build/iprx_eco1, from the patched copy that `make eco1-src` writes.
+
+| Step | Script | Work |
+|---|---|---|
+| 1 | flow/1_synth.tcl | synthesis of the patched copy with 1.0's script and settings |
+| 2 | eco/eco1_flatten.tcl, eco/eco1_diff.py | cone comparison of the flat ECO synthesis with the 1.0 netlist, and the edit list |
+| 3 | eco/eco1_edit.tcl, eco/eco1_procs.tcl | new cells and connections, placement in free sites beside their cones (fill and decap give way), buffers and sizes at placement estimates, incremental global route of the touched nets |
+| 4 | eco/eco1_route.sh | the access check of the ECO rounds, then detailed routing |
+| 5 | eco/eco1_repair.sh, eco/eco1_repair.tcl | antenna, slew and capacitance counts on extracted wires, diodes and larger drivers on the ECO's nets, routing again |
+| 6 | flow/7_finish.tcl, flow/stream_gds.py | supplies, router check, DEF, netlist, GDS |
+| 7 | eco/eco1_timing.tcl | slack of the reconnected pins per mode at ss and ff, on 1.0 and on 1.1 (`make eco1-check`) |
+
 `make signoff` builds to GDS and then runs `signoff run
 signoff/iprx.toml`, the own checks that the command does not make (clock
 insertion and skew on extracted parasitics, port registers against the
@@ -138,8 +155,10 @@ utilisation, the routed length of every SRAM pin net and the scan hops
 against their bounds), writes the table of every clock leaf's arrival
 after the tree against its extracted arrival (`make report-clock-drift`),
 and writes the hand-off views (`make handoff`: abstract LEF
-and a timing model per mode and corner). Its last line counts the steps
-that passed and failed.
+and a timing model per mode and corner). It then builds release 1.1 and
+runs `signoff run signoff/iprx_eco1.toml` and the same own checks on the
+ECO's database (steps named eco1-*), beside those of 1.0. Its last line
+counts the steps of both releases that passed and failed.
 
 ## Hand-off
 
