@@ -196,6 +196,38 @@ excepted endpoints against 7,790 recorded), and the record run renewed
 it. Every own script of the make passed. signoff/pending holds no open
 row.
 
+## Release 1.1
+
+Release 1.1 is release 1.0 with ECO 1: CRC_ERRORS, DESKEW_ERRORS and
+HEADER_ERRORS (rxclk) and OVERRUNS (lclk) hold at 0xFFFF once they reach
+it, and a reset of the counter's own domain still clears it. LINES keeps
+wrapping. No port, register address, clock or flip-flop changes. The RTL,
+model and testbench changes are the patches in eco/, and the ECO is a
+scripted stage on 1.0's routed database (`make eco1`, run record "ECO 1").
+Its sign-off configuration is signoff/iprx_eco1.toml (name iprx-eco1),
+with the same locked limits, a frozen table that keeps placement, clock
+tree, ports, pins, pin order and outline, and its own bounds on the cells
+added and nets rerouted.
+
+RELEASE_LINES
+
+The table sets the ECO's figures beside 1.0's. Slack is the worst of
+each mode over ss, tt and ff, in ns, from sign-off.
+
+| Figure | Release 1.0 | Release 1.1 |
+|---|---|---|
+| Cells added / moved / removed (sign-off frozen) | | 99 / 0 / 0 (bound 104) |
+| Nets rerouted (sign-off frozen) | | 354 (bound 408) |
+| func setup / hold | +1.084 / +0.106 | +1.084 / +0.107 |
+| capture setup / hold | +2.446 / +0.106 | +2.029 / +0.107 |
+| shift setup / hold | +9.946 / +0.041 | +9.946 / +0.040 |
+| Cell area (um2) | 397,371 | 398,367 |
+| Power (mW, estimate) | 97.6 | 97.6 |
+
+The capture setup fell because the worst capture path now ends at a
+CRC_ERRORS bit through its new multiplexer (+2.029 ns, read pointer of
+lane 0's FIFO to u_parser/crc_errors[8]_reg at ss).
+
 ## Layout of the repository
 
 | Folder | Contents |
