@@ -199,8 +199,9 @@ locked limits, with an empty build folder. The clone was made at commit
 2937299, whose ``make final`` built 1.0 there (its 1.0 inputs are those of
 54c5197), and was brought forward to 54c5197 before ``make signoff``,
 which found every 1.0 stage up to date and built the ECO. The two
-releases' steps then ran side by side. The build took 1 h 4 min for 1.0
-and 27 min for the ECO, and the steps of both releases about 1 h 25 min.
+releases' steps then ran side by side. ``make final`` took 1 h 4 min, and
+``make signoff`` 1 h 36 min: 27 min for the 1.0 parasitics and the ECO
+stage, then the steps of both releases.
 
 ``signoff run signoff/iprx.toml`` gave ``SIGNOFF PASS iprx: 30 passed``.
 ``signoff run signoff/iprx_eco1.toml`` gave ``SIGNOFF FAIL iprx-eco1 (not
@@ -214,9 +215,29 @@ faults (1 of 1). The record row had been written by ``--record`` on the
 development build of 54c5197 and committed as 08fe930. Its figures equal
 those of this run.
 
-MAKE_LINES
+.. code-block:: text
 
-RELEASE_LINES
+   make signoff (clean clone, commit 54c5197):
+   SIGNOFF PASS iprx: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF FAIL iprx-eco1 (not signed off): 31 passed; failed: record; not applicable: rebuilt, levels
+   signoff: eco1-signoff-command FAILED
+   22 passed, 1 failed
+
+``signoff run signoff/iprx_eco1.toml --release`` ran on the same build
+from a clone of commit 08fe930, which holds the record row, with its own
+output folder:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS iprx-eco1: 32 passed; not applicable: rebuilt, levels
+
+runs/eco1_summary.txt holds that run's slack table, check lines and
+figures, and runs/eco1_paths.txt its worst setup and hold path of each
+mode and corner (flow/run_excerpts.py). runs/eco1_region_1.png (OVERRUNS,
+north of bank 1) and runs/eco1_region_2.png (the three rxclk counters)
+show the new cells in red and the reconnected flip-flops in blue
+(``make eco1-image``).
 
 The own checks on the ECO's database gave these figures, all passing:
 

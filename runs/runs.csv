@@ -43,3 +43,4 @@ closure run 3 (make signoff in a clean clone of d0b03b8),7_final,1.236,0.000,0.0
 closure run 4 (make signoff in a clean clone of 62462a5),7_final,0.859,0.000,0.030,0,0,395234,41906
 make signoff in a clean clone of 0882372 (stopped in the first ECO round: a short net taken round bank 0 by the antenna repair and an unescaped pin name),6_2_eco,,,,0,,,
 closure run 5 (make signoff in a clean clone of e6f5869),7_final,1.084,0.000,0.041,0,0,397371,42445
+ECO 1 on the routed 1.0 database (make signoff in a clean clone of 54c5197; 99 cells added; release 1.1),7_final,1.084,0.000,0.040,0,0,398367,42545

@@ -209,7 +209,30 @@ with the same locked limits, a frozen table that keeps placement, clock
 tree, ports, pins, pin order and outline, and its own bounds on the cells
 added and nets rerouted.
 
-RELEASE_LINES
+Release 1.1 is declared on commit 08fe930 with the build of `make
+signoff THREADS=8` in a clean clone of commit 54c5197 beside the locked
+limits (commits 2937299 to 54c5197 hold the ECO, 08fe930 its sign-off
+record). The make built 1.0 and the ECO and ran both configurations and
+every own script on both databases. The ECO's own checks all passed:
+clock insertion and skew, port registers against the partners' trees,
+scan shift of the ECO netlist, OCC, four-state reset, utilisation, SRAM
+pin nets, scan hops, clock drift, the hand-off views and the ECO's counts
+and endpoint slack. The closing lines were these.
+
+    make signoff (54c5197):
+    SIGNOFF PASS iprx: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF FAIL iprx-eco1 (not signed off): 31 passed; failed: record; not applicable: rebuilt, levels
+    22 passed, 1 failed      (the ECO's sign-off command, on the record alone)
+
+    signoff run signoff/iprx_eco1.toml --release (same build, commit 08fe930):
+    SIGNOFF PASS iprx-eco1: 32 passed; not applicable: rebuilt, levels
+
+The record failed in the make only because runs/signoff.csv had no row
+for iprx-eco1 at 54c5197. The row was written by `--record` on a
+development build of the same commit, whose figures equal the clean
+build's. The saturation run (`make eco1-saturate`, about ten minutes on
+RTL) reads each counter at 0xFFFF after 65,552 events and runs only
+there and in sign-off's faults.
 
 The table sets the ECO's figures beside 1.0's. Slack is the worst of
 each mode over ss, tt and ff, in ns, from sign-off.
