@@ -210,9 +210,11 @@ tree, ports, pins, pin order and outline, and its own bounds on the cells
 added and nets rerouted.
 
 Release 1.1 is declared on commit 08fe930 with the build of `make
-signoff THREADS=8` in a clean clone of commit 54c5197 beside the locked
-limits (commits 2937299 to 54c5197 hold the ECO, 08fe930 its sign-off
-record). The make built 1.0 and the ECO and ran both configurations and
+signoff THREADS=8` in a clean clone beside the locked limits. The clone
+was made at commit 2937299, where `make final` built 1.0 from an empty
+build folder, and was brought forward to commit 54c5197 before `make
+signoff`, which found the 1.0 stages up to date (commits 2937299 to
+54c5197 hold the ECO, 08fe930 its sign-off record). The make built 1.0 and the ECO and ran both configurations and
 every own script on both databases. The ECO's own checks all passed:
 clock insertion and skew, port registers against the partners' trees,
 scan shift of the ECO netlist, OCC, four-state reset, utilisation, SRAM
