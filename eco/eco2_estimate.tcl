@@ -1,0 +1,52 @@
+# ============================================================================
+# eco2_estimate.tcl    Power of the swap lists on sign-off's activity
+# ============================================================================
+
+# The typical corner with 1.1's extracted parasitics and the pin activity
+# of the 1.1 sign-off run, once as built and once with the swaps. The
+# swapped cells' wires are the old ones, so this is an estimate.
+set_thread_count $::env(THREADS)
+define_corners tt
+read_liberty -corner tt $::env(TYPICAL_LIB)
+read_liberty -corner tt $::env(SRAM_LIB)
+read_db $::env(ECO2_START)
+read_spef -corner tt $::env(ECO2_SPEF_TT)
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+source $::env(ECO2_PORTS_SDC)
+namespace eval ::so {}
+source $::env(ECO2_ACTIVITY_DIR)/activity.tcl
+source eco/eco2_procs.tcl
+
+proc total_mw {} {
+    set total 0.0
+    foreach inst [sta::network_leaf_instances] {
+        set total [expr {$total + [lindex [sta::instance_power $inst [sta::cmd_scene]] 3]}]
+    }
+    return [expr {$total * 1e3}]
+}
+
+proc area_um2 {} {
+    set area 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] in {CORE CORE_ANTENNACELL}} {
+            set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
+        }
+    }
+    return $area
+}
+
+set before [total_mw]
+set area_before [area_um2]
+foreach list $::env(ECO2_SWAP_LISTS) {
+    apply_swaps [read_swaps $list]
+}
+set after [total_mw]
+set area_after [area_um2]
+set stream [open $::env(ECO2_ESTIMATE_OUT) w]
+puts $stream [format "power_table_mw before %.4f after %.4f change %.4f" $before $after [expr {$after - $before}]]
+puts $stream [format "cell_area_um2 before %.1f after %.1f change %.1f" $area_before $area_after [expr {$area_after - $area_before}]]
+close $stream
+puts [format "eco2: power %.4f -> %.4f mW, cell area %.1f -> %.1f um2" $before $after $area_before $area_after]

@@ -1,0 +1,110 @@
+# ============================================================================
+# eco2_repair.tcl    Antenna and slew repair of ECO 2's nets
+# ============================================================================
+
+source flow/common.tcl
+read_db $::env(ECO_IN)
+set_cell_rules
+load_parasitics
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+source flow/eco_procs.tcl
+source eco/eco1_procs.tcl
+source eco/eco2_procs.tcl
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set round $::env(ECO_ROUND)
+set touched {}
+foreach list [list $::env(ECO2_NETS_REPORT) $::env(ECO2_REPAIR_NETS)] {
+    set file [open $list]
+    while {[gets $file name] >= 0} {
+        lappend touched $name
+    }
+    close $file
+}
+set swaps [dict merge [read_swaps $::env(ECO2_SWAPS)] [read_swaps $::env(ECO2_CHAINS)]]
+
+set before [net_pins]
+global_route -start_incremental
+index_sites
+set fillers_removed 0
+
+# A diode beside each gate over the ratio, on nets that the ECO routed
+set report $::env(BUILD_DIR)/reports/6_2_antenna_$round.rpt
+set diodes 0
+lassign $::env(ECO_COUNTS) antenna slew cap
+if {$antenna > 0} {
+    set master [$db findMaster $::env(DIODE_CELL)]
+    dict for {name pins} [antenna_pins $report] {
+        set net [find_net $name]
+        if {[$net getName] ni $touched} {
+            error "eco2: antenna net $name was not routed by the ECO"
+        }
+        foreach pin $pins {
+            set gate [find_inst [file dirname $pin]]
+            set diode [odb::dbInst_create $block $master ${round}_diode_$diodes]
+            [$diode findITerm DIODE] connect $net
+            lassign [$gate getLocation] x y
+            place_near $diode $x $y
+            incr diodes
+        }
+    }
+}
+puts "eco2: $diodes diodes added"
+
+# A driver that misses its slew or capacitance goes back to its 1.1
+# master, which fits at its origin
+set reverted 0
+if {$slew + $cap > 0} {
+    set file [open $::env(BUILD_DIR)/reports/6_2_slew_$round.rpt]
+    while {[gets $file line] >= 0} {
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+            continue
+        }
+        set iterm [[find_inst [file dirname $pin]] findITerm [file tail $pin]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            error "eco2: no pin $pin in the design"
+        }
+        foreach other [[$iterm getNet] getITerms] {
+            if {![$other isOutputSignal]} {
+                continue
+            }
+            set name [[$other getInst] getName]
+            if {![dict exists $swaps $name]} {
+                error "eco2: $pin misses its limit and its driver $name was not swapped"
+            }
+            set master [lindex [dict get $swaps $name] 0]
+            if {[[[$other getInst] getMaster] getName] ne $master} {
+                set origin [[$other getInst] getLocation]
+                [$other getInst] swapMaster [$db findMaster $master]
+                set status [[$other getInst] getPlacementStatus]
+                [$other getInst] setPlacementStatus PLACED
+                [$other getInst] setLocation {*}$origin
+                [$other getInst] setPlacementStatus $status
+                puts "eco2: $name back to $master"
+                incr reverted
+            }
+        }
+    }
+    close $file
+}
+puts "eco2: $reverted drivers back to their 1.1 masters"
+check_placement
+
+set nets [changed_nets $before]
+destroy_wires $nets
+set file [open $::env(ECO2_REPAIR_NETS) a]
+foreach net $nets {
+    if {[$net getName] ni $touched} {
+        puts $file [$net getName]
+    }
+}
+close $file
+puts "eco2: [llength $nets] nets routed again in repair round $round, $fillers_removed fill and decap cells taken out"
+global_route -end_incremental
+filler_placement [concat $::env(DECAP_CELLS) $::env(FILL_CELLS)]
+global_connect
+check_placement
+
+write_stage $::env(ECO_OUT)
