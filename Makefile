@@ -514,7 +514,7 @@ $(HANDOFF_OCC) &: sim/occ_sim.py sim/occ_tb.sv design.json $(RTL_FILES)
 # Hand-off checks
 # ----------------------------------------------------------------------------
 
-check-views: check-views-lef check-views-readers check-views-model check-views-netlist
+check-views: check-views-lef check-views-readers check-views-model check-views-netlist check-views-netlist-test
 
 # Abstract against the metal of the layout
 check-views-lef: $(HANDOFF_DIR)/iprx.lef $(HANDOFF_DIR)/iprx.gds
@@ -535,19 +535,19 @@ check-views-readers: $(HANDOFF_DIR)/iprx.lef $(HANDOFF_MODELS) $(HANDOFF_DIR)/ip
 # Port timing of each model against flat timing of the block, at ss and ff.
 # $(1) mode, $(2) corner
 define check_model_rule
-$(CHECK_DIR)/model_$(1)_$(2)/block.csv: $(FINAL_ODB) $(FINAL_SPEF) $(SDC_FILES) $(SRAM_LIB) flow/check_views_model.tcl
+$(CHECK_DIR)/model_$(1)_$(2)/block.csv: $(FINAL_ODB) $(FINAL_SPEF) $(SDC_FILES) $(SRAM_LIB) flow/check_views_model.tcl flow/check_views_ports.tcl
 	mkdir -p $$(@D)
 	CHECK_VIEW=block CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_DIR=$$(@D) CHECK_SPEF=$(EXTRACT_DIR)/$(2).spef \
 	    CHECK_SDC=$(MODE_SDC_$(1)) $(OPENROAD_RUN) flow/check_views_model.tcl > $$(@D)/block.log 2>&1
 
 $(CHECK_DIR)/model_$(1)_$(2)/netlist.txt: $(CHECK_DIR)/model_$(1)_$(2)/block.csv $(HANDOFF_DIR)/iprx.v \
-        $(HANDOFF_DIR)/iprx_$(2).spef $(HANDOFF_DIR)/iprx_$(1)_$(2).sdc flow/check_views_netlist.tcl
+        $(HANDOFF_DIR)/iprx_$(2).spef $(HANDOFF_DIR)/iprx_$(1)_$(2).sdc flow/check_views_netlist.tcl flow/check_views_ports.tcl
 	CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_DIR=$$(@D) CHECK_NETLIST=$(HANDOFF_DIR)/iprx.v \
 	    CHECK_SPEF=$(HANDOFF_DIR)/iprx_$(2).spef CHECK_SDC=$(HANDOFF_DIR)/iprx_$(1)_$(2).sdc \
 	    $(STA) -exit -no_init -no_splash -threads $(THREADS) flow/check_views_netlist.tcl > $$(@D)/netlist.log 2>&1
 
 $(CHECK_DIR)/model_$(1)_$(2)/model.csv: $(CHECK_DIR)/model_$(1)_$(2)/block.csv $(HANDOFF_DIR)/iprx_$(1)_$(2).lib \
-        flow/check_views_model.tcl flow/check_views_top.v
+        flow/check_views_model.tcl flow/check_views_ports.tcl flow/check_views_top.v
 	CHECK_VIEW=model CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_DIR=$$(@D) CHECK_LIB=$(HANDOFF_DIR)/iprx_$(1)_$(2).lib \
 	    CHECK_TOP=flow/check_views_top.v $(STA) -exit -no_init -no_splash -threads $(THREADS) \
 	    flow/check_views_model.tcl > $$(@D)/model.log 2>&1
@@ -559,6 +559,14 @@ $(foreach mode,$(TIMING_MODES),$(foreach corner,$(CHECK_CORNERS),$(eval $(call c
 # final database with the mode's own constraints
 check-views-netlist: $(NETLIST_CHECKS)
 	cat $(NETLIST_CHECKS) | tee $(CHECK_DIR)/netlist.txt
+
+# The netlist check on a resolved SDC with a changed rxclk period, which
+# it must fail, and on the SDC as written, which it must pass
+check-views-netlist-test: $(CHECK_DIR)/model_func_ss/block.csv $(HANDOFF_DIR)/iprx.v $(HANDOFF_DIR)/iprx_ss.spef \
+        $(HANDOFF_DIR)/iprx_func_ss.sdc flow/check_views_netlist.tcl flow/check_views_ports.tcl flow/test_check_views_netlist.sh
+	HANDOFF_DIR=$(HANDOFF_DIR) BLOCK_DIR=$(CHECK_DIR)/model_func_ss TEST_MODE=func TEST_CORNER=ss \
+	    TEST_DIR=$(CHECK_DIR)/netlist_test STA=$(STA) bash flow/test_check_views_netlist.sh \
+	    | tee $(CHECK_DIR)/netlist_test.txt
 
 check-views-model: $(MODEL_CHECKS) flow/check_views_model.py
 	$(PYTHON) flow/check_views_model.py --tolerance $(MODEL_TOLERANCE) \

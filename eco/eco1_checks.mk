@@ -20,7 +20,7 @@ ECO1_CHAINS        = $(ECO1_BASE)/scan_chains.txt
 .PHONY: eco1-signoff-command eco1-signoff-clocks eco1-signoff-ports eco1-signoff-scan eco1-signoff-occ \
         eco1-signoff-reset eco1-signoff-utilisation eco1-signoff-sram-nets eco1-signoff-scan-hops \
         eco1-signoff-clock-drift eco1-handoff eco1-handoff-views eco1-check-views eco1-check-views-lef \
-        eco1-check-views-readers eco1-check-views-model eco1-check-views-netlist
+        eco1-check-views-readers eco1-check-views-model eco1-check-views-netlist eco1-check-views-netlist-test
 
 # ----------------------------------------------------------------------------
 # Sign-off command
@@ -212,7 +212,8 @@ $(ECO1_HANDOFF_OCC) &: $(ECO1_OCC_SOURCES) | eco1-src
 # Hand-off checks of 1.1
 # ----------------------------------------------------------------------------
 
-eco1-check-views: eco1-check-views-lef eco1-check-views-readers eco1-check-views-model eco1-check-views-netlist
+eco1-check-views: eco1-check-views-lef eco1-check-views-readers eco1-check-views-model eco1-check-views-netlist \
+        eco1-check-views-netlist-test
 
 eco1-check-views-lef: $(ECO1_HANDOFF_DIR)/iprx.lef $(ECO1_HANDOFF_DIR)/iprx.gds
 	mkdir -p $(ECO1_CHECK_DIR)
@@ -230,20 +231,20 @@ eco1-check-views-readers: $(ECO1_HANDOFF_DIR)/iprx.lef $(ECO1_HANDOFF_MODELS) $(
 # $(1) mode, $(2) corner
 define eco1_check_model_rules
 $(ECO1_CHECK_DIR)/model_$(1)_$(2)/block.csv: $(ECO1_FINAL_ODB) $(ECO1_SPEF) $(SDC_FILES) $(ECO1_VIEWS_STAMP) \
-        flow/check_views_model.tcl
+        flow/check_views_model.tcl flow/check_views_ports.tcl
 	mkdir -p $$(@D)
 	$(ECO1_VIEWS) FINAL_ODB=$(ECO1_FINAL_ODB) CHECK_VIEW=block CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_DIR=$$(@D) \
 	    CHECK_SPEF=$(ECO1_EXTRACT_DIR)/$(2).spef CHECK_SDC=$(MODE_SDC_$(1)) \
 	    $(OPENROAD_RUN) flow/check_views_model.tcl > $$(@D)/block.log 2>&1
 
 $(ECO1_CHECK_DIR)/model_$(1)_$(2)/netlist.txt: $(ECO1_CHECK_DIR)/model_$(1)_$(2)/block.csv $(ECO1_HANDOFF_DIR)/iprx.v \
-        $(ECO1_HANDOFF_DIR)/iprx_$(2).spef $(ECO1_HANDOFF_DIR)/iprx_$(1)_$(2).sdc flow/check_views_netlist.tcl
+        $(ECO1_HANDOFF_DIR)/iprx_$(2).spef $(ECO1_HANDOFF_DIR)/iprx_$(1)_$(2).sdc flow/check_views_netlist.tcl flow/check_views_ports.tcl
 	$(ECO1_VIEWS) CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_DIR=$$(@D) CHECK_NETLIST=$(ECO1_HANDOFF_DIR)/iprx.v \
 	    CHECK_SPEF=$(ECO1_HANDOFF_DIR)/iprx_$(2).spef CHECK_SDC=$(ECO1_HANDOFF_DIR)/iprx_$(1)_$(2).sdc \
 	    $(STA) -exit -no_init -no_splash -threads $(THREADS) flow/check_views_netlist.tcl > $$(@D)/netlist.log 2>&1
 
 $(ECO1_CHECK_DIR)/model_$(1)_$(2)/model.csv: $(ECO1_CHECK_DIR)/model_$(1)_$(2)/block.csv \
-        $(ECO1_HANDOFF_DIR)/iprx_$(1)_$(2).lib flow/check_views_model.tcl flow/check_views_top.v
+        $(ECO1_HANDOFF_DIR)/iprx_$(1)_$(2).lib flow/check_views_model.tcl flow/check_views_ports.tcl flow/check_views_top.v
 	$(ECO1_VIEWS) CHECK_VIEW=model CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_DIR=$$(@D) CHECK_LIB=$(ECO1_HANDOFF_DIR)/iprx_$(1)_$(2).lib \
 	    CHECK_TOP=flow/check_views_top.v $(STA) -exit -no_init -no_splash -threads $(THREADS) \
 	    flow/check_views_model.tcl > $$(@D)/model.log 2>&1
@@ -253,6 +254,13 @@ $(foreach mode,$(TIMING_MODES),$(foreach corner,$(CHECK_CORNERS),$(eval $(call e
 
 eco1-check-views-netlist: $(ECO1_NETLIST_CHECKS)
 	cat $(ECO1_NETLIST_CHECKS) | tee $(ECO1_CHECK_DIR)/netlist.txt
+
+eco1-check-views-netlist-test: $(ECO1_CHECK_DIR)/model_func_ss/block.csv $(ECO1_HANDOFF_DIR)/iprx.v \
+        $(ECO1_HANDOFF_DIR)/iprx_ss.spef $(ECO1_HANDOFF_DIR)/iprx_func_ss.sdc flow/check_views_netlist.tcl \
+        flow/check_views_ports.tcl flow/test_check_views_netlist.sh
+	$(ECO1_VIEWS) HANDOFF_DIR=$(ECO1_HANDOFF_DIR) BLOCK_DIR=$(ECO1_CHECK_DIR)/model_func_ss TEST_MODE=func \
+	    TEST_CORNER=ss TEST_DIR=$(ECO1_CHECK_DIR)/netlist_test STA=$(STA) bash flow/test_check_views_netlist.sh \
+	    | tee $(ECO1_CHECK_DIR)/netlist_test.txt
 
 eco1-check-views-model: $(ECO1_MODEL_CHECKS) flow/check_views_model.py
 	$(PYTHON) flow/check_views_model.py --tolerance $(MODEL_TOLERANCE) \

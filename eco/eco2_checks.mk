@@ -19,7 +19,7 @@ ECO2_SCAN_CHAINS   = $(ECO1_BASE)/scan_chains.txt
 .PHONY: eco2-signoff-command eco2-signoff-clocks eco2-signoff-ports eco2-signoff-scan eco2-signoff-occ \
         eco2-signoff-reset eco2-signoff-utilisation eco2-signoff-sram-nets eco2-signoff-scan-hops \
         eco2-signoff-clock-drift eco2-handoff eco2-handoff-views eco2-check-views eco2-check-views-lef \
-        eco2-check-views-readers eco2-check-views-model eco2-check-views-netlist
+        eco2-check-views-readers eco2-check-views-model eco2-check-views-netlist eco2-check-views-netlist-test
 
 # ----------------------------------------------------------------------------
 # Sign-off command
@@ -211,7 +211,8 @@ $(ECO2_HANDOFF_OCC) &: $(ECO2_OCC_SOURCES) | eco1-src
 # Hand-off checks of 1.2
 # ----------------------------------------------------------------------------
 
-eco2-check-views: eco2-check-views-lef eco2-check-views-readers eco2-check-views-model eco2-check-views-netlist
+eco2-check-views: eco2-check-views-lef eco2-check-views-readers eco2-check-views-model eco2-check-views-netlist \
+        eco2-check-views-netlist-test
 
 eco2-check-views-lef: $(ECO2_HANDOFF_DIR)/iprx.lef $(ECO2_HANDOFF_DIR)/iprx.gds
 	mkdir -p $(ECO2_CHECK_DIR)
@@ -229,20 +230,20 @@ eco2-check-views-readers: $(ECO2_HANDOFF_DIR)/iprx.lef $(ECO2_HANDOFF_MODELS) $(
 # $(1) mode, $(2) corner
 define eco2_check_model_rules
 $(ECO2_CHECK_DIR)/model_$(1)_$(2)/block.csv: $(ECO2_FINAL_ODB) $(ECO2_SPEF) $(SDC_FILES) $(ECO2_VIEWS_STAMP) \
-        flow/check_views_model.tcl
+        flow/check_views_model.tcl flow/check_views_ports.tcl
 	mkdir -p $$(@D)
 	$(ECO1_VIEWS) FINAL_ODB=$(ECO2_FINAL_ODB) CHECK_VIEW=block CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_DIR=$$(@D) \
 	    CHECK_SPEF=$(ECO2_EXTRACT_DIR)/$(2).spef CHECK_SDC=$(MODE_SDC_$(1)) \
 	    $(OPENROAD_RUN) flow/check_views_model.tcl > $$(@D)/block.log 2>&1
 
 $(ECO2_CHECK_DIR)/model_$(1)_$(2)/netlist.txt: $(ECO2_CHECK_DIR)/model_$(1)_$(2)/block.csv $(ECO2_HANDOFF_DIR)/iprx.v \
-        $(ECO2_HANDOFF_DIR)/iprx_$(2).spef $(ECO2_HANDOFF_DIR)/iprx_$(1)_$(2).sdc flow/check_views_netlist.tcl
+        $(ECO2_HANDOFF_DIR)/iprx_$(2).spef $(ECO2_HANDOFF_DIR)/iprx_$(1)_$(2).sdc flow/check_views_netlist.tcl flow/check_views_ports.tcl
 	$(ECO1_VIEWS) CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_DIR=$$(@D) CHECK_NETLIST=$(ECO2_HANDOFF_DIR)/iprx.v \
 	    CHECK_SPEF=$(ECO2_HANDOFF_DIR)/iprx_$(2).spef CHECK_SDC=$(ECO2_HANDOFF_DIR)/iprx_$(1)_$(2).sdc \
 	    $(STA) -exit -no_init -no_splash -threads $(THREADS) flow/check_views_netlist.tcl > $$(@D)/netlist.log 2>&1
 
 $(ECO2_CHECK_DIR)/model_$(1)_$(2)/model.csv: $(ECO2_CHECK_DIR)/model_$(1)_$(2)/block.csv \
-        $(ECO2_HANDOFF_DIR)/iprx_$(1)_$(2).lib flow/check_views_model.tcl flow/check_views_top.v
+        $(ECO2_HANDOFF_DIR)/iprx_$(1)_$(2).lib flow/check_views_model.tcl flow/check_views_ports.tcl flow/check_views_top.v
 	$(ECO1_VIEWS) CHECK_VIEW=model CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_DIR=$$(@D) CHECK_LIB=$(ECO2_HANDOFF_DIR)/iprx_$(1)_$(2).lib \
 	    CHECK_TOP=flow/check_views_top.v $(STA) -exit -no_init -no_splash -threads $(THREADS) \
 	    flow/check_views_model.tcl > $$(@D)/model.log 2>&1
@@ -252,6 +253,13 @@ $(foreach mode,$(TIMING_MODES),$(foreach corner,$(CHECK_CORNERS),$(eval $(call e
 
 eco2-check-views-netlist: $(ECO2_NETLIST_CHECKS)
 	cat $(ECO2_NETLIST_CHECKS) | tee $(ECO2_CHECK_DIR)/netlist.txt
+
+eco2-check-views-netlist-test: $(ECO2_CHECK_DIR)/model_func_ss/block.csv $(ECO2_HANDOFF_DIR)/iprx.v \
+        $(ECO2_HANDOFF_DIR)/iprx_ss.spef $(ECO2_HANDOFF_DIR)/iprx_func_ss.sdc flow/check_views_netlist.tcl \
+        flow/check_views_ports.tcl flow/test_check_views_netlist.sh
+	$(ECO1_VIEWS) HANDOFF_DIR=$(ECO2_HANDOFF_DIR) BLOCK_DIR=$(ECO2_CHECK_DIR)/model_func_ss TEST_MODE=func \
+	    TEST_CORNER=ss TEST_DIR=$(ECO2_CHECK_DIR)/netlist_test STA=$(STA) bash flow/test_check_views_netlist.sh \
+	    | tee $(ECO2_CHECK_DIR)/netlist_test.txt
 
 eco2-check-views-model: $(ECO2_MODEL_CHECKS) flow/check_views_model.py
 	$(PYTHON) flow/check_views_model.py --tolerance $(MODEL_TOLERANCE) \

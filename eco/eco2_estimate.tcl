@@ -19,12 +19,16 @@ namespace eval ::so {}
 source $::env(ECO2_ACTIVITY_DIR)/activity.tcl
 source eco/eco2_procs.tcl
 
-proc total_mw {} {
-    set total 0.0
+proc instance_mw {} {
+    set powers [dict create]
     foreach inst [sta::network_leaf_instances] {
-        set total [expr {$total + [lindex [sta::instance_power $inst [sta::cmd_scene]] 3]}]
+        dict set powers [get_full_name $inst] [expr {[lindex [sta::instance_power $inst [sta::cmd_scene]] 3] * 1e3}]
     }
-    return [expr {$total * 1e3}]
+    return $powers
+}
+
+proc total_mw {powers} {
+    return [tcl::mathop::+ {*}[dict values $powers]]
 }
 
 proc area_um2 {} {
@@ -38,13 +42,26 @@ proc area_um2 {} {
     return $area
 }
 
-set before [total_mw]
+set powers_before [instance_mw]
+set before [total_mw $powers_before]
 set area_before [area_um2]
 foreach list $::env(ECO2_SWAP_LISTS) {
     apply_swaps [read_swaps $list]
 }
-set after [total_mw]
+set powers_after [instance_mw]
+set after [total_mw $powers_after]
 set area_after [area_um2]
+
+# Every instance whose power changed, for the table by class
+set stream [open $::env(ECO2_ESTIMATE_OUT).instances w]
+puts $stream "instance\tbefore_mw\tafter_mw"
+dict for {name value} $powers_after {
+    set old [dict get $powers_before $name]
+    if {$value != $old} {
+        puts $stream [format "%s\t%.9f\t%.9f" [string map {\\ {}} $name] $old $value]
+    }
+}
+close $stream
 set stream [open $::env(ECO2_ESTIMATE_OUT) w]
 puts $stream [format "power_table_mw before %.4f after %.4f change %.4f" $before $after [expr {$after - $before}]]
 puts $stream [format "cell_area_um2 before %.1f after %.1f change %.1f" $area_before $area_after [expr {$area_after - $area_before}]]

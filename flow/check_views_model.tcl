@@ -64,6 +64,8 @@ proc figures {stream label} {
     }
 }
 
+source flow/check_views_ports.tcl
+
 # The partners' driver and load of the common constraints, set on both
 # views so that the ports see the same slews and loads
 proc boundary {} {
@@ -93,10 +95,17 @@ if {$view eq "block"} {
     }
     close $stream
 
-    # Worst slack as signed off, for the netlist check
+    # Slack as signed off, for the netlist check
     set stream [open $dir/slack.txt w]
     puts $stream [format "setup %.4f hold %.4f" \
         [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+    close $stream
+
+    set stream [open $dir/block_ports.csv w]
+    puts $stream "port,clock,kind,transition,slack"
+    dict for {key slack} [port_slacks] {
+        puts $stream [format "%s,%.4f" [join $key ,] $slack]
+    }
     close $stream
 
     set stream [open $dir/block.csv w]
