@@ -579,9 +579,9 @@ check-views-model: $(MODEL_CHECKS) flow/check_views_model.py
 
 SIGNOFF   ?= signoff
 CI_DIR     = build/ci
-CI_STEPS   = ci-model ci-function ci-sims ci-flow ci-early ci-scan ci-eco1
+CI_STEPS   = ci-model ci-function ci-sims ci-flow ci-early ci-scan ci-eco1 ci-eco2
 
-.PHONY: ci ci-model ci-function ci-sims ci-early ci-scan ci-eco1
+.PHONY: ci ci-model ci-function ci-sims ci-early ci-scan ci-eco1 ci-eco2
 
 # Every step runs even when an earlier one fails, and the last line counts them
 ci:
@@ -631,6 +631,12 @@ ci-eco1: eco1-src
 	$(SIGNOFF) run signoff/iprx_eco1.toml --only lock,design,bench -j $(THREADS) --out $(CI_DIR)/eco1
 	$(MAKE) --no-print-directory eco1-model
 
+# ECO 2 changes no function, so CI runs only its lock comparison and the
+# own tests of its report scripts
+ci-eco2:
+	$(SIGNOFF) run signoff/iprx_eco2.toml --only lock -j $(THREADS) --out $(CI_DIR)/eco2
+	bash eco/test_eco2_scripts.sh build/eco2_script_tests
+
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
@@ -641,26 +647,34 @@ SIGNOFF_STEPS      = signoff-command signoff-clocks signoff-ports signoff-scan s
 ECO1_SIGNOFF_STEPS = eco1-signoff-command eco1-check eco1-signoff-clocks eco1-signoff-ports eco1-signoff-scan \
                      eco1-signoff-occ eco1-signoff-reset eco1-signoff-utilisation eco1-signoff-sram-nets \
                      eco1-signoff-scan-hops eco1-signoff-clock-drift eco1-handoff
+ECO2_SIGNOFF_STEPS = eco2-build eco2-signoff-command eco2-check eco2-signoff-clocks eco2-signoff-ports eco2-signoff-scan \
+                     eco2-signoff-occ eco2-signoff-reset eco2-signoff-utilisation eco2-signoff-sram-nets \
+                     eco2-signoff-scan-hops eco2-signoff-clock-drift eco2-handoff
 
 .PHONY: signoff signoff-command signoff-clocks signoff-ports signoff-scan signoff-occ signoff-reset signoff-utilisation \
         signoff-sram-nets signoff-scan-hops signoff-clock-drift
 
 # Builds 1.0 to GDS and the ECO 1 layout on it, then runs the sign-off
-# command and the own checks on both, the steps of release 1.1 named
-# eco1-*. Every step runs even when another fails, and the last line counts
-# them. eco/eco1.mk is read at the end of this file, so the ECO's layout is
-# made in the recipe rather than named as a prerequisite. The two releases'
-# steps run side by side, each group in order, after the 1.0 parasitics
-# that both read.
+# command and the own checks on each release, the steps of release 1.1
+# named eco1-* and those of 1.2 eco2-*. Every step runs even when another
+# fails, and the last line counts them. The ECO makefiles are read at the
+# end of this file, so the ECO layouts are made in the recipe rather than
+# named as prerequisites. The releases' steps run side by side, each group
+# in order, after the 1.0 and 1.1 parasitics that the later ECOs read; the
+# ECO 2 layout is built at the head of its group. The sign-off command
+# takes SIGNOFF_THREADS, so that three runs and a stage share the machine.
+SIGNOFF_THREADS   ?= $(THREADS)
+
 signoff: $(FINAL_GDS)
-	$(MAKE) --no-print-directory $(EXTRACT_DIR)/ss.spef $(ECO1_FINAL_GDS)
+	$(MAKE) --no-print-directory $(EXTRACT_DIR)/ss.spef $(ECO1_FINAL_GDS) $(ECO1_SPEF) eco1-src
 	rm -rf $(SIGNOFF_DIR)
 	mkdir -p $(SIGNOFF_DIR)
 	-$(MAKE) -k --no-print-directory $(addsuffix -mark,$(SIGNOFF_STEPS)) > $(SIGNOFF_DIR)/release_1.0.log 2>&1 & \
 	$(MAKE) -k --no-print-directory $(addsuffix -mark,$(ECO1_SIGNOFF_STEPS)) > $(SIGNOFF_DIR)/release_1.1.log 2>&1 & \
+	$(MAKE) -k --no-print-directory $(addsuffix -mark,$(ECO2_SIGNOFF_STEPS)) > $(SIGNOFF_DIR)/release_1.2.log 2>&1 & \
 	wait
 	@passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS) $(ECO1_SIGNOFF_STEPS); do \
+	for step in $(SIGNOFF_STEPS) $(ECO1_SIGNOFF_STEPS) $(ECO2_SIGNOFF_STEPS); do \
 	    if [ -f $(SIGNOFF_DIR)/$$step.pass ]; then passed=$$((passed + 1)); echo "signoff: $$step passed"; \
 	    else failed=$$((failed + 1)); echo "signoff: $$step FAILED"; fi; \
 	done; \
@@ -673,7 +687,7 @@ signoff: $(FINAL_GDS)
 
 # SIGNOFF OPEN, with every failure on the pending list, exits 0 as well
 signoff-command: $(FINAL_GDS)
-	$(SIGNOFF) run signoff/iprx.toml -j $(THREADS) 2>&1 | tee $(SIGNOFF_DIR)/signoff.log
+	$(SIGNOFF) run signoff/iprx.toml -j $(SIGNOFF_THREADS) 2>&1 | tee $(SIGNOFF_DIR)/signoff.log
 
 signoff-clocks: check-clocks-routed
 

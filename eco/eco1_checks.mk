@@ -28,7 +28,7 @@ ECO1_CHAINS        = $(ECO1_BASE)/scan_chains.txt
 
 # SIGNOFF OPEN, with every failure on the pending list, exits 0 as well
 eco1-signoff-command: $(ECO1_FINAL_GDS)
-	$(SIGNOFF) run signoff/iprx_eco1.toml -j $(THREADS) 2>&1 | tee $(SIGNOFF_DIR)/signoff_eco1.log
+	$(SIGNOFF) run signoff/iprx_eco1.toml -j $(SIGNOFF_THREADS) 2>&1 | tee $(SIGNOFF_DIR)/signoff_eco1.log
 
 # ----------------------------------------------------------------------------
 # 1.0 views and routed parasitics

@@ -39,9 +39,10 @@ export ECO2_REPAIR_ROUNDS  = 2
 ECO2_MODES      = func capture shift
 MODE_SDC_ports  = eco/eco2_ports.sdc
 
-.PHONY: eco2 eco2-plan eco2-edit eco2-route eco2-repair eco2-check eco2-drift eco2-estimate eco2-power
+.PHONY: eco2-chain-masters eco2 eco2-build eco2-plan eco2-edit eco2-route eco2-repair eco2-check eco2-drift eco2-estimate eco2-power
 
 eco2:        $(ECO2_FINAL_GDS) eco2-check
+eco2-build:  $(ECO2_FINAL_GDS)
 eco2-plan:   $(ECO2_SWAPS) $(ECO2_CHAINS)
 eco2-edit:   $(ECO2_EDIT_ODB)
 eco2-route:  $(ECO2_ROUTE_ODB)
@@ -119,6 +120,20 @@ eco2-drift: $(ECO2_START)
 	    ECO2_DRIFT_OUT=$(ECO2_WORK)/drift_func.txt $(OPENROAD_RUN) eco/eco2_drift.tcl > $(ECO2_WORK)/drift.log 2>&1
 	$(PYTHON) eco/eco2_drift.py $(ECO2_WORK)/drift_func.txt --near-ns 6 --source "1.1, func" \
 	    | tee $(ECO2_REPORTS)/eco2_drift.txt
+
+# Delay of candidate chain masters in place, at ss and ff, and the ratio
+# of ss delay saved to ff delay given up against dlygate4sd3_1
+eco2-chain-masters: $(ECO2_START) $(ECO1_SPEF)
+	mkdir -p $(ECO2_REPORTS) $(ECO2_WORK)
+	for corner in ss ff; do \
+	    $(ECO2_ENV) ECO2_CORNER=$$corner ECO2_START_SPEF=$(ECO2_START_SPEF) ECO2_MASTERS_OUT=$(ECO2_WORK)/masters_$$corner.txt \
+	        $(OPENROAD_RUN) eco/eco2_chain_masters.tcl > $(ECO2_WORK)/masters_$$corner.log 2>&1 || exit 1; \
+	done
+	join <(sort -k2,2 $(ECO2_WORK)/masters_ss.txt | awk '{print $$2, $$3, $$4}') \
+	     <(sort -k2,2 $(ECO2_WORK)/masters_ff.txt | awk '{print $$2, $$3}') \
+	    | awk 'BEGIN { printf "%-16s %9s %9s %7s %8s\n", "master", "ss_ns", "ff_ns", "width", "ss/ff" } \
+	           { printf "%-16s %+9.4f %+9.4f %7.2f %8s\n", $$1, $$2, $$4, $$3, ($$4 < 0 ? sprintf("%.2f", $$2 / $$4) : "-") }' \
+	    | tee $(ECO2_REPORTS)/eco2_chain_masters.txt
 
 # Power of the plan on the activity of the 1.1 sign-off run, which must
 # have been run in this build

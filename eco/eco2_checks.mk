@@ -27,7 +27,7 @@ ECO2_SCAN_CHAINS   = $(ECO1_BASE)/scan_chains.txt
 
 # SIGNOFF OPEN, with every failure on the pending list, exits 0 as well
 eco2-signoff-command: $(ECO2_FINAL_GDS)
-	$(SIGNOFF) run signoff/iprx_eco2.toml -j $(THREADS) 2>&1 | tee $(SIGNOFF_DIR)/signoff_eco2.log
+	$(SIGNOFF) run signoff/iprx_eco2.toml -j $(SIGNOFF_THREADS) 2>&1 | tee $(SIGNOFF_DIR)/signoff_eco2.log
 
 # ----------------------------------------------------------------------------
 # 1.0 views and routed parasitics

@@ -1,0 +1,214 @@
+.. ===========================================================================
+.. eco2.rst    Power and area recovery on the routed 1.1 database
+.. ===========================================================================
+
+==================================
+Power and area recovery
+==================================
+
+ECO 2 recovers power and cell area on the routed database of release 1.1
+and is released as 1.2. The function, constraints, limits, clock tree,
+pins, ports and outline stay those of 1.1, and the testbench and its
+reference vectors are locked. Cells take smaller drives of the same
+function, and the hold chains of the fill and fe outputs take delay cells
+of less slow-corner delay, each at its 1.1 origin. The stage is ``make
+eco2`` (eco/eco2.mk) and its sign-off configuration is
+signoff/iprx_eco2.toml.
+
+The analysis of sections 1 to 3 ran first. The goals and bounds of
+section 4 went into the configuration in commit 28c5511, while the first
+routed ECO run was in its global route and before it had measured any
+figure.
+The analysis ran on the development build of 1.1, whose database and
+sign-off power table are the same as those of the 1.1 release build.
+
+1. Power and area of 1.1 by class
+=================================
+
+eco/eco2_power.py classes every instance of the 1.1 database and sums the
+power table of the 1.1 sign-off run (power/instances.tsv, typical corner,
+sign-off workload, extracted parasitics) by class. The clock network is
+found by walking from the clock ports through buffers, inverters, muxes
+and clock gates to the register and SRAM clock pins. Register clock pins
+stay inside the registers' figure, since the table has one figure per
+instance. The table sums to 73.619 mW; with the fixed 3.0 mW of each SRAM
+that the limits add, it gives sign-off's power_mw of 97.619 mW exactly,
+and its clock, sequential and combinational groups each match to the
+microwatt. Cell area is sign-off's cell_area_um2 (standard cells and
+diodes, without taps, fill, decap and macros). Report
+build/iprx_eco2/reports/power_1.1.txt, condensed:
+
+.. code-block:: text
+
+   class                        count   area um2   total mW
+   SRAM macros (table)              8  1525700.4     22.903
+   SRAM fixed figure                8                24.000
+   clock network                 1325    20191.9     15.737
+   registers                     4492   131479.8     15.549
+   logic u_deskew                7930    44990.6      4.923
+   logic u_parser                2117    14447.6      1.573
+   logic g_lane[0..3].u_lane    13757    79716.4      5.784
+   logic u_writer                2777    16061.7      0.613
+   logic, other units            3631    21183.8      0.170
+   repeaters                     3995    55963.7      5.988
+   hold, fe/fill outputs          868     8692.1      0.155
+   hold, other and scan path      212     2124.5      0.005
+   port buffers                   642     3060.4      0.221
+   ties and diodes               1299     3303.2      0.000
+   tap, fill, decap            236160          -      0.001
+   total                                            97.619
+
+Sign-off's figures of 1.1: power_mw 97.619, macro_power_mw 46.903,
+clock_power_mw 15.682, sequential_power_mw 15.549, combinational_power_mw
+19.485, leakage 0.077 mW, cell_area_um2 398,367. Outside the SRAMs the
+block takes 50.72 mW, of which the clock network and the registers take
+31.3 mW (62%).
+
+2. What can be recovered
+========================
+
+* **Clock network and registers** are left out. The tree is frozen and
+  balanced on its present cells and on the registers' clock pin loads; a
+  smaller register would change the pin load of its leaf and the skew
+  that the tree was balanced to. Clock gates stay for the same reason.
+* **Synthesis logic and repeaters** are the target: 10,449 cells of these
+  classes have a smaller drive of the same function that fits at their
+  origin. Many were sized up by timing and electrical repair and by the
+  synthesis drive estimate, and most of them now have several nanoseconds
+  of setup slack at ss (all but 310 of the 11,228 nand2 cells have more
+  than 3 ns in func). A cell
+  takes the smallest drive whose paths keep setup slack at or over a floor
+  in func, capture, shift and against the partners' trees at ss, and whose
+  output and load slews stay within 0.60 ns (the design's 0.75 ns less the
+  repair's 20% margin). The drivers of SRAM pin nets and of ports, the port
+  buffers and the tie cells keep their masters: the SRAM nets carry the
+  route's tightest length and slew limits, and the port drivers set the
+  interface timing against the partners.
+* **Slack floor.** The plan times the swaps on 1.1's extracted wires,
+  which stand in for the rerouted ones, since a swap moves a cell's pins by
+  a few microns. The floor covers the drift from the flow's estimate to
+  extraction, measured on 1.1 (``make eco2-drift``, endpoints under 6 ns in
+  func, setup slack at placement estimates less extracted):
+
+  .. code-block:: text
+
+     clock      endpoints   median      p99      max
+     lclk             579   +0.017   +0.123   +0.160
+     rxclk           1343   -0.066   +0.128   +0.156
+
+  cfg_clk has no endpoint under 6 ns (its largest drift over all
+  endpoints is +0.047 ns). The floor is 0.20 ns for every clock, the
+  larger of the rxclk and lclk maxima rounded up.
+* **Hold chains of the fill and fe outputs.** The 1,074 dlygate4sd3_1 are
+  three in series on most fill outputs, about 1.2 ns each at ss. The hold
+  that each output needs is its slack at ff against the partners' trees
+  with the check's 0.05 ns and the flow's 0.20 ns port hold margin, as
+  the flow's constraints (flow/iprx_flow.sdc) set them. On 1.1 the spare
+  over that runs from -0.036 to +0.354 ns, and no chain can lose a whole
+  cell, since the smallest ff delay of a chain cell (0.350 ns) is above
+  every spare. Each chain cell may instead take a master of less ss delay
+  for the ff delay it gives up. ``make eco2-chain-masters`` measured each
+  candidate in place of the middle cell of fill_data[108]'s chain:
+
+  .. code-block:: text
+
+     master               ss_ns     ff_ns   width    ss/ff
+     buf_1              -1.0580   -0.3016    1.38     3.51
+     clkdlybuf4s15_1    -0.8259   -0.2265    3.68     3.65
+     clkdlybuf4s18_1    -0.8054   -0.2166    3.68     3.72
+     clkdlybuf4s25_1    -0.6958   -0.1876    3.68     3.71
+     clkdlybuf4s50_1    -0.4154   -0.0675    3.68     6.15
+     dlygate4sd1_1      -0.7589   -0.2247    3.22     3.38
+     dlymetal6s6s_1     -0.4595   -0.1678    4.60     2.74
+
+  clkdlybuf4s50_1 gives back 6.15 ns at ss for each ns at ff, far more
+  than any other, and has the width of dlygate4sd3_1. The chain step tries
+  the masters in the order of that ratio on each chain cell and keeps a
+  swap while the port's hold stays at or over zero with both margins. The
+  chains' power (0.155 mW) and area barely change; the gain is setup on
+  the fill outputs, which hold the design's worst path.
+* **Hold elsewhere** is checked at ff in every mode: an endpoint under
+  0.10 ns (the hold repair's margin) may not lose slack to a swap, and the
+  swapped cells on its path and on that path's nets go back.
+* **Repeaters that no limit needs** were not removed. Removing a buffer
+  joins two routed nets and makes a placement change that the frozen
+  placement check counts; downsizing takes most of the same power with
+  every cell in place.
+* **Scan-path hold cells** (two) and the other 210 hold cells, mostly in
+  the bridges' held data, are left: together they take 0.005 mW.
+
+3. The plan and its estimate
+============================
+
+``make eco2-plan`` runs the steps in sessions of one mode and one corner
+each, on 1.1's extracted parasitics:
+
+.. code-block:: text
+
+   eco2: 10449 cells can be downsized, 245320 excluded
+   eco2: 9866 of 10449 cells downsized                     (func, ss, largest first)
+   eco2: 498 chain cells take new masters                   (ff, flow constraints)
+   eco2: 5 cells back to their 1.1 masters                  (func, ss, fresh session)
+   eco2: 0 cells back to their 1.1 masters                  (capture, ss)
+   eco2: 0 cells back to their 1.1 masters                  (shift, ss)
+   eco2: 0 cells back to their 1.1 masters                  (partners' trees, ss)
+   eco2: pass 0, 0 endpoints under 0.10 ns lose hold slack  (func, capture, shift at ff)
+   eco2: 9861 cells downsized, 498 chain cells swapped
+
+The worst setup slack at ss goes to the floor, 0.200 ns in func and
+capture (1.084 and 2.029 ns on 1.1); shift stays at 9.933 ns. The greedy
+session's running worst slack from sta::worst_slack_cmd read as low as
+-56 ns where report_checks found no negative path, so every limit is
+checked again in a fresh session; the func check took back five cells.
+
+``make eco2-estimate`` times the same lists at tt on 1.1's wires with the
+pin activity of the 1.1 sign-off run. It reads 73.065 mW for 1.1, 0.75%
+under sign-off's table, so it follows sign-off within the 2% asked.
+By class (eco/eco2_plan_table.py; the power columns hold the instances
+whose power changed):
+
+.. code-block:: text
+
+   class                       swapped   area um2  power before mW  after mW  change mW
+   hold, fe/fill outputs           498       +0.0            0.129     0.149     +0.020
+   logic g_lane[0..3].u_lane      3210   -14001.0            5.704     4.693     -1.011
+   logic u_deskew                 1574    -9804.4            4.886     3.864     -1.022
+   logic u_parser                  542    -2842.7            1.571     1.253     -0.319
+   logic u_writer                  672    -3724.8            0.611     0.488     -0.123
+   logic, other units              640    -3313.3            0.145     0.114     -0.031
+   registers                         0       +0.0           12.545    12.508     -0.037
+   repeaters                      3218   -29684.7            4.770     3.147     -1.623
+   total                         10359   -63370.8           31.566    27.421     -4.145
+
+The plan takes 4.14 mW (8.2% of the 50.72 mW outside the SRAMs) and
+63,371 um2 (15.9% of the cell area).
+
+4. Goals and bounds
+===================
+
+A tenth of 1.1's power outside the SRAMs is 5.07 mW and a twentieth of
+its cell area is 19,918 um2. The area goal follows the estimate, which is
+three times the aim. The power goal follows the analysis, which finds
+4.14 mW: 62% of the power outside the SRAMs is in the clock network and
+the registers, which the frozen tree keeps, and the plan already takes a
+fifth of the rest. The goals leave the estimate a margin for the routed
+wires of the swapped cells and for the estimate's own 0.75%:
+
+.. code-block:: text
+
+   goal                      max       derivation
+   power_mw                  94.0      97.62 - 4.14, with 0.52 mW for the estimate's error
+   core_power_mw             47.1      power_mw - macro_power_mw, 50.72 less 3.62
+   combinational_power_mw    16.0      19.49 - 4.14 = 15.35, rounded up with margin
+   clock_power_mw            15.75     15.68 on 1.1; the tree is not touched
+   cell_area_um2             340000    334,996 estimated, with 5,004 for reverts and diodes
+   cells_resized             10359     9,861 downsized and 498 chain cells
+   cells_moved               0         every cell keeps its origin
+   cells_removed             0         nothing is removed
+   cells_added               30        diodes: the full route of 1.0 left 21 antenna
+                                       nets of 42,051; 8.8 for 17,609 nets, 3 diodes each
+   nets_rerouted             28176     17,609 nets whose pins change, and 1.02 per
+                                       edited cell, ECO 1's (354 - 253) / 99
+
+[frozen] keeps logic, placement, clock_tree, ports, pins, pin_order and
+outline.
