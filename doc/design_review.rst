@@ -353,3 +353,86 @@ the check that covers it. The run record is named "ECO 1".
        the patched RTL (about 10 minutes, outside CI). A fault entry
        plants a wrapping CRC_ERRORS and expects that run to fail.
      - ``make eco1-saturate``, sign-off faults
+
+5. Power and area recovery findings
+===================================
+
+ECO 2 downsizes synthesis logic and repeaters and rebuilds the fill and fe
+output hold chains on the routed 1.1 database (release 1.2). Its hazards
+were worked through on the plan's sessions and the routed runs. The table
+gives each case, its fix and the check that covers it. The run record is
+named "Power and area recovery".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The plan times the swaps on 1.1's extracted wires, and the
+       rerouted nets drift from them. Downsizing takes many paths down to
+       the floor, so the drift meets little margin.
+     - high
+     - A 0.20 ns floor at ss in every mode, from the largest drift from
+       estimates to extraction measured on 1.1 (0.156 ns rxclk, 0.160 ns
+       lclk).
+     - sign-off slack on the 1.2 extraction, ``make eco2-drift``
+   * - P2
+     - The timer's running worst slack (sta::worst_slack_cmd) read -56 ns
+       during the greedy session where report_checks found no negative
+       path, so a rule that trusts it can accept or refuse a swap wrongly.
+     - high
+     - Each limit is checked again in a fresh session per mode, with the
+       worst slack taken from the path search, and a cell under the floor
+       goes back to its 1.1 master.
+     - eco2 setup checks in func, capture, shift and against the
+       partners' trees, sign-off slack
+   * - P3
+     - A smaller drive has a smaller input gate, so a long net can miss its
+       antenna ratio after the swap. The first routed run found 253 such
+       nets.
+     - high
+     - Ratios on 1.1's wires with the flow's 30% margin. A cell near its
+       ratio is sized up within its family, and still near, goes back.
+     - eco2 antenna passes, repair rounds, sign-off antenna
+   * - P4
+     - Rerouted SRAM pin nets left 201 markers at the macros' met4 pins in
+       the first routed run.
+     - high
+     - Every cell on an SRAM pin net keeps its master, so no SRAM net is
+       rerouted.
+     - sign-off DRC and routing, flow/sram_nets.py
+   * - P5
+     - A mirrored cell (MY or R180) keeps its right edge through a master
+       swap, so its origin moves and the placement check counts it.
+     - medium
+     - The edit stage puts such cells back at their origin, where the
+       smaller master lies inside the old one.
+     - eco2_edit.tcl origin check, sign-off frozen (cells_moved)
+   * - P6
+     - Shorter hold chains give up hold at the fill and fe outputs against
+       the partners' trees, and smaller loads speed up their drivers
+       elsewhere.
+     - high
+     - A chain cell changes only while its port keeps the check's 0.05 ns
+       and the flow's 0.20 ns port margin at ff. An endpoint under 0.10 ns
+       may not lose hold slack to a swap in any mode.
+     - eco2 hold checks, eco2-signoff-ports, sign-off slack at ff
+   * - P7
+     - A downsized driver can miss its slew or capacitance limit on its
+       rerouted wires.
+     - medium
+     - 0.60 ns slew limit in the plan. The repair rounds put a driver that
+       misses back to its 1.1 master.
+     - eco2-check counts, sign-off electrical
+   * - P8
+     - The clock tree was balanced on its own cells and on the register
+       clock pins; a swap there would move the skew.
+     - medium
+     - The clock network, the registers and the clock gates are not
+       eligible.
+     - sign-off frozen clock_tree, eco2-signoff-clocks and clock drift

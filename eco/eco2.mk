@@ -76,6 +76,22 @@ $(ECO2_WORK)/chains_0.txt: $(ECO2_WORK)/swaps_size.txt eco/eco2_chains.tcl $(ECO
 	    $(OPENROAD_RUN) eco/eco2_chains.tcl > $(ECO2_WORK)/chains.log 2>&1 || { tail -n 5 $(ECO2_WORK)/chains.log; exit 1; }
 	grep '^eco2:' $(ECO2_WORK)/chains.log
 
+# Antenna ratios on 1.1's wires with the flow's antenna margin, since a
+# smaller drive has a smaller input gate. The first pass sizes a cell near
+# its ratio up within its family, the second takes back to 1.1 whatever is
+# still near. $(1) pass, $(2) swaps in, $(3) chains in, $(4) options
+define eco2_antenna_rule
+$(ECO2_WORK)/swaps_$(1).txt $(ECO2_WORK)/chains_$(1).txt &: $(2) $(3) eco/eco2_antenna.tcl eco/eco2_antenna.py
+	ECO2_START=$(ECO2_START) ECO2_SWAPS_IN=$(2) ECO2_CHAINS_IN=$(3) ECO2_ANTENNA_REPORT=$(ECO2_WORK)/$(1).rpt \
+	    $(OPENROAD_RUN) eco/eco2_antenna.tcl > $(ECO2_WORK)/$(1).log 2>&1 || { tail -n 5 $(ECO2_WORK)/$(1).log; exit 1; }
+	$(PYTHON) eco/eco2_antenna.py $(ECO2_WORK)/$(1).rpt --margin-pct $(ANTENNA_MARGIN) $(4) \
+	    --swaps $(2) $(ECO2_WORK)/swaps_$(1).txt --chains $(3) $(ECO2_WORK)/chains_$(1).txt \
+	    | tee $(ECO2_REPORTS)/eco2_$(1).txt
+endef
+
+$(eval $(call eco2_antenna_rule,antenna_resize,$(ECO2_WORK)/swaps_size.txt,$(ECO2_WORK)/chains_0.txt,--lef $(CELL_LEF)))
+$(eval $(call eco2_antenna_rule,antenna,$(ECO2_WORK)/swaps_antenna_resize.txt,$(ECO2_WORK)/chains_antenna_resize.txt,))
+
 # Setup in each mode and against the partners' trees at ss, then hold in each mode at ff, each step taking
 # the lists of the one before. $(1) step, $(2) mode, $(3) swaps in,
 # $(4) chains in
@@ -96,11 +112,11 @@ $(ECO2_WORK)/swaps_$(1)_$(2).txt $(ECO2_WORK)/chains_$(1)_$(2).txt &: $(3) $(4) 
 	grep '^eco2:' $(ECO2_WORK)/$(1)_$(2).log
 endef
 
-$(eval $(call eco2_check_rule,setup,func,$(ECO2_WORK)/swaps_size.txt,$(ECO2_WORK)/chains_0.txt))
-$(eval $(call eco2_check_rule,setup,capture,$(ECO2_WORK)/swaps_setup_func.txt,$(ECO2_WORK)/chains_0.txt))
-$(eval $(call eco2_check_rule,setup,shift,$(ECO2_WORK)/swaps_setup_capture.txt,$(ECO2_WORK)/chains_0.txt))
-$(eval $(call eco2_check_rule,setup,ports,$(ECO2_WORK)/swaps_setup_shift.txt,$(ECO2_WORK)/chains_0.txt))
-$(eval $(call eco2_hold_rule,hold,func,$(ECO2_WORK)/swaps_setup_ports.txt,$(ECO2_WORK)/chains_0.txt))
+$(eval $(call eco2_check_rule,setup,func,$(ECO2_WORK)/swaps_antenna.txt,$(ECO2_WORK)/chains_antenna.txt))
+$(eval $(call eco2_check_rule,setup,capture,$(ECO2_WORK)/swaps_setup_func.txt,$(ECO2_WORK)/chains_antenna.txt))
+$(eval $(call eco2_check_rule,setup,shift,$(ECO2_WORK)/swaps_setup_capture.txt,$(ECO2_WORK)/chains_antenna.txt))
+$(eval $(call eco2_check_rule,setup,ports,$(ECO2_WORK)/swaps_setup_shift.txt,$(ECO2_WORK)/chains_antenna.txt))
+$(eval $(call eco2_hold_rule,hold,func,$(ECO2_WORK)/swaps_setup_ports.txt,$(ECO2_WORK)/chains_antenna.txt))
 $(eval $(call eco2_hold_rule,hold,capture,$(ECO2_WORK)/swaps_hold_func.txt,$(ECO2_WORK)/chains_hold_func.txt))
 $(eval $(call eco2_hold_rule,hold,shift,$(ECO2_WORK)/swaps_hold_capture.txt,$(ECO2_WORK)/chains_hold_capture.txt))
 
@@ -214,3 +230,14 @@ eco2-check: $(ECO2_REPORTS)/eco2_counts.txt
 	@read antenna slew cap < $<; \
 	echo "eco2: antenna nets $$antenna, slew misses $$slew, capacitance misses $$cap" | tee $(ECO2_REPORTS)/eco2_check.txt; \
 	[ "$$antenna" -eq 0 ] && [ "$$slew" -eq 0 ] && [ "$$cap" -eq 0 ]
+
+# ----------------------------------------------------------------------------
+# Picture of the swapped cells for the run record
+# ----------------------------------------------------------------------------
+
+.PHONY: eco2-image
+
+eco2-image: $(ECO2_FINAL_ODB) eco/eco2_image.py
+	klayout -zz -r eco/eco2_image.py -rd def=$(ECO2_DIR)/7_final.def \
+	    -rd lefs="$(CELL_LEF) $(ECO1_SRAM_LEF)" -rd swaps=$(ECO2_SWAPS) -rd chains=$(ECO2_CHAINS) \
+	    -rd png=runs/eco2_swaps.png -rd width=1800

@@ -96,8 +96,8 @@ proc smaller_masters {master} {
 }
 
 # Only synthesis logic and repeaters are eligible, by the classes of
-# eco/eco2_power.py. The drivers of SRAM pin nets and of ports keep their
-# masters too.
+# eco/eco2_power.py. The cells on SRAM pin nets and the drivers of ports
+# keep their masters too.
 proc excluded_cells {classes} {
     set excluded [dict create]
     set stream [open $classes]
@@ -113,12 +113,12 @@ proc excluded_cells {classes} {
         }
     }
     close $stream
+    # Every cell on an SRAM pin net, since a swap reroutes the net, and the
+    # first routed try left 194 metal-step and 4 short markers at the
+    # macros' met4 pins
     foreach pin [get_pins -quiet -hierarchical */u_macro/*] {
-        if {[get_property $pin direction] ne "input"} {
-            continue
-        }
-        foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
-            dict set excluded [get_full_name [get_cells -of_objects $driver]] "SRAM pin driver"
+        foreach other [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin]] {
+            dict set excluded [get_full_name [get_cells -of_objects $other]] "SRAM pin net"
         }
     }
     foreach bterm [[ord::get_db_block] getBTerms] {

@@ -137,8 +137,8 @@ block takes 50.72 mW, of which the clock network and the registers take
 * **Scan-path hold cells** (two) and the other 210 hold cells, mostly in
   the bridges' held data, are left: together they take 0.005 mW.
 
-3. The plan and its estimate
-============================
+3. The first plan and its estimate
+===================================
 
 ``make eco2-plan`` runs the steps in sessions of one mode and one corner
 each, on 1.1's extracted parasitics:
@@ -212,3 +212,74 @@ wires of the swapped cells and for the estimate's own 0.75%:
 
 [frozen] keeps logic, placement, clock_tree, ports, pins, pin_order and
 outline.
+
+5. First routed run
+===================
+
+The first routed run took the plan above: 10,359 cells swapped in place,
+17,609 nets without wires, and three mirrored cells (orientation MY or
+R180) put back at their origins, since a swap keeps a mirrored cell's
+right edge. The detailed router ended its 14 iterations with 201
+markers, all at the SRAM macros' met4 pins, and the first repair round
+found 253 antenna nets:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 201.      (194 NS Metal, 4 Short, 3 Recheck, met4)
+   eco: round eco2_0 finds 253 antenna nets, 2 slew and 0 capacitance misses
+   eco2: 276 diodes added
+
+The markers lie on the SRAM data nets (u_store/g_bank[*].macro_data[*]),
+which the plan rerouted because some of their loads were downsized. The
+antenna misses are on the downsized cells' inputs: 339 of the failing
+pins are the A input of a buffer. A smaller drive has a smaller gate, and
+the metal area of a long net is judged against it, so a repeater chain
+that met its ratios with buf_16 inputs misses them with buf_1 inputs.
+276 diodes are far over the bound of 30 cells added, which had taken the
+21 antenna nets that the full route of 1.0 left after its global-route
+diodes as its basis, a basis that this first run shows to be wrong. The
+run was stopped in its repair round, and nothing from it was kept.
+
+Two changes went into the second plan:
+
+* every cell on an SRAM pin net keeps its master, drivers and loads
+  alike, so that no SRAM net is rerouted;
+* after the chain step, eco/eco2_antenna.tcl makes the swaps in the 1.1
+  database and writes check_antennas' ratios for every gate pin on 1.1's
+  wires. eco/eco2_antenna.py takes back every swapped cell whose gate
+  comes within the flow's 30% antenna margin of a requirement (ratio over
+  0.769 of it).
+
+The setup and hold checks run after the antenna step, so that they see
+the cells that it takes back. The second plan took back 295 cells, the
+worst at 14.3 times its requirement, and kept 9,283 downsized cells and
+498 chain cells. Its estimate was -3.825 mW and 341,194 um2, over the
+cell area goal of 340,000 um2, so its routed run was stopped in detailed
+routing and not judged.
+
+The third plan sizes a cell near its ratio up within its family first: the
+smallest drive whose gate area, taken as inversely proportional to the
+ratio, brings every gate under the margin. A second pass of the check on
+the result takes back to 1.1 whatever is still near. ``make eco2-plan``:
+
+.. code-block:: text
+
+   eco2: 10166 cells can be downsized, 245615 excluded
+   eco2: 9609 of 10166 cells downsized
+   eco2: 498 chain cells take new masters
+   eco2_antenna: 9314 kept, 191 sized up within the family, 104 back to their 1.1 masters
+   eco2_antenna: 9487 kept, 0 sized up within the family, 18 back to their 1.1 masters
+   eco2: 34 cells back to their 1.1 masters                 (func, ss)
+   eco2: 1 cells back to their 1.1 masters                  (capture, ss)
+   eco2: 0 cells back to their 1.1 masters                  (shift, ss; partners' trees, ss)
+   eco2: pass 0, 0 endpoints under 0.10 ns lose hold slack  (func, capture, shift at ff)
+   eco2: 9452 cells downsized, 498 chain cells swapped
+
+   power_table_mw before 73.0653 after 69.1374 change -3.9278
+   cell_area_um2 before 398367.1 after 339490.6 change -58876.5
+
+The goals and bounds of section 4 stay as written. The third plan is
+smaller than the first, so the bounds on cells resized and nets rerouted
+hold it with more room, and the bound of 30 cells added stands. Its
+estimate leaves 509 um2 under the area goal and 0.3 mW under the power
+goal.

@@ -222,6 +222,26 @@ have no Liberty view.
    check_views_netlist: capture ss: worst setup 2.7071 ns (database 2.7071), hold 0.4919 ns (database 0.4919)
    check_views_netlist: capture ff: worst setup 5.7595 ns (database 5.7595), hold 0.0972 ns (database 0.0972)
 
+The check above compared the worst slacks alone, and a probe in run
+record "ECO 1" showed that a changed rxclk period on a path that is not the
+worst passed it. The check now also compares the slack of every port's
+worst path per clock, kind and transition (flow/check_views_ports.tcl,
+block_ports.csv from the database session) within the same 0.001 ns, and
+fails on a row that one side lacks. ``make check-views-netlist-test``
+(and its eco1- and eco2- forms) runs it on a copy of the resolved func ss
+SDC with rxclk at 12.0 ns, where it must fail, and on the SDC as written,
+where it must pass. On the development builds of 1.0 and 1.1, with views
+written by the recipes' commands:
+
+.. code-block:: text
+
+   1.0 rxclk 12.0 ns: 688 misses, largest fe_data[91] rxclk setup fall: netlist 5.8131 ns, database 5.9342 ns
+   1.1 rxclk 12.0 ns: 688 misses, largest fe_err[13] rxclk setup rise, off by -0.1210
+   old check on the same SDC: passed (worst setup 1.0837 ns, database 1.0837)
+   1.0 and 1.1, func, shift, capture at ss and ff: 1295 to 2494 rows each, largest difference under 0.00005 ns
+
+Register-to-register paths are still compared by the worst slack alone.
+
 4.5 Bad inputs
 --------------
 
