@@ -34,7 +34,7 @@ export ECO2_HOLD_FLOOR_NS  = 0.10
 export ECO2_CHAIN_MASTERS  = sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s18_1 \
                              sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s15_1 \
                              sky130_fd_sc_hd__buf_1
-export ECO2_REPAIR_ROUNDS  = 2
+export ECO2_REPAIR_ROUNDS  = 4
 
 ECO2_MODES      = func capture shift
 MODE_SDC_ports  = eco/eco2_ports.sdc

@@ -36,10 +36,13 @@ set diodes 0
 lassign $::env(ECO_COUNTS) antenna slew cap
 if {$antenna > 0} {
     set master [$db findMaster $::env(DIODE_CELL)]
+    # The router also rewires untouched neighbours, so a miss can lie on a
+    # net whose pins did not change
+    set neighbours 0
     dict for {name pins} [antenna_pins $report] {
         set net [find_net $name]
         if {[$net getName] ni $touched} {
-            error "eco2: antenna net $name was not routed by the ECO"
+            incr neighbours
         }
         foreach pin $pins {
             set gate [find_inst [file dirname $pin]]
@@ -51,7 +54,7 @@ if {$antenna > 0} {
         }
     }
 }
-puts "eco2: $diodes diodes added"
+puts "eco2: $diodes diodes added, on [expr {$antenna > 0 ? $neighbours : 0}] nets that the ECO's edits did not touch"
 
 # A driver that misses its slew or capacitance goes back to its 1.1
 # master, which fits at its origin
