@@ -85,6 +85,16 @@ if {$slew + $cap > 0} {
                 [$other getInst] setPlacementStatus PLACED
                 [$other getInst] setLocation {*}$origin
                 [$other getInst] setPlacementStatus $status
+                # The fill that took the freed sites gives way again
+                set box [[$other getInst] getBBox]
+                foreach filler [$block getInsts] {
+                    set edge [$filler getBBox]
+                    if {[removable $filler] && [$edge xMin] < [$box xMax] && [$edge xMax] > [$box xMin]
+                        && [$edge yMin] < [$box yMax] && [$edge yMax] > [$box yMin]} {
+                        odb::dbInst_destroy $filler
+                        incr fillers_removed
+                    }
+                }
                 puts "eco2: $name back to $master"
                 incr reverted
             }
