@@ -12,6 +12,43 @@ source flow/eco_procs.tcl
 source eco/eco1_procs.tcl
 source eco/eco2_procs.tcl
 
+# ECO 1's row_position takes every cell at a row's height as a bound, also
+# those of the other row segments beside the macros, so a gap between two
+# segments could pass for free sites (a diode at x 448.96 um, between the
+# rows either side of bank 0's halo, in the third run). Here only the cells
+# over the segment count, and a gap ends at the segment's edge.
+proc row_position {row width target_x} {
+    global spans
+    lassign $row y xmin xmax orient spacing
+    set taken {}
+    if {[dict exists $spans $y]} {
+        foreach span [dict get $spans $y] {
+            if {[lindex $span 1] > $xmin && [lindex $span 0] < $xmax} {
+                lappend taken $span
+            }
+        }
+        set taken [lsort -integer -index 0 $taken]
+    }
+    set best {}
+    set start $xmin
+    foreach span [concat $taken [list [list $xmax $xmax]]] {
+        lassign $span left right
+        set end [expr {min($left, $xmax)}]
+        if {$end - $start >= $width} {
+            set x [expr {max($start, min($target_x, $end - $width))}]
+            set x [expr {$xmin + (($x - $xmin) / $spacing) * $spacing}]
+            if {$x < $start} {
+                incr x $spacing
+            }
+            if {$x + $width <= $end && ($best eq "" || abs($x - $target_x) < abs([lindex $best 0] - $target_x))} {
+                set best [list $x $y $orient]
+            }
+        }
+        set start [expr {max($start, $right)}]
+    }
+    return $best
+}
+
 set block [ord::get_db_block]
 set db    [ord::get_db]
 set round $::env(ECO_ROUND)
@@ -103,7 +140,7 @@ if {$slew + $cap > 0} {
     close $file
 }
 puts "eco2: $reverted drivers back to their 1.1 masters"
-check_placement
+check_placement -verbose -report_file $::env(BUILD_DIR)/reports/eco2_placement_$round.rpt
 
 set nets [changed_nets $before]
 destroy_wires $nets
