@@ -93,9 +93,11 @@ if {$antenna > 0} {
 }
 puts "eco2: $diodes diodes added, on [expr {$antenna > 0 ? $neighbours : 0}] nets that the ECO's edits did not touch"
 
-# A driver that misses its slew or capacitance goes back to its 1.1
-# master, which fits at its origin
+# A swapped driver that misses its slew or capacitance goes back to its
+# 1.1 master, which fits at its origin
 set reverted 0
+set upsized 0
+set done [dict create]
 if {$slew + $cap > 0} {
     set file [open $::env(BUILD_DIR)/reports/6_2_slew_$round.rpt]
     while {[gets $file line] >= 0} {
@@ -111,11 +113,43 @@ if {$slew + $cap > 0} {
                 continue
             }
             set name [[$other getInst] getName]
-            if {![dict exists $swaps $name]} {
-                error "eco2: $pin misses its limit and its driver $name was not swapped"
+            set current [[[$other getInst] getMaster] getName]
+            if {[dict exists $done $name]} {
+                continue
             }
-            set master [lindex [dict get $swaps $name] 0]
-            if {[[[$other getInst] getMaster] getName] ne $master} {
+            dict set done $name 1
+            if {[dict exists $swaps $name] && [lindex [dict get $swaps $name] 0] ne $current} {
+                set master [lindex [dict get $swaps $name] 0]
+            } else {
+                # A driver at its 1.1 master, loaded now by new diodes,
+                # takes the next drive of its family at its origin
+                set master ""
+                if {[regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_(\d+)$} $current -> family drive]} {
+                    foreach size {1 2 4 6 8 12 16} {
+                        if {$size > $drive && [$db findMaster ${family}_$size] ne "NULL"} {
+                            set master ${family}_$size
+                            break
+                        }
+                    }
+                }
+                if {$master eq ""} {
+                    error "eco2: $pin misses its limit and its driver $name ($current) has no larger drive"
+                }
+                incr upsized
+            }
+            if {$current ne $master && ![dict exists $swaps $name]} {
+                # A larger drive than 1.1's needs sites of its own, which
+                # the nearest free ones give, so this cell moves
+                set inst [$other getInst]
+                lassign [$inst getLocation] x y
+                # The site index again, since fill may have gone since
+                index_sites
+                unplace $inst
+                $inst swapMaster [$db findMaster $master]
+                place_near $inst $x $y
+                puts "eco2: $name $current -> $master, moved to [$inst getLocation]"
+                incr reverted
+            } elseif {$current ne $master} {
                 set origin [[$other getInst] getLocation]
                 [$other getInst] swapMaster [$db findMaster $master]
                 set status [[$other getInst] getPlacementStatus]
@@ -132,14 +166,14 @@ if {$slew + $cap > 0} {
                         incr fillers_removed
                     }
                 }
-                puts "eco2: $name back to $master"
+                puts "eco2: $name $current -> $master"
                 incr reverted
             }
         }
     }
     close $file
 }
-puts "eco2: $reverted drivers back to their 1.1 masters"
+puts "eco2: $reverted drivers resized, $upsized of them at their 1.1 masters and sized up"
 check_placement -verbose -report_file $::env(BUILD_DIR)/reports/eco2_placement_$round.rpt
 
 set nets [changed_nets $before]
