@@ -118,7 +118,10 @@ if {$slew + $cap > 0} {
                 continue
             }
             dict set done $name 1
-            if {[dict exists $swaps $name] && [lindex [dict get $swaps $name] 0] ne $current} {
+            set drive_now [lindex [split $current _] end]
+            set drive_old [expr {[dict exists $swaps $name] ? [lindex [split [lindex [dict get $swaps $name] 0] _] end] : 0}]
+            if {[string is integer -strict $drive_now] && [string is integer -strict $drive_old]
+                && $drive_now < $drive_old} {
                 set master [lindex [dict get $swaps $name] 0]
             } else {
                 # A driver at its 1.1 master, loaded now by new diodes,
@@ -137,7 +140,7 @@ if {$slew + $cap > 0} {
                 }
                 incr upsized
             }
-            if {$current ne $master && ![dict exists $swaps $name]} {
+            if {$current ne $master && $drive_old <= $drive_now} {
                 # A larger drive than 1.1's needs sites of its own, which
                 # the nearest free ones give, so this cell moves
                 set inst [$other getInst]
