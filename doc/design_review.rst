@@ -398,7 +398,13 @@ named "Power and area recovery".
      - high
      - Ratios on 1.1's wires with the flow's 30% margin. A cell near its
        ratio is sized up within its family, and still near, goes back.
-     - eco2 antenna passes, repair rounds, sign-off antenna
+       This does not cover the new route: the third run still had 133
+       antenna nets, most with unchanged gates, and 140 repair diodes.
+       Open: antenna repair of the rerouted nets by layer jumpers or a
+       global-route repair before the detailed route, so that no cell is
+       added.
+     - eco2 antenna passes, repair rounds, sign-off antenna and goals
+       (cells_added, open in signoff/pending)
    * - P4
      - Rerouted SRAM pin nets left 201 markers at the macros' met4 pins in
        the first routed run.
@@ -427,8 +433,11 @@ named "Power and area recovery".
        rerouted wires.
      - medium
      - 0.60 ns slew limit in the plan. The repair rounds put a driver that
-       misses back to its 1.1 master.
-     - eco2-check counts, sign-off electrical
+       misses back to its 1.1 master. The diodes load nets that the plan
+       kept, and those drivers are sized up at the nearest free sites, so
+       they move.
+     - eco2-check counts, sign-off electrical, sign-off frozen placement
+       and goals (cells_moved, open in signoff/pending)
    * - P8
      - The clock tree was balanced on its own cells and on the register
        clock pins; a swap there would move the skew.

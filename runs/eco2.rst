@@ -283,3 +283,80 @@ smaller than the first, so the bounds on cells resized and nets rerouted
 hold it with more room, and the bound of 30 cells added stands. Its
 estimate leaves 509 um2 under the area goal and 0.3 mW under the power
 goal.
+
+6. Third routed run
+===================
+
+The third plan swapped 9,950 cells in place (three mirrored ones put back
+at their origins) and took the wires off 17,229 nets. The detailed router
+ended with 5 markers, all at the SRAM macros' met4 pins on nets that it
+rewired as neighbours (3 Recheck, 2 NS Metal), and the first repair round
+still found 133 antenna nets:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 5.
+   eco: round eco2_0 finds 133 antenna nets, 2 slew and 0 capacitance misses
+   eco2: 140 diodes added, on 1 nets that the ECO's edits did not touch
+   eco: round eco2_1 finds 4 antenna nets, 20 slew and 1 capacitance misses
+
+The antenna step of the plan judged each swap on 1.1's wires, but the
+router lays the 17,229 nets anew, and most misses are on nets whose gates
+did not change at all: 1.0's route met the ratios with the 1,257 diodes
+that its global-route repair placed for that route, and the new route
+needs its own. The bound of 30 cells added is missed by the first repair
+round alone.
+
+Three faults of the repair stage came out on the way and were fixed:
+an antenna miss on a net that the router had rewired as a neighbour
+(rx_config[4]) stopped the stage; a driver put back to its 1.1 master
+overlapped the fill that the edit stage had placed in its freed sites
+(DPL-0033); and ECO 1's free-site search took the gap between two row
+segments beside bank 0 for free sites, so a diode fell outside every row
+(DPL-0004). The diodes then loaded nets that the plan had kept, which
+missed their slew in round 1. A driver at its 1.1 master is now sized up
+within its family and placed at the nearest free sites, which moves it.
+
+The repair rounds then converged on slew but not to zero within the
+stage's four rounds. The make fails the stage:
+
+.. code-block:: text
+
+   eco: round eco2_0 finds 133 antenna nets, 2 slew and 0 capacitance misses
+   eco: round eco2_1 finds 4 antenna nets, 20 slew and 1 capacitance misses
+   eco: round eco2_2 finds 0 antenna nets, 7 slew and 0 capacitance misses
+   eco: round eco2_3 finds 0 antenna nets, 2 slew and 0 capacitance misses
+   eco: round eco2_4 finds 0 antenna nets, 2 slew and 0 capacitance misses
+   eco2: antenna, slew and capacitance misses left after 4 rounds: 0 2 0
+
+The last miss is wire3893/A and the diode beside it (0.76 ns against
+0.75 ns), on a net whose driver wire3894 was sized up twice and moved
+from its place. The moves place a sized-up driver at the nearest free
+sites, which lay up to several hundred microns away beside the SRAM
+channels (u_store/g_bank[0].u_sram/wire5748 went to x 907.6 um), and the
+longer wire then needs a larger driver again.
+
+7. Clean make
+=============
+
+``make signoff THREADS=8 SIGNOFF_THREADS=4`` ran in a clean clone beside
+the locked limits. The clone was made at commit 67a6905, where ``make final
+eco1`` built 1.0 and 1.1 from an empty build folder (1 h 22 min), and was
+brought forward to commit c891cef before ``make signoff``, which found
+both releases' stages up to date. The ECO 2 repair fixes of section 6 were
+pulled into the clone while its 1.2 group ran, and each later step of that
+group built the stage again with them; the group was stopped once the
+repair had failed as above. The closing lines:
+
+.. code-block:: text
+
+   SIGNOFF PASS iprx: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS iprx-eco1: 32 passed; not applicable: rebuilt, levels
+   signoff: eco2-build FAILED   (and every step that needs the 1.2 layout)
+   signoff: eco2-signoff-occ passed, eco2-signoff-reset passed, eco2-signoff-utilisation passed
+   26 passed, 10 failed
+
+Every own step of 1.0 and 1.1 passed, the new hand-off netlist check and
+its test among them (1.0 and 1.1: 2494, 1344 and 1295 port rows in func,
+shift and capture at ss and ff, largest difference under 0.0001 ns; the
+rxclk period of 12.0 ns failed on 688 rows, the written SDC passed).
