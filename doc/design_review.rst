@@ -399,7 +399,7 @@ named "Power and area recovery".
      - Ratios on 1.1's wires with the flow's 30% margin. A cell near its
        ratio is sized up within its family, and still near, goes back.
        This does not cover the new route: the third run still had 133
-       antenna nets, most with unchanged gates, and 140 repair diodes.
+       antenna nets, most with unchanged gates, and 144 repair diodes.
        Open: antenna repair of the rerouted nets by layer jumpers or a
        global-route repair before the detailed route, so that no cell is
        added.

@@ -360,3 +360,113 @@ Every own step of 1.0 and 1.1 passed, the new hand-off netlist check and
 its test among them (1.0 and 1.1: 2494, 1344 and 1295 port rows in func,
 shift and capture at ss and ff, largest difference under 0.0001 ns; the
 rxclk period of 12.0 ns failed on 688 rows, the written SDC passed).
+
+8. Sign-off of the best 1.2 database
+====================================
+
+The third run's database after its fourth repair round (routed_3.odb) was
+finished with the stage's own finish and GDS rules (``make
+ECO2_REPAIR_ODB=build/iprx_eco2/eco/routed_3.odb
+build/iprx_eco2/7_final.gds`` on the development build, commit 79ec506)
+and judged by ``signoff run signoff/iprx_eco2.toml -j 10 --out
+build/signoff/iprx-eco2-best``. This database is not the product of
+``make eco2``, whose repair stage fails, and 1.2 is not signed off:
+
+.. code-block:: text
+
+   SIGNOFF FAIL iprx-eco2 (not signed off): 26 passed; failed: frozen, routing, drc, electrical, goals, record
+   fail placement: 1 changes: u_fill._1086_ (was 488.52 1107.04 MX, is 484.84 1112.48 MX)
+   fail slew/func/ss_100C_1v60: 2 pins over; worst wire3893/A 0.7625 ns (at most 0.75)
+   fail rules/NS_Metal/met4: 6 (SRAM met4 pins of nets rewired as neighbours)
+   fail rule/m4.1: 12, rule/npc.2: 3
+   fail cells_moved: 1 (at most 0)
+
+Slack passes in every mode and corner (63 of 63), and so do equiv, rtl,
+crossings, bench, gate simulation, mutants, LVS, antenna, power, IR drop,
+clocks and the faults entry. The goals on power and cell area pass.
+Sign-off's cells_added counts no diode, so the 144 repair diodes do not
+reach that bound. Sign-off figures (runs/eco2_summary.txt, worst paths in
+runs/eco2_paths.txt; power is an estimate, as it rests on the SRAM's
+typical-only view):
+
+.. code-block:: text
+
+   figure                        1.1          1.2 (best database)   goal
+   power_mw                      97.619       93.604                94.0
+   core_power_mw                 50.717       46.701                47.1
+   combinational_power_mw        19.485       15.498                16.0
+   clock_power_mw                15.682       15.688                15.75
+   sequential_power_mw           15.549       15.514
+   cell_area_um2                 398,367      339,975               340,000
+   cells resized / moved / added 0 / 0 / 99   9,947 / 1 / 0         10,359 / 0 / 30
+   nets_rerouted                 354          17,877                28,176
+   setup func / capture / shift  +1.084 / +2.029 / +9.946   +0.243 / +0.243 / +9.932
+   hold func / capture / shift   +0.107 / +0.107 / +0.040   +0.107 / +0.107 / +0.064
+
+The recovery is 4.016 mW, 7.9% of the 50.72 mW outside the SRAMs, almost
+all in the synthesis logic (-2.46 mW) and the repeaters (-1.55 mW), and
+58,392 um2 of cell area, 14.7%. By class, from eco/eco2_power.py on the
+two sign-off power tables (runs/eco2_power.txt):
+
+.. code-block:: text
+
+   class                        area um2   before mW    after mW   change mW
+   clock network                    +0.0      15.737      15.743      +0.006
+   registers                        +0.0      15.549      15.514      -0.035
+   logic g_lane[0..3].u_lane    -13981.0       5.784       4.789      -0.995
+   logic u_deskew                -9769.4       4.923       3.920      -1.002
+   logic u_parser                -2832.7       1.573       1.260      -0.313
+   logic u_writer                -3699.8       0.613       0.493      -0.121
+   hold, fe/fill outputs            +0.0       0.155       0.176      +0.020
+   repeaters                    -25212.9       5.988       4.439      -1.549
+   diodes                         +360.3       0.000       0.000      +0.000
+   total with fixed figure                    97.619      93.604      -4.016
+
+The worst setup path moved from the fill outputs (fill_data[108], now
++4.105 ns at tt against +3.866 ns) to the CRC_ERRORS counter path at the
+0.20 ns floor plus its drift (+0.243 ns). The own checks on this database
+(``make -k ECO2_REPAIR_ODB=... eco2-check eco2-signoff-clocks
+eco2-signoff-ports eco2-signoff-sram-nets eco2-signoff-scan-hops
+eco2-signoff-scan``):
+
+.. code-block:: text
+
+   eco2: antenna nets 0, slew misses 2, capacitance misses 0
+   clock_report: pass rxclk     3451 sinks  insertion  2.899 ns (limit 3.0)  skew  0.411 ns (limit 0.6)
+   clock_report: pass lclk       667 sinks  insertion  3.242 ns (limit 3.5)  skew  0.437 ns (limit 0.6)
+   clock_report: pass cfg_clk    382 sinks  insertion  2.776 ns (limit none)  skew  0.194 ns (limit 0.6)
+   slow  fill outputs setup   257 paths  worst   2.693 ns at fill_data[243]  0 violated
+   fast  fe outputs   hold    120 paths  worst   0.098 ns at fe_thresh[44]  0 violated
+   fast  fill outputs hold    257 paths  worst   0.169 ns at fill_data[38]  0 violated
+   sram_nets: 0 nets over their limit
+   scan_hops: 0 hops over their bound
+   scan shift: 16 passed, 0 failed
+
+The OCC, reset and utilisation steps passed in the clean make (they read
+the RTL and the synthesis, which 1.2 shares with 1.1). The hand-off views
+and the clock drift table of 1.2 were not made.
+
+9. What failed or went unchecked
+================================
+
+* ``make eco2`` fails in its repair stage (two slew misses after four
+  rounds), so ``make signoff`` ends with ``26 passed, 10 failed`` and
+  1.2 has no hand-off views. The figures above come from a database that
+  the stage's own rules finished from its last round.
+* Open items, each a row of signoff/pending: one moved cell (frozen
+  placement and cells_moved), one slew miss of 0.0125 ns, 6 router
+  markers and 12 m4.1 markers at SRAM met4 pins on nets that the router
+  rewired as neighbours, 3 npc.2 markers not analysed, and no record row.
+* The bound of 30 cells added was derived from 1.0's routed antenna count
+  after its global-route diodes, which the first run showed to be the
+  wrong basis; sign-off does not count diodes under that figure.
+* The antenna step judges swaps on 1.1's wires; the new route needs its
+  own antenna repair (133 nets in the third run). Layer jumpers or a
+  global-route antenna repair before the detailed route, and holding the
+  SRAM nets' wires, were not tried.
+* The chain cells and the downsized cells were chosen on 1.1's extracted
+  wires; the picture runs/eco2_swaps.png shows the planned swaps (9,452
+  downsized in red, 498 chain cells in blue), not the repair's changes.
+* The bounds on cells resized and nets rerouted came from the first plan
+  and were kept for the later, smaller ones.
+* Power is an estimate, as it rests on the SRAM's typical-only view.

@@ -17,6 +17,12 @@ wrapping. It is made as a scripted stage on 1.0's routed database (section
 "Release 1.1" below). Release 1.0 stays as it was, and make still rebuilds
 its database.
 
+Release 1.2, a power and area recovery on 1.1's routed database, is not
+signed off, and 1.1 stays the signed-off release. Its best database
+recovers 4.0 mW and 58,392 um2 with every slack met, but still has one
+moved cell, one slew miss and markers at SRAM pins (section "Release 1.2"
+below, signoff/pending).
+
 Release 1.0 of the core is signed off by the project's rule, which needs
 SIGNOFF PASS and every own script passing. `signoff run
 signoff/iprx.toml --release` gave `SIGNOFF PASS iprx: 30 passed` on
@@ -107,7 +113,9 @@ and four-state reset simulations, the flow from synthesis through global placeme
 timing, utilisation and floorplan checks, `signoff run --early` on the
 placed database, the scan shift simulation of the placed netlist, and for
 release 1.1 `signoff run signoff/iprx_eco1.toml --only lock,design,bench`
-on the patched copy with the patched model's own tests. Its last line
+on the patched copy with the patched model's own tests, and for release
+1.2 its lock comparison and the own tests of the recovery's report
+scripts (eco/test_eco2_scripts.sh). Its last line
 counts the steps that passed and failed. The saturation run of release 1.1
 takes about ten minutes and runs only in `make eco1-saturate` and in
 sign-off's faults.
@@ -147,6 +155,24 @@ build/iprx_eco1, from the patched copy that `make eco1-src` writes.
 | 6 | flow/7_finish.tcl, flow/stream_gds.py | supplies, router check, DEF, netlist, GDS |
 | 7 | eco/eco1_timing.tcl | slack of the reconnected pins per mode at ss and ff, on 1.0 and on 1.1 (`make eco1-check`) |
 
+Release 1.2 is built by `make eco2` (eco/eco2.mk) from 1.1's final
+database into build/iprx_eco2:
+
+| Step | Script | Work |
+|---|---|---|
+| 1 | eco/eco2_power.py | classes of every cell (clock network, registers, logic by unit, repeaters, hold cells, ports) |
+| 2 | eco/eco2_size.tcl | greedy downsizing of logic and repeaters in func at ss on 1.1's extracted wires, 0.20 ns floor, 0.60 ns slew |
+| 3 | eco/eco2_chains.tcl | fill and fe hold chains, masters by least ss delay per ff delay, within each port's hold need and margin |
+| 4 | eco/eco2_antenna.tcl, eco/eco2_antenna.py | antenna ratios with the 30% margin; cells near a ratio sized up within their family or taken back |
+| 5 | eco/eco2_size.tcl, eco/eco2_hold.tcl | setup in func, capture, shift and against the partners' trees (eco/eco2_ports.sdc) at ss, hold at ff |
+| 6 | eco/eco2_edit.tcl | swaps in place, incremental global route of the touched nets |
+| 7 | eco/eco2_route.sh, eco/eco2_repair.sh, eco/eco2_repair.tcl | access check, detailed route, repair rounds (diodes, drivers back to 1.1 or larger) |
+| 8 | flow/7_finish.tcl, flow/stream_gds.py | supplies, DEF, netlist, GDS (`make eco2-check` counts antenna, slew and capacitance) |
+
+`make eco2-drift`, `make eco2-chain-masters` and `make eco2-estimate` write
+the analysis of the run record; the estimate reads the activity of a 1.1
+sign-off run in the same build.
+
 `make signoff` builds to GDS and then runs `signoff run
 signoff/iprx.toml`, the own checks that the command does not make (clock
 insertion and skew on extracted parasitics, port registers against the
@@ -157,8 +183,11 @@ after the tree against its extracted arrival (`make report-clock-drift`),
 and writes the hand-off views (`make handoff`: abstract LEF
 and a timing model per mode and corner). It then builds release 1.1 and
 runs `signoff run signoff/iprx_eco1.toml` and the same own checks on the
-ECO's database (steps named eco1-*), beside those of 1.0. Its last line
-counts the steps of both releases that passed and failed.
+ECO's database (steps named eco1-*), and builds release 1.2 and runs
+`signoff run signoff/iprx_eco2.toml` and the same checks on it (steps
+named eco2-*), the three groups side by side. `SIGNOFF_THREADS` sets the
+sign-off command's threads apart from the stages'. Its last line counts
+the steps of all three releases that passed and failed.
 
 ## Hand-off
 
@@ -252,6 +281,65 @@ each mode over ss, tt and ff, in ns, from sign-off.
 The capture setup fell because the worst capture path now ends at a
 CRC_ERRORS bit through its new multiplexer (+2.029 ns, read pointer of
 lane 0's FIFO to u_parser/crc_errors[8]_reg at ss).
+
+## Release 1.2 (not signed off)
+
+Release 1.2 is release 1.1 with ECO 2, a power and area recovery on
+1.1's routed database (`make eco2`, run record "Power and area
+recovery"). Cells of the synthesis logic and the repeaters take smaller
+drives of the same function at their 1.1 origins, down to a setup floor
+of 0.20 ns at ss in every mode, and the hold chains of the fill and fe
+outputs take delay cells of less slow-corner delay within each port's hold
+need and the flow's 0.20 ns port margin. The function, constraints,
+clock tree, pins and outline are those of 1.1, and the testbench is
+locked. Its sign-off configuration is signoff/iprx_eco2.toml (name
+iprx-eco2), with goals on power and cell area and bounds on the ECO's
+edits, all written before the first routed run.
+
+Release 1.2 is not signed off, and 1.1 stays the signed-off release. The
+plan's own estimate meets the power and area goals (-3.93 mW and
+-58,877 um2 on 1.1's wires), but the routed ECO does not meet its bounds:
+the router lays the 17,229 nets of the swapped cells anew, and the new
+route misses the antenna ratios on 133 nets, most of them nets whose gates
+did not change. Their diodes put the cells added over the bound of 30,
+and the drivers that the diodes then load need larger drives at new
+places, so cells move, which the frozen placement keeps at none. The
+items stand in signoff/pending. Three plans were tried; run record "Power
+and area recovery" gives each and what limits the result.
+
+The best 1.2 database, which the stage's finish rules made from its
+last repair round, was judged by `signoff run signoff/iprx_eco2.toml`
+(run record "Power and area recovery", section 8):
+
+    SIGNOFF FAIL iprx-eco2 (not signed off): 26 passed; failed: frozen, routing, drc, electrical, goals, record
+
+Slack, equivalence, crossings, bench, gate simulation, LVS, antenna, power,
+IR drop and clocks pass, and so do the goals on power and area. What fails
+is one moved cell, one slew miss (0.7625 ns against 0.75 ns), 6 router and
+12 m4.1 markers at SRAM met4 pins on nets that the router rewired as
+neighbours, 3 npc.2 markers, and the missing record row. `make signoff`
+in a clean clone (commits c891cef to 79ec506, section 7 of the record)
+gave `SIGNOFF PASS iprx: 30 passed`, `SIGNOFF PASS iprx-eco1: 32 passed`
+and `26 passed, 10 failed`, the ten being the 1.2 steps that need its
+layout.
+
+The table sets 1.2's best database beside 1.1, each from sign-off. Power
+figures are estimates, since they rest on the SRAM's typical-only view.
+
+| Figure | Release 1.1 (run record "ECO 1") | 1.2, not signed off (run record "Power and area recovery") | Goal |
+|---|---|---|---|
+| Power (mW) | 97.619 | 93.604 | at most 94.0 |
+| Power outside the SRAMs (mW) | 50.717 | 46.701 | at most 47.1 |
+| Clock network / registers (mW) | 15.682 / 15.549 | 15.688 / 15.514 | clock at most 15.75 |
+| Logic / repeaters by class (mW) | 13.06 / 5.99 | 10.60 / 4.44 | combinational at most 16.0 (15.498) |
+| Cell area (um2) | 398,367 | 339,975 | at most 340,000 |
+| Setup func / capture / shift (ns) | +1.084 / +2.029 / +9.946 | +0.243 / +0.243 / +9.932 | at least 0 |
+| Hold func / capture / shift (ns) | +0.107 / +0.107 / +0.040 | +0.107 / +0.107 / +0.064 | at least 0 |
+| Port hold fe / fill outputs, own check (ns) | +0.096 / +0.164 | +0.098 / +0.169 | at least 0 |
+| Fill outputs setup, own check (ns) | +1.574 | +2.693 | at least 0 |
+| Skew rxclk / lclk / cfg_clk, own check (ns) | 0.413 / 0.438 / 0.192 | 0.411 / 0.437 / 0.194 | at most 0.6 |
+| Cells resized / moved / added | 0 / 0 / 99 | 9,947 / 1 / 0 (144 diodes not counted) | 10,359 / 0 / 30 |
+| Nets rerouted | 354 | 17,877 | at most 28,176 |
 
 ## Layout of the repository
 
