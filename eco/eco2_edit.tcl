@@ -9,6 +9,7 @@ load_parasitics
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 source flow/eco_procs.tcl
+source eco/eco1_procs.tcl
 source eco/eco2_procs.tcl
 
 set block [ord::get_db_block]
@@ -46,6 +47,23 @@ foreach inst [$block getInsts] {
 }
 puts "eco2: $restored mirrored cells put back at their origins"
 puts "eco2: $swapped cells swapped in place"
+
+# ----------------------------------------------------------------------------
+# Planned diodes
+# ----------------------------------------------------------------------------
+
+# Each at the free sites nearest its gate, which the downsized gate has
+# usually just freed beside itself; fill under it gives way
+set fillers_removed 0
+index_sites
+set moved_off 0.0
+foreach entry [apply_diodes [read_diodes $::env(ECO2_DIODES)]] {
+    lassign $entry diode gate
+    lassign [$gate getLocation] x y
+    set moved_off [expr {max($moved_off, [place_near $diode $x $y])}]
+}
+puts [format "eco2: %d planned diodes placed, the farthest %.2f um from its gate, %d fill cells taken out" \
+          [llength [read_diodes $::env(ECO2_DIODES)]] [expr {$moved_off / [$block getDefUnits]}] $fillers_removed]
 check_placement -verbose -report_file $::env(BUILD_DIR)/reports/eco2_placement_check.rpt
 
 # ----------------------------------------------------------------------------

@@ -48,6 +48,9 @@ set area_before [area_um2]
 foreach list $::env(ECO2_SWAP_LISTS) {
     apply_swaps [read_swaps $list]
 }
+# The diodes count in the area. Their pin load is not in the parasitics
+# read above, about 1 fF a net.
+apply_diodes [read_diodes $::env(ECO2_DIODES)]
 set powers_after [instance_mw]
 set after [total_mw $powers_after]
 set area_after [area_um2]
@@ -56,7 +59,7 @@ set area_after [area_um2]
 set stream [open $::env(ECO2_ESTIMATE_OUT).instances w]
 puts $stream "instance\tbefore_mw\tafter_mw"
 dict for {name value} $powers_after {
-    set old [dict get $powers_before $name]
+    set old [expr {[dict exists $powers_before $name] ? [dict get $powers_before $name] : 0.0}]
     if {$value != $old} {
         puts $stream [format "%s\t%.9f\t%.9f" [string map {\\ {}} $name] $old $value]
     }

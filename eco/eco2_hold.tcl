@@ -10,11 +10,14 @@ define_corners ff
 read_liberty -corner ff $::env(FAST_LIB)
 read_liberty -corner ff $::env(SRAM_LIB)
 read_db $::env(ECO2_START)
+source eco/eco2_procs.tcl
+
+# Planned diodes join their nets before the parasitics, which carry them
+apply_diodes [read_diodes $::env(ECO2_DIODES_IN)]
 read_spef -corner ff $::env(ECO2_SPEF_FF)
 set ::clock_tree_built 1
 read_sdc $::env(ECO2_SDC)
 set_propagated_clock [all_clocks]
-source eco/eco2_procs.tcl
 
 set floor $::env(ECO2_HOLD_FLOOR_NS)
 set watch [expr {$floor + 0.2}]

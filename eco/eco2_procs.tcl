@@ -55,6 +55,89 @@ proc apply_swaps {swaps} {
     }
 }
 
+# Planned diodes, one gate pin a line: cell, pin. The diodes take the names
+# eco2_antenna_N in the order of the list, as in the patched parasitics.
+proc read_diodes {path} {
+    set diodes {}
+    if {$path eq ""} {
+        return $diodes
+    }
+    set stream [open $path]
+    while {[gets $stream line] >= 0} {
+        if {[llength $line] != 2} {
+            error "eco2: $path: unreadable line '$line'"
+        }
+        lappend diodes $line
+    }
+    close $stream
+    return $diodes
+}
+
+# Each diode joins the net of its gate, unplaced. Returns the new cells.
+proc apply_diodes {diodes} {
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster $::env(DIODE_CELL)]
+    set cells  {}
+    set index  0
+    foreach entry $diodes {
+        lassign $entry name pin
+        set gate [$block findInst $name]
+        if {$gate eq "NULL"} {
+            set gate [$block findInst [string map {[ \\[ ] \\]} $name]]
+        }
+        if {$gate eq "NULL" || [$gate findITerm $pin] eq "NULL" || [[$gate findITerm $pin] getNet] eq "NULL"} {
+            error "eco2: no gate pin $name/$pin for a diode"
+        }
+        set diode [odb::dbInst_create $block $master eco2_antenna_$index]
+        [$diode findITerm DIODE] connect [[$gate findITerm $pin] getNet]
+        lappend cells [list $diode $gate]
+        incr index
+    }
+    return $cells
+}
+
+# ----------------------------------------------------------------------------
+# Free sites
+# ----------------------------------------------------------------------------
+
+# ECO 1's row_position takes every cell at a row's height as a bound, also
+# those of the other row segments beside the macros, so a gap between two
+# segments could pass for free sites (a diode at x 448.96 um, between the
+# rows either side of bank 0's halo, in the third run). Here only the cells
+# over the segment count, and a gap ends at the segment's edge. It replaces
+# ECO 1's procedure of the same name, so this file is sourced after that.
+proc row_position {row width target_x} {
+    global spans
+    lassign $row y xmin xmax orient spacing
+    set taken {}
+    if {[dict exists $spans $y]} {
+        foreach span [dict get $spans $y] {
+            if {[lindex $span 1] > $xmin && [lindex $span 0] < $xmax} {
+                lappend taken $span
+            }
+        }
+        set taken [lsort -integer -index 0 $taken]
+    }
+    set best {}
+    set start $xmin
+    foreach span [concat $taken [list [list $xmax $xmax]]] {
+        lassign $span left right
+        set end [expr {min($left, $xmax)}]
+        if {$end - $start >= $width} {
+            set x [expr {max($start, min($target_x, $end - $width))}]
+            set x [expr {$xmin + (($x - $xmin) / $spacing) * $spacing}]
+            if {$x < $start} {
+                incr x $spacing
+            }
+            if {$x + $width <= $end && ($best eq "" || abs($x - $target_x) < abs([lindex $best 0] - $target_x))} {
+                set best [list $x $y $orient]
+            }
+        }
+        set start [expr {max($start, $right)}]
+    }
+    return $best
+}
+
 # ----------------------------------------------------------------------------
 # Eligible cells
 # ----------------------------------------------------------------------------
@@ -66,6 +149,18 @@ proc is_delay_cell {master} {
 proc master_area {master} {
     set cell [[ord::get_db] findMaster $master]
     return [expr {[$cell getWidth] * [$cell getHeight] / 1e6}]
+}
+
+# The flow's own dont-use list, which the Liberty does not mark. and2_0 is
+# on it because its npc stops 0.16 um short of its left edge, and swapped
+# in place it broke npc.2 beside three of its 1.1 neighbours.
+proc kept_out {master} {
+    foreach pattern $::env(DONT_USE_CELLS) {
+        if {[string match $pattern $master]} {
+            return 1
+        }
+    }
+    return 0
 }
 
 # Smaller drives of the same function, smallest first, that fit at the
@@ -84,7 +179,7 @@ proc smaller_masters {master} {
         if {![regexp "^${family}_(\[0-9\]+)\$" $other -> size] || $size >= $drive} {
             continue
         }
-        if {[get_property $cell dont_use]} {
+        if {[get_property $cell dont_use] || [kept_out $other]} {
             continue
         }
         if {[[[ord::get_db] findMaster $other] getWidth] > $width} {

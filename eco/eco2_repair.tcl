@@ -12,43 +12,6 @@ source flow/eco_procs.tcl
 source eco/eco1_procs.tcl
 source eco/eco2_procs.tcl
 
-# ECO 1's row_position takes every cell at a row's height as a bound, also
-# those of the other row segments beside the macros, so a gap between two
-# segments could pass for free sites (a diode at x 448.96 um, between the
-# rows either side of bank 0's halo, in the third run). Here only the cells
-# over the segment count, and a gap ends at the segment's edge.
-proc row_position {row width target_x} {
-    global spans
-    lassign $row y xmin xmax orient spacing
-    set taken {}
-    if {[dict exists $spans $y]} {
-        foreach span [dict get $spans $y] {
-            if {[lindex $span 1] > $xmin && [lindex $span 0] < $xmax} {
-                lappend taken $span
-            }
-        }
-        set taken [lsort -integer -index 0 $taken]
-    }
-    set best {}
-    set start $xmin
-    foreach span [concat $taken [list [list $xmax $xmax]]] {
-        lassign $span left right
-        set end [expr {min($left, $xmax)}]
-        if {$end - $start >= $width} {
-            set x [expr {max($start, min($target_x, $end - $width))}]
-            set x [expr {$xmin + (($x - $xmin) / $spacing) * $spacing}]
-            if {$x < $start} {
-                incr x $spacing
-            }
-            if {$x + $width <= $end && ($best eq "" || abs($x - $target_x) < abs([lindex $best 0] - $target_x))} {
-                set best [list $x $y $orient]
-            }
-        }
-        set start [expr {max($start, $right)}]
-    }
-    return $best
-}
-
 set block [ord::get_db_block]
 set db    [ord::get_db]
 set round $::env(ECO_ROUND)
@@ -93,11 +56,44 @@ if {$antenna > 0} {
 }
 puts "eco2: $diodes diodes added, on [expr {$antenna > 0 ? $neighbours : 0}] nets that the ECO's edits did not touch"
 
-# A swapped driver that misses its slew or capacitance goes back to its
-# 1.1 master, which fits at its origin
+# A repeater at the free sites nearest the given loads, which move to its
+# output net
+proc add_repeater {net loads} {
+    global repeaters
+    set block [ord::get_db_block]
+    set name eco2_repeater_[incr repeaters]
+    while {[$block findInst $name] ne "NULL"} {
+        set name eco2_repeater_[incr repeaters]
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(ECO2_REPEATER)] $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    set xs {}
+    set ys {}
+    foreach iterm $loads {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+        $iterm disconnect
+        $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    index_sites
+    place_near $buffer [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+                       [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    return $buffer
+}
+
+# A slew or capacitance miss first takes the swap of its net's driver back
+# to the 1.1 master, which fits at the cell's origin. A driver already at
+# its 1.1 master keeps its place and master, and the missing loads (or,
+# for a capacitance miss, every load) move behind a repeater in free
+# sites. No cell that was placed in 1.1 moves.
 set reverted 0
-set upsized 0
+set repeaters_added 0
 set done [dict create]
+set buffered [dict create]
+set reverted_nets [dict create]
 if {$slew + $cap > 0} {
     set file [open $::env(BUILD_DIR)/reports/6_2_slew_$round.rpt]
     while {[gets $file line] >= 0} {
@@ -108,59 +104,34 @@ if {$slew + $cap > 0} {
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
             error "eco2: no pin $pin in the design"
         }
-        foreach other [[$iterm getNet] getITerms] {
-            if {![$other isOutputSignal]} {
-                continue
+        set net [$iterm getNet]
+        if {[dict exists $reverted_nets [$net getName]]} {
+            continue
+        }
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver $other
             }
-            set name [[$other getInst] getName]
-            set current [[[$other getInst] getMaster] getName]
-            if {[dict exists $done $name]} {
-                continue
-            }
-            dict set done $name 1
-            set drive_now [lindex [split $current _] end]
-            set drive_old [expr {[dict exists $swaps $name] ? [lindex [split [lindex [dict get $swaps $name] 0] _] end] : 0}]
-            if {[string is integer -strict $drive_now] && [string is integer -strict $drive_old]
-                && $drive_now < $drive_old} {
+        }
+        if {$driver eq ""} {
+            error "eco2: $pin misses its limit on a net without a cell driver"
+        }
+        set inst [$driver getInst]
+        set name [$inst getName]
+        set current [[$inst getMaster] getName]
+        if {[dict exists $swaps $name] && [lindex [dict get $swaps $name] 1] eq $current} {
+            if {![dict exists $done $name]} {
+                dict set done $name 1
                 set master [lindex [dict get $swaps $name] 0]
-            } else {
-                # A driver at its 1.1 master, loaded now by new diodes,
-                # takes the next drive of its family at its origin
-                set master ""
-                if {[regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_(\d+)$} $current -> family drive]} {
-                    foreach size {1 2 4 6 8 12 16} {
-                        if {$size > $drive && [$db findMaster ${family}_$size] ne "NULL"} {
-                            set master ${family}_$size
-                            break
-                        }
-                    }
-                }
-                if {$master eq ""} {
-                    error "eco2: $pin misses its limit and its driver $name ($current) has no larger drive"
-                }
-                incr upsized
-            }
-            if {$current ne $master && $drive_old <= $drive_now} {
-                # A larger drive than 1.1's needs sites of its own, which
-                # the nearest free ones give, so this cell moves
-                set inst [$other getInst]
-                lassign [$inst getLocation] x y
-                # The site index again, since fill may have gone since
-                index_sites
-                unplace $inst
+                set origin [$inst getLocation]
                 $inst swapMaster [$db findMaster $master]
-                place_near $inst $x $y
-                puts "eco2: $name $current -> $master, moved to [$inst getLocation]"
-                incr reverted
-            } elseif {$current ne $master} {
-                set origin [[$other getInst] getLocation]
-                [$other getInst] swapMaster [$db findMaster $master]
-                set status [[$other getInst] getPlacementStatus]
-                [$other getInst] setPlacementStatus PLACED
-                [$other getInst] setLocation {*}$origin
-                [$other getInst] setPlacementStatus $status
+                set status [$inst getPlacementStatus]
+                $inst setPlacementStatus PLACED
+                $inst setLocation {*}$origin
+                $inst setPlacementStatus $status
                 # The fill that took the freed sites gives way again
-                set box [[$other getInst] getBBox]
+                set box [$inst getBBox]
                 foreach filler [$block getInsts] {
                     set edge [$filler getBBox]
                     if {[removable $filler] && [$edge xMin] < [$box xMax] && [$edge xMax] > [$box xMin]
@@ -172,11 +143,30 @@ if {$slew + $cap > 0} {
                 puts "eco2: $name $current -> $master"
                 incr reverted
             }
+            dict set reverted_nets [$net getName] 1
+            continue
+        }
+        set loads [expr {[$iterm isOutputSignal] ? {} : [list $iterm]}]
+        if {![llength $loads]} {
+            foreach other [$net getITerms] {
+                if {[$other isInputSignal]} {
+                    lappend loads $other
+                }
+            }
+        }
+        foreach load $loads {
+            dict lappend buffered [$net getName] $load
         }
     }
     close $file
+    dict for {name loads} $buffered {
+        set net [find_net $name]
+        set buffer [add_repeater $net [lsort -unique $loads]]
+        puts "eco2: [llength [lsort -unique $loads]] loads of $name behind [$buffer getName] at [$buffer getLocation]"
+        incr repeaters_added
+    }
 }
-puts "eco2: $reverted drivers resized, $upsized of them at their 1.1 masters and sized up"
+puts "eco2: $reverted drivers back to their 1.1 masters, $repeaters_added repeaters added"
 check_placement -verbose -report_file $::env(BUILD_DIR)/reports/eco2_placement_$round.rpt
 
 set nets [changed_nets $before]

@@ -11,11 +11,14 @@ define_corners ss
 read_liberty -corner ss $::env(SLOW_LIB)
 read_liberty -corner ss $::env(SRAM_LIB)
 read_db $::env(ECO2_START)
+source eco/eco2_procs.tcl
+
+# Planned diodes join their nets before the parasitics, which carry them
+apply_diodes [read_diodes $::env(ECO2_DIODES_IN)]
 read_spef -corner ss $::env(ECO2_SPEF_SS)
 set ::clock_tree_built 1
 read_sdc $::env(ECO2_SDC)
 set_propagated_clock [all_clocks]
-source eco/eco2_procs.tcl
 
 set step   $::env(ECO2_STEP)
 set floor  $::env(ECO2_FLOOR_NS)

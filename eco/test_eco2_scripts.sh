@@ -50,5 +50,48 @@ printf '{"figures": {"power_mw": 0.002}}\n' > "$work/report.json"
 expect fail power_cut python3 eco/eco2_power.py --instances "$work/power_cut.tsv" --report "$work/report.json" \
     --classes "$work/classes.tsv" --table "$work/power.txt"
 
+# Antenna pass on a report of the unchanged database
+printf 'MACRO sky130_fd_sc_hd__buf_16\n  SIZE 9.2 BY 2.72 ;\n  PIN A\n    ANTENNAGATEAREA 1.2 ;\n  END A\nEND\n' > "$work/ant.lef"
+printf 'MACRO sky130_fd_sc_hd__buf_2\n  SIZE 1.84 BY 2.72 ;\n  PIN A\n    ANTENNAGATEAREA 0.2 ;\n  END A\nEND\n' >> "$work/ant.lef"
+printf 'MACRO sky130_fd_sc_hd__buf_4\n  SIZE 2.76 BY 2.72 ;\n  PIN A\n    ANTENNAGATEAREA 0.4 ;\n  END A\nEND\n' >> "$work/ant.lef"
+printf 'MACRO sky130_fd_sc_hd__diode_2\n  SIZE 0.92 BY 2.72 ;\n  PIN DIODE\n    ANTENNAGATEAREA 0.4347 ;\n    ANTENNADIFFAREA 0.4347 ;\n  END DIODE\nEND\n' >> "$work/ant.lef"
+printf 'LAYER met1\n  ANTENNADIFFSIDEAREARATIO PWL ( ( 0 400 ) ( 0.0125 400 ) ( 0.0225 2609 ) ( 22.5 11600 ) ) ;\nEND met1\n' > "$work/tech.lef"
+printf 'Net: n1\n  Pin:   u1/A (sky130_fd_sc_hd__buf_16)\n    Layer: met1\n      Partial area ratio:  100.00\n      Required ratio:  400.00 (Side area)\n' > "$work/ant.rpt"
+sed 's/Pin:   u1\/A (sky130_fd_sc_hd__buf_16)/Pin:   u1\/A/' "$work/ant.rpt" > "$work/ant_bad.rpt"
+printf 'u1 sky130_fd_sc_hd__buf_16 sky130_fd_sc_hd__buf_2\n' > "$work/ant_swaps.txt"
+: > "$work/ant_chains.txt"
+: > "$work/ant_diodes.txt"
+antenna() {
+    python3 eco/eco2_antenna.py "$1" --margin-pct 30 --lef "$work/ant.lef" --tech-lef "$work/tech.lef" \
+        --diode-cell sky130_fd_sc_hd__diode_2 --resize --swaps "$work/ant_swaps.txt" "$work/ant_swaps_out.txt" \
+        --chains "$work/ant_chains.txt" "$work/ant_chains_out.txt" --diodes "$work/ant_diodes.txt" "$work/ant_diodes_out.txt"
+}
+# A quarter of the ratio on buf_16 is 1.5 on buf_2. buf_4 brings it to
+# 0.75, under the margin, for no more area than a diode.
+antenna_sized() {
+    antenna "$work/ant.rpt" && grep -qx 'u1 sky130_fd_sc_hd__buf_16 sky130_fd_sc_hd__buf_4' "$work/ant_swaps_out.txt" \
+        && [ ! -s "$work/ant_diodes_out.txt" ]
+}
+expect pass antenna_sized antenna_sized
+# At 0.3, buf_4 reaches 0.9 and buf_2 keeps its swap with a diode
+sed 's/  100.00/  120.00/' "$work/ant.rpt" > "$work/ant_diode.rpt"
+antenna_diode() {
+    antenna "$work/ant_diode.rpt" && grep -qx 'u1 sky130_fd_sc_hd__buf_16 sky130_fd_sc_hd__buf_2' "$work/ant_swaps_out.txt" \
+        && grep -qx 'u1 A' "$work/ant_diodes_out.txt"
+}
+expect pass antenna_diode antenna_diode
+expect fail antenna_unreadable antenna "$work/ant_bad.rpt"
+
+# Planned diodes in the parasitics
+printf '*NAME_MAP\n*1 n1\n*2 u1\n*3 u0\n\n*D_NET *1 0.01\n*CONN\n*I *2:A I *D sky130_fd_sc_hd__buf_2\n*I *3:X O *D sky130_fd_sc_hd__buf_2\n*CAP\n1 *1:1 0.01\n*RES\n1 *3:X *1:1 5.0\n2 *1:1 *2:A 5.0\n*END\n' > "$work/n.spef"
+printf 'u1 A\n' > "$work/spef_diodes.txt"
+printf 'u9 A\n' > "$work/spef_diodes_bad.txt"
+spef_diodes() {
+    python3 eco/eco2_spef_diodes.py "$work/n.spef" "$work/n_out.spef" --diodes "$1" --diode-cell sky130_fd_sc_hd__diode_2 \
+        && grep -qx '3 eco2_antenna_0:DIODE \*2:A 1.0' "$work/n_out.spef"
+}
+expect pass spef_diodes spef_diodes "$work/spef_diodes.txt"
+expect fail spef_diodes_missing spef_diodes "$work/spef_diodes_bad.txt"
+
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

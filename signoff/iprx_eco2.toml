@@ -145,7 +145,7 @@ gds   = "build/iprx_eco2/7_final.gds"
 [frozen]
 start  = "build/iprx_eco1/7_final.odb"
 keep   = ["logic", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
-reason = "ECO 2 swaps cells for smaller drives of the same function and delay cells for other delay cells, each at its 1.1 origin, and may add antenna diodes. The function, the clock tree and every cell's place stay those of 1.1."
+reason = "ECO 2 swaps cells for smaller drives of the same function and delay cells for other delay cells, each at its 1.1 origin, and may add antenna diodes and, for a slew miss, a repeater in free sites. The function, the clock tree and every cell's place stay those of 1.1."
 
 # ----------------------------------------------------------------------------
 # Clocks
@@ -224,14 +224,17 @@ max    = 340000
 # ECO bounds
 # ----------------------------------------------------------------------------
 
-# From the planned edit list: 9,861 downsized cells and 498 chain cells,
-# 17,609 nets whose pins change, and a neighbour term of 1.02 nets per
-# edited cell, ECO 1's (354 - 253) / 99. Added cells are repair diodes:
-# the full route of 1.0 left 21 antenna nets in 42,051, which gives 8.8
-# nets for 17,609, at up to three diodes each.
+# From the edit list of the plan in run record "Power and area recovery",
+# section 10: 9,486 downsized cells and 498 chain cells, and 17,248 nets
+# without wires after the edit, times the 17,877 nets that sign-off counted
+# rerouted for the 17,229 unwired in the third run (neighbours and repair
+# rounds included). Sign-off counts no diode as an added cell. The plan adds
+# none; the repair adds a repeater for a slew miss whose driver keeps its
+# 1.1 master, at most one a net, and the third run's worst round had 20
+# slew and capacitance misses.
 [[goal]]
 figure = "cells_resized"
-max    = 10359
+max    = 9984
 
 [[goal]]
 figure = "cells_moved"
@@ -243,8 +246,8 @@ max    = 0
 
 [[goal]]
 figure = "cells_added"
-max    = 30
+max    = 20
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 28176
+max    = 18000
