@@ -10,13 +10,19 @@ import sys
 
 import pya
 
+
+# KLayout drops the text of sys.exit("...") and returns 0
+def fail(message):
+    print(message, file=sys.stderr)
+    sys.exit(1)
+
 def_path  = globals().get("def")
 png_path  = globals().get("png")
 edit_path = globals().get("edits")
 lef_paths = globals().get("lefs", "").split()
 width     = int(globals().get("width", "900"))
 if not (def_path and png_path and edit_path and lef_paths):
-    sys.exit("eco1_image: def, png, edits and lefs are required")
+    fail("eco1_image: def, png, edits and lefs are required")
 
 # Regions closer than this are drawn together
 REGION_GAP_UM = 100.0
@@ -63,7 +69,7 @@ for name, master, x, y, orient in placed:
     else:
         top.shapes(other).insert(box)
 if len(points) < len(added) + len(rewired):
-    sys.exit(f"eco1_image: {len(points)} of {len(added) + len(rewired)} ECO cells found in {def_path}")
+    fail(f"eco1_image: {len(points)} of {len(added) + len(rewired)} ECO cells found in {def_path}")
 
 # Regions by single linkage along the gap
 regions = []

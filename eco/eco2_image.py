@@ -9,6 +9,12 @@ import sys
 
 import pya
 
+
+# KLayout drops the text of sys.exit("...") and returns 0
+def fail(message):
+    print(message, file=sys.stderr)
+    sys.exit(1)
+
 def_path   = globals().get("def")
 png_path   = globals().get("png")
 swap_path  = globals().get("swaps")
@@ -16,7 +22,7 @@ chain_path = globals().get("chains")
 lef_paths  = globals().get("lefs", "").split()
 width      = int(globals().get("width", "1800"))
 if not (def_path and png_path and swap_path and chain_path and lef_paths):
-    sys.exit("eco2_image: def, png, swaps, chains and lefs are required")
+    fail("eco2_image: def, png, swaps, chains and lefs are required")
 
 
 # Tcl list lines, with braces round names that hold brackets
@@ -25,7 +31,7 @@ def read_swaps(path):
     for number, line in enumerate(open(path), 1):
         match = re.match(r"^(\{[^}]*\}|\S+)\s+(\S+)\s+(\S+)$", line.strip())
         if not match:
-            sys.exit(f"eco2_image: {path}:{number}: unreadable line")
+            fail(f"eco2_image: {path}:{number}: unreadable line")
         names.add(match.group(1).strip("{}"))
     return names
 
@@ -72,7 +78,7 @@ for name, master, x, y, orient in placed:
     elif not re.search(r"fill|decap|tap", master):
         top.shapes(other).insert(box)
 if found["swapped"] != len(swapped) or found["chain"] != len(chains):
-    sys.exit(f"eco2_image: {found['swapped']} of {len(swapped)} downsized and {found['chain']} of "
+    fail(f"eco2_image: {found['swapped']} of {len(swapped)} downsized and {found['chain']} of "
              f"{len(chains)} chain cells found in {def_path}")
 
 view = pya.LayoutView()

@@ -93,5 +93,19 @@ spef_diodes() {
 expect pass spef_diodes spef_diodes "$work/spef_diodes.txt"
 expect fail spef_diodes_missing spef_diodes "$work/spef_diodes_bad.txt"
 
+# KLayout scripts exit 1 on a missing argument (klayout returns 0 for
+# sys.exit with a message)
+klayout_refuses() {
+    local output status
+    output=$(klayout -zz -r "$1" 2>&1)
+    status=$?
+    echo "$output"
+    [ $status -eq 1 ] && grep -q "are required" <<< "$output"
+}
+for script in flow/stream_gds.py flow/gds_image.py flow/layout_image.py eco/eco1_image.py eco/eco2_image.py \
+              eco/eco2_repair_image.py; do
+    expect pass "klayout_$(basename "$script" .py)" klayout_refuses "$script"
+done
+
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

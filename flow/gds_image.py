@@ -7,11 +7,17 @@ import sys
 
 import pya
 
+
+# KLayout drops the text of sys.exit("...") and returns 0
+def fail(message):
+    print(message, file=sys.stderr)
+    sys.exit(1)
+
 gds_path = globals().get("gds")
 png_path = globals().get("png")
 width = int(globals().get("width", "1600"))
 if not (gds_path and png_path):
-    sys.exit("gds_image: gds and png are required")
+    fail("gds_image: gds and png are required")
 
 # Metal layers of sky130 (drawing datatype 20) with their colours
 LAYERS = [

@@ -9,12 +9,18 @@ import sys
 
 import pya
 
+
+# KLayout drops the text of sys.exit("...") and returns 0
+def fail(message):
+    print(message, file=sys.stderr)
+    sys.exit(1)
+
 def_path = globals().get("def")
 png_path = globals().get("png")
 lef_paths = globals().get("lefs", "").split()
 width = int(globals().get("width", "1600"))
 if not (def_path and png_path and lef_paths):
-    sys.exit("layout_image: def, png and lefs are required")
+    fail("layout_image: def, png and lefs are required")
 
 # Unit of each instance by the start of its name, first match wins
 UNITS = [
@@ -45,7 +51,7 @@ section = text[text.index("COMPONENTS"):text.index("END COMPONENTS")]
 placed = re.findall(r"-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED|FIRM)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+)",
                     section)
 if not placed:
-    sys.exit(f"layout_image: no placed components in {def_path}")
+    fail(f"layout_image: no placed components in {def_path}")
 
 layout = pya.Layout()
 layout.dbu = 0.001
@@ -68,7 +74,7 @@ for name, master, x, y, orient in placed:
             top.shapes(layers[index]).insert(pya.DBox(x0, y0, x0 + w, y0 + h))
             break
 if missing:
-    sys.exit(f"layout_image: no size for {sorted(missing)[:5]}")
+    fail(f"layout_image: no size for {sorted(missing)[:5]}")
 frame = layout.layer(100, 0)
 top.shapes(frame).insert(pya.DBox(*die))
 

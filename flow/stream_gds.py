@@ -9,6 +9,12 @@ import sys
 
 import pya
 
+
+# KLayout drops the text of sys.exit("...") and returns 0
+def fail(message):
+    print(message, file=sys.stderr)
+    sys.exit(1)
+
 # klayout passes -rd values as globals of this script
 def_path = globals().get("def")
 gds_path = globals().get("gds")
@@ -16,7 +22,7 @@ lef_paths = globals().get("lefs", "").split()
 cell_gds_paths = globals().get("cell_gds", "").split()
 layer_map = globals().get("layer_map")
 if not (def_path and gds_path and lef_paths and cell_gds_paths and layer_map):
-    sys.exit("stream_gds: def, gds, lefs, cell_gds and layer_map are required")
+    fail("stream_gds: def, gds, lefs, cell_gds and layer_map are required")
 
 options = pya.LoadLayoutOptions()
 config = options.lefdef_config
@@ -33,7 +39,7 @@ layout = pya.Layout()
 layout.read(def_path, options)
 tops = list(layout.top_cells())
 if len(tops) != 1:
-    sys.exit(f"stream_gds: the DEF gave {len(tops)} top cells")
+    fail(f"stream_gds: the DEF gave {len(tops)} top cells")
 top = tops[0]
 used = {index for index in top.called_cells()}
 
@@ -47,9 +53,9 @@ for cell in list(layout.top_cells()):
 
 missing = [layout.cell(index).name for index in used if layout.cell(index).is_empty()]
 if missing:
-    sys.exit(f"stream_gds: {len(missing)} cells without layout, first {missing[0]}")
+    fail(f"stream_gds: {len(missing)} cells without layout, first {missing[0]}")
 if len(list(layout.top_cells())) != 1:
-    sys.exit("stream_gds: more than one top cell after the merge")
+    fail("stream_gds: more than one top cell after the merge")
 
 layout.write(gds_path)
 print(f"stream_gds: {gds_path} written, top cell {top.name}, {len(used)} cells placed")
