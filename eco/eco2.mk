@@ -219,7 +219,7 @@ eco2-power: $(ECO2_REPORTS)/power_1.1.txt $(ECO2_REPORTS)/power_1.2.txt
 # ----------------------------------------------------------------------------
 
 ECO2_STAGE_ENV = $(ECO2_ENV) ECO2_SWAPS=$(ECO2_SWAPS) ECO2_CHAINS=$(ECO2_CHAINS) ECO2_DIODES=$(ECO2_DIODES) \
-                 ECO2_NETS_REPORT=$(ECO2_REPORTS)/eco2_nets.txt
+                 ECO2_NETS_REPORT=$(ECO2_REPORTS)/eco2_nets.txt ECO2_TAKEN_BACK=$(ECO2_REPORTS)/eco2_taken_back.txt
 
 $(ECO2_EDIT_ODB): $(ECO2_SWAPS) $(ECO2_CHAINS) $(ECO2_DIODES) $(ECO2_START) eco/eco2_edit.tcl $(ECO2_PLAN_TCL) \
                   eco/eco1_procs.tcl flow/eco_procs.tcl $(COMMON_TCL)
