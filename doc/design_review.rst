@@ -394,23 +394,23 @@ named "Power and area recovery".
    * - P3
      - A smaller drive has a smaller input gate, so a long net can miss its
        antenna ratio after the swap. The first routed run found 253 such
-       nets.
+       nets, the third 133. The plan's check had made the swaps on 1.1's
+       wires, which then reached none of the swapped gates, and read
+       4,836 nets without a pin.
      - high
-     - Ratios on 1.1's wires with the flow's 30% margin. A cell near its
-       ratio is sized up within its family, and still near, goes back.
-       This does not cover the new route: the third run still had 133
-       antenna nets, most with unchanged gates, and 144 repair diodes.
-       Open: antenna repair of the rerouted nets by layer jumpers or a
-       global-route repair before the detailed route, so that no cell is
-       added.
-     - eco2 antenna passes, repair rounds, sign-off antenna and goals
-       (cells_added, open in signoff/pending)
+     - check_antennas on the unchanged 1.1 database, each net's ratios
+       raised by its largest gate-area shrink, against the flow's 30%
+       margin. A gate near its ratio takes the cheapest of a larger drive,
+       a planned diode at its gate or its 1.1 master. Remaining misses
+       after the detailed route take diodes in free sites.
+     - eco2 antenna passes, repair rounds, sign-off antenna
    * - P4
-     - Rerouted SRAM pin nets left 201 markers at the macros' met4 pins in
-       the first routed run.
+     - The router rewires SRAM pin nets near the ECO's nets, and their
+       landings on the macros' met4 pins leave NS Metal and m4.1 markers
+       (201 in the first routed run, 6 and 12 in the third).
      - high
-     - Every cell on an SRAM pin net keeps its master, so no SRAM net is
-       rerouted.
+     - Every cell on an SRAM pin net keeps its master, and the flow's macro
+       pin patch runs on the repaired database before the finish.
      - sign-off DRC and routing, flow/sram_nets.py
    * - P5
      - A mirrored cell (MY or R180) keeps its right edge through a master
@@ -430,14 +430,16 @@ named "Power and area recovery".
      - eco2 hold checks, eco2-signoff-ports, sign-off slack at ff
    * - P7
      - A downsized driver can miss its slew or capacitance limit on its
-       rerouted wires.
+       rerouted wires, and repair diodes load nets that the plan kept.
+       The third run's repair sized such drivers up at the nearest free
+       sites, which moved a cell.
      - medium
-     - 0.60 ns slew limit in the plan. The repair rounds put a driver that
-       misses back to its 1.1 master. The diodes load nets that the plan
-       kept, and those drivers are sized up at the nearest free sites, so
-       they move.
+     - 0.60 ns slew limit in the plan, with the planned diodes in the
+       parasitics. The repair takes the driver's swap back at its origin;
+       a driver at its 1.1 master keeps it and the missing loads move
+       behind a repeater in free sites. No cell moves.
      - eco2-check counts, sign-off electrical, sign-off frozen placement
-       and goals (cells_moved, open in signoff/pending)
+       and goals (cells_moved, cells_added)
    * - P8
      - The clock tree was balanced on its own cells and on the register
        clock pins; a swap there would move the skew.
@@ -445,3 +447,38 @@ named "Power and area recovery".
      - The clock network, the registers and the clock gates are not
        eligible.
      - sign-off frozen clock_tree, eco2-signoff-clocks and clock drift
+   * - P9
+     - The incremental global route can send a net whose pins changed
+       through another channel. In the fourth routed run eight nets with a
+       planned diode, loaded in the north strip, went from about 190 um of
+       1.1 wire to 1,600 um, which gave slews up to 2.33 ns.
+     - high
+     - After the global route, a net whose guides grow to over twice
+       their 1.1 length and 100 um more counts as detoured; a planned
+       diode on it goes and its gate takes back its 1.1 master, and the
+       net is routed again.
+     - eco2_edit.tcl detour count, eco2-check, sign-off electrical
+   * - P10
+     - The Liberty does not mark the flow's dont-use cells, and the plan's
+       sizing rule read only the Liberty's flag, so 24 cells took and2_0,
+       whose npc stops 0.16 um short of its left edge (3 npc.2 markers).
+     - medium
+     - The sizing rule applies the flow's DONT_USE_CELLS.
+     - sign-off DRC (npc.2)
+   * - P11
+     - The detailed placer reads the masters once, at its first command,
+       so a gate taken back after that overlapped the fill placed later
+       (DPL-0033 on eight cells).
+     - low
+     - The edit stage calls the placer first for the fill, after every
+       swap and take-back.
+     - eco2_edit.tcl placement check, sign-off placement
+   * - P12
+     - klayout -zz returns 0 for sys.exit with a message, so the GDS
+       stream's own checks and the picture scripts could not fail. The
+       1.0 and 1.1 streams were judged by sign-off's LVS and DRC, which
+       passed.
+     - medium
+     - The scripts print their message and exit 1 (commit b0aca0d).
+     - eco/test_eco2_scripts.sh (each script refuses a missing argument;
+       the old stream script fails that test)

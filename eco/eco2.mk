@@ -285,9 +285,9 @@ eco2-image: $(ECO2_FINAL_ODB) eco/eco2_image.py
 	    -rd lefs="$(CELL_LEF) $(ECO1_SRAM_LEF)" -rd swaps=$(ECO2_SWAPS) -rd chains=$(ECO2_CHAINS) \
 	    -rd png=runs/eco2_swaps.png -rd width=1800
 
-# The repair's changes, and a close view of bank 1's left pin edge, where
+# The repair's changes, and a close view of bank 0's east pin edge, where
 # the SRAM pin patch lands
 eco2-repair-image: $(ECO2_FINAL_GDS) eco/eco2_repair_image.py
 	klayout -zz -r eco/eco2_repair_image.py -rd def=$(ECO2_DIR)/7_final.def \
 	    -rd lefs="$(CELL_LEF) $(ECO1_SRAM_LEF)" -rd swaps=$(ECO2_SWAPS) -rd png=runs/eco2_repair.png -rd width=1800 \
-	    -rd gds=$(ECO2_FINAL_GDS) -rd window="470 795 510 855" -rd close_png=runs/eco2_sram_pins.png
+	    -rd gds=$(ECO2_FINAL_GDS) -rd window="430 880 465 910" -rd close_png=runs/eco2_sram_pins.png

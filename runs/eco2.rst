@@ -361,8 +361,8 @@ its test among them (1.0 and 1.1: 2494, 1344 and 1295 port rows in func,
 shift and capture at ss and ff, largest difference under 0.0001 ns; the
 rxclk period of 12.0 ns failed on 688 rows, the written SDC passed).
 
-8. Sign-off of the best 1.2 database
-====================================
+8. Sign-off of the third run's best database
+============================================
 
 The third run's database after its fourth repair round (routed_3.odb) was
 finished with the stage's own finish and GDS rules (``make
@@ -446,8 +446,8 @@ The OCC, reset and utilisation steps passed in the clean make (they read
 the RTL and the synthesis, which 1.2 shares with 1.1). The hand-off views
 and the clock drift table of 1.2 were not made.
 
-9. What failed or went unchecked
-================================
+9. What the third run left open
+===============================
 
 * ``make eco2`` fails in its repair stage (two slew misses after four
   rounds), so ``make signoff`` ends with ``26 passed, 10 failed`` and
@@ -470,3 +470,221 @@ and the clock drift table of 1.2 were not made.
 * The bounds on cells resized and nets rerouted came from the first plan
   and were kept for the later, smaller ones.
 * Power is an estimate, as it rests on the SRAM's typical-only view.
+
+10. Second approach: causes and fixes
+=====================================
+
+The second approach keeps the goals, the plan's rules and the frozen
+items of sections 2 and 4, and takes each failure of section 8 back to
+where it arises. Each fix is a plain step of eco/eco2_* (commits f14e47f
+and dcbfe5b).
+
+10.1 Antenna misses on the rerouted nets
+----------------------------------------
+
+The plan's antenna step made the swaps in the 1.1 database and read
+check_antennas on 1.1's wires. A smaller master's pins lie elsewhere in
+the cell, so the wires no longer reached the swapped gates, and the
+checker left them out: 4,836 nets were read with no pin at all. Of the
+third run's 133 antenna nets after its detailed route, 101 were such nets
+(wire4129, buf_16 to buf_2, read 0.0 in the plan and 6.2 times its
+requirement after the route). The rest lay between 0.2 and 0.77 of a
+requirement on 1.1's wires (21 nets) or carried 1.0's diodes (11).
+
+The step now reads check_antennas on the unchanged 1.1 database, where
+every gate is reached, and eco/eco2_antenna.py raises each net's ratios by
+the largest gate-area shrink among its swapped gates. A gate whose net
+then comes within the flow's 30% margin takes the cheapest in area of
+three: the smallest larger drive of its family that meets the margin, a
+diode at its gate, or its 1.1 master. A diode is allowed only on a net
+without one, and only where the shrink stays within the diode's gain,
+3.61, the least rise that the technology LEF's diffusion tables give any
+required ratio for the diode's 0.4347 um2. The planned diodes join the
+setup and hold checks through 1.1's parasitics with each diode hung on
+its gate's node (eco/eco2_spef_diodes.py; 0.96 fF more at the driver in a
+spot check), and the edit stage places them at the free sites nearest
+their gates before the global route:
+
+.. code-block:: text
+
+   eco2_antenna: swaps_size.txt: 8848 kept, 349 kept with a diode, 304 sized up within the family,
+                 99 back to their 1.1 masters (ratio over 0.769 of a requirement)
+   eco2_antenna: 41793 nets read, 13127 with swapped gates, 501 near a ratio, 350 gates with a diode (gain 3.61)
+   eco2: 350 planned diodes placed, the farthest 4.00 um from its gate, 312 fill cells taken out
+
+The flow's global-route antenna repair was not used as the plan's judge.
+On 1.1 itself, check_antennas on the global-route guides finds 178 nets
+over their ratios that the detailed route of 1.1 meets, and on the third
+run's edit it flagged 362 nets, of which 94 were among the 133 that missed
+after the detailed route. The guides overstate the wires too much to place
+diodes by them, and 1.1's own wires, with the gates' shrink applied, are
+the closer forecast. A miss that remains after the detailed route takes a
+diode in free sites in the repair rounds, as before.
+
+10.2 Markers at the SRAM met4 pins
+----------------------------------
+
+The router rewires the SRAM pin nets near the ECO's nets, and its landings
+on the macros' met4 pins then have the necks and notches that the flow's
+patch stage (flow/macro_pin_patch.py, run record "Macro pin patch reader")
+widens after 1.0's route. ECO 2 did not run that stage. On the third run's
+best database, patched and finished by the stage's own rules, ``signoff
+run signoff/iprx_eco2.toml --only routing,drc`` found none of the 6 NS
+Metal and 12 m4.1 markers:
+
+.. code-block:: text
+
+   patch  u_store/g_bank\[1\].u_sram/u_macro/din0[19] (487.910 842.670) (488.360 843.050) net ...net4727
+   FAIL  routing  6 of 7 items passed
+         fail pending/rules/NS_Metal/met4: nothing fails under the pending row ...: remove the row
+   FAIL  drc      3 of 5 items passed
+         fail pending/rule/m4.1: nothing fails under the pending row ...: remove the row
+         fail rule/npc.2: 3 ...
+
+The stage now patches the repaired database (eco2_4_patch.odb) before the
+finish. The router's own count still ends above zero, as 1.0's route did
+(152 markers, 90 NS Metal and 62 Short, all on met4 at the macro pins,
+before its patch stage), since its checker reads the pins' neck against
+the wire alone.
+
+10.3 Slew misses and the moved cell
+-----------------------------------
+
+The third run's repair sized up a driver already at its 1.1 master and
+placed it at the nearest free sites, which moved u_fill/_1086_ and, in
+other rounds, sent drivers up to several hundred microns away. The repair
+now never moves a cell. A slew or capacitance miss first takes the swap
+of its net's driver back to the 1.1 master, which fits at its origin. A
+driver at its 1.1 master keeps it, and the missing loads move behind a
+repeater (buf_4) at the free sites nearest them, a cell added within its
+bound.
+
+The fourth routed run (commit f14e47f) showed a second cause. Its first
+repair round found 36 antenna nets, 40 slew and 3 capacitance misses; the
+largest were on eight nets with a planned diode whose loads lie in the
+north strip above the channel between banks 1 and 2, which the
+incremental global route sent through another channel:
+
+.. code-block:: text
+
+   net3774   1.1 wire 184.7 um -> 1659.3 um   wire3791 buf_2, wire3790/A slew 2.33 ns
+   net4053   1.1 wire 909.8 um -> 2328.4 um   u_fill/u_index_sync/stage*_reg/SCE 1.76 ns
+
+No other rerouted net doubled. The edit stage now compares each rerouted
+net's guides with its 1.1 guides after the global route. A net whose
+guides grow to over twice their 1.1 length and 100 um more is detoured,
+and where it carries a planned diode the diode goes and the gate takes
+back its 1.1 master, which gives the net its 1.1 pins; the net is routed
+again. In the fifth run all eight were detoured and none was after the
+second route:
+
+.. code-block:: text
+
+   eco2: 8 rerouted nets detoured, 8 with a planned diode
+   eco2: net3774 detoured, its diode goes and wire3790 takes sky130_fd_sc_hd__buf_6 again
+   eco2: 0 of them still detoured after the second route
+
+10.4 npc.2
+----------
+
+Each of the three markers is a 0.16 um npc gap at the left edge of a cell
+that the plan had swapped to sky130_fd_sc_hd__and2_0, abutted by a 1.1
+neighbour whose npc reaches its right edge (o21ai_0 twice, clkbuf_1 once).
+and2_0 is on the flow's dont-use list for this reason (run record "npc.2
+at an and2_0"), but the Liberty does not mark it, and the plan's sizing
+rule read only the Liberty's flag, so 24 cells took it. A scan of all 427
+masters with npc found and2_0 the only swap target whose npc stops short
+of an edge (0.16 um). The sizing rule now applies the flow's
+DONT_USE_CELLS, and the plan has no and2_0.
+
+10.5 Plan, estimate and bounds
+------------------------------
+
+``make eco2-plan`` and ``make eco2-estimate`` on the development build
+(commit f14e47f):
+
+.. code-block:: text
+
+   eco2: 10157 cells can be downsized, 245615 excluded
+   eco2: 9600 of 10157 cells downsized
+   eco2: 15 cells back to their 1.1 masters                  (func, ss, with the planned diodes)
+   eco2: 0 cells back to their 1.1 masters                   (capture, shift, partners' trees)
+   eco2: pass 0, 0 endpoints under 0.10 ns lose hold slack   (func, capture, shift at ff)
+   eco2: 9486 cells downsized, 498 chain cells swapped, 350 planned diodes
+
+   power_table_mw before 73.0653 after 69.0684 change -3.9969
+   cell_area_um2 before 398367.1 after 339338.0 change -59029.1
+
+The estimate meets every goal before the route. It leaves 662 um2 under
+the cell area goal, more than the third run's route and repair added to
+its estimate (485 um2: 144 diodes and the sized-up drivers), and 0.38 mW
+under the power goal, where the third run came out 0.09 mW better than
+its estimate. The diodes' pin load is in the timing checks but not in the
+power estimate (about 1 fF a net). The bounds of signoff/iprx_eco2.toml
+were derived from this plan in commit f14e47f, before the fourth routed
+run:
+
+.. code-block:: text
+
+   bound            max     basis
+   cells_resized    9984    9,486 downsized and 498 chain cells; a cell taken back counts no more
+   cells_added      20      repeaters only (sign-off counts no diode); at most one a net, and
+                            the third run's worst round had 20 slew and capacitance misses
+   nets_rerouted    18000   17,248 unwired after the edit, times 17,877 / 17,229 measured on
+                            the third run (neighbours and repair rounds), rounded up
+   cells_moved      0
+   cells_removed    0
+
+The planned diodes have their own count: 350 in the plan, of which the
+edit takes back those on detoured nets, and the repair adds one for each
+gate over its ratio after the detailed route (the fourth run's first
+round: 39).
+
+11. Fifth routed run
+====================
+
+The fifth run is ``make eco2`` on the development build at commit dcbfe5b,
+with THREADS=8, from the plan of section 10.5. The edit swapped 9,984
+cells in place, placed 350 diodes, took 17,248 nets' wires off, and took
+back eight diodes and their gates' swaps on the detoured nets. The
+detailed router converged as in the third run, and the repair reached
+zero misses in two rounds, without a repeater and without moving a cell:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 23902.    (iteration 0)
+   [INFO DRT-0199]   Number of violations = 6.        (last iteration: 3 NS Metal, 3 Recheck, met4)
+   eco: round eco2_0 finds 44 antenna nets, 2 slew and 0 capacitance misses
+   eco2: 47 diodes added, on 0 nets that the ECO's edits did not touch
+   eco2: wire4830 sky130_fd_sc_hd__buf_2 -> sky130_fd_sc_hd__buf_16
+   eco2: 1 drivers back to their 1.1 masters, 0 repeaters added
+   eco: round eco2_1 finds 2 antenna nets, 0 slew and 0 capacitance misses
+   eco2: 2 diodes added, on 0 nets that the ECO's edits did not touch
+   eco: round eco2_2 finds 0 antenna nets, 0 slew and 0 capacitance misses
+   eco2: 2 repair rounds; antenna nets, slew and capacitance misses left: 0 0 0
+   macro_pin_patch: pins examined 608, patches added 6, pins skipped 0, unreached 0, ...
+   eco2: antenna nets 0, slew misses 0, capacitance misses 0
+
+The router's six markers lie at six SRAM met4 pins, and the patch stage
+added its six patches at the same six landings. Of the 44 antenna nets of
+the first round, 31 have a swapped gate whose ratio on 1.1's wires, with
+its shrink, had stayed within the margin (at most 0.351 of a requirement
+before the shrink), and 13 have no swapped gate. The new route of these
+nets takes more of its length on the lower layers than 1.1's did, which
+the plan cannot see. The edit to the end of the finish took 51 minutes.
+
+The picture runs/eco2_repair.png shows the changes that the edit and the
+repair made beyond the plan's swaps (eco/eco2_repair_image.py, ``make
+eco2-repair-image``): the 342 planned diodes in orange, the 49 repair
+diodes in magenta, the nine gates taken back in black (eight in the edit,
+wire4830 in the repair), and the downsized cells in light red.
+runs/eco2_sram_pins.png is a close view of bank 0's east pin edge (x 430
+to 465 um, y 880 to 910 um), where two of the six patches landed: met3 in
+blue, via3 in black, met4 hatched red, the macro's boundary in grey.
+
+.. image:: eco2_repair.png
+   :width: 100%
+
+.. image:: eco2_sram_pins.png
+   :width: 60%
+

@@ -31,3 +31,20 @@ iprx-eco1,setup_slack_ns,1.08375
 iprx-eco1,synth_cells,34226
 iprx-eco1,timed_endpoints,34531
 iprx-eco1,wire_length_um,1.90874e+06
+iprx-eco2,bench_fill_cycles_per_line,57
+iprx-eco2,bench_payload_bits_per_rxclk,64
+iprx-eco2,bench_pi_latency_cycles,5
+iprx-eco2,cell_area_um2,339581
+iprx-eco2,core_area_um2,4.19307e+06
+iprx-eco2,core_power_mw,46.6279
+iprx-eco2,die_area_um2,4.29457e+06
+iprx-eco2,excepted_endpoints,7788
+iprx-eco2,exceptions,47
+iprx-eco2,hold_slack_ns,0.072542
+iprx-eco2,max_delays_ns,179.393
+iprx-eco2,period_ns,12.121
+iprx-eco2,power_mw,93.5307
+iprx-eco2,setup_slack_ns,0.114143
+iprx-eco2,synth_cells,34226
+iprx-eco2,timed_endpoints,34531
+iprx-eco2,wire_length_um,1.91801e+06

@@ -163,11 +163,12 @@ database into build/iprx_eco2:
 | 1 | eco/eco2_power.py | classes of every cell (clock network, registers, logic by unit, repeaters, hold cells, ports) |
 | 2 | eco/eco2_size.tcl | greedy downsizing of logic and repeaters in func at ss on 1.1's extracted wires, 0.20 ns floor, 0.60 ns slew |
 | 3 | eco/eco2_chains.tcl | fill and fe hold chains, masters by least ss delay per ff delay, within each port's hold need and margin |
-| 4 | eco/eco2_antenna.tcl, eco/eco2_antenna.py | antenna ratios with the 30% margin; cells near a ratio sized up within their family or taken back |
-| 5 | eco/eco2_size.tcl, eco/eco2_hold.tcl | setup in func, capture, shift and against the partners' trees (eco/eco2_ports.sdc) at ss, hold at ff |
-| 6 | eco/eco2_edit.tcl | swaps in place, incremental global route of the touched nets |
-| 7 | eco/eco2_route.sh, eco/eco2_repair.sh, eco/eco2_repair.tcl | access check, detailed route, repair rounds (diodes, drivers back to 1.1 or larger) |
-| 8 | flow/7_finish.tcl, flow/stream_gds.py | supplies, DEF, netlist, GDS (`make eco2-check` counts antenna, slew and capacitance) |
+| 4 | eco/eco2_antenna.tcl, eco/eco2_antenna.py, eco/eco2_spef_diodes.py | antenna ratios of the unchanged 1.1 database raised by each net's gate-area shrink, with the 30% margin; a gate near its ratio takes a larger drive, a planned diode or its 1.1 master, whichever costs least area; 1.1's parasitics with the planned diodes |
+| 5 | eco/eco2_size.tcl, eco/eco2_hold.tcl | setup in func, capture, shift and against the partners' trees (eco/eco2_ports.sdc) at ss, hold at ff, with the planned diodes |
+| 6 | eco/eco2_edit.tcl | swaps in place, planned diodes in free sites, incremental global route of the touched nets, and a planned diode on a detoured net taken back with its gate's swap |
+| 7 | eco/eco2_route.sh, eco/eco2_repair.sh, eco/eco2_repair.tcl | access check, detailed route, repair rounds (diodes in free sites, a driver's swap taken back, else a repeater in free sites; no cell moves) |
+| 8 | flow/macro_pin_patch.py | patch metal at the router's landings on the SRAM pins |
+| 9 | flow/7_finish.tcl, flow/stream_gds.py | supplies, DEF, netlist, GDS (`make eco2-check` counts antenna, slew and capacitance) |
 
 `make eco2-drift`, `make eco2-chain-masters` and `make eco2-estimate` write
 the analysis of the run record; the estimate reads the activity of a 1.1
