@@ -482,3 +482,12 @@ named "Power and area recovery".
      - The scripts print their message and exit 1 (commit b0aca0d).
      - eco/test_eco2_scripts.sh (each script refuses a missing argument;
        the old stream script fails that test)
+   * - P13
+     - The test of the hand-off netlist check read the first listed miss
+       as a port. On 1.2 the bad SDC's rxclk change moves the worst path,
+       so the worst slack's miss came first and the test failed in the
+       clean make, although the check had failed on 689 rows.
+     - low
+     - The test takes the first listed miss that names a port.
+     - check-views-netlist-test of 1.0, 1.1 and 1.2 (make handoff,
+       eco1-handoff, eco2-handoff)

@@ -405,8 +405,9 @@ GDS and models without a new floorplan.
 Release 1.2 (ECO 2, power and area recovery) writes the same set under
 build/iprx_eco2/handoff with ``make eco2-handoff``. Its function, outline,
 pins, pin order, clock tree and cell places are those of 1.1, and only cell
-masters, the routing of the swapped cells' nets, the netlist, the
-parasitics, the timing models and the GDS change. Its port timing moves
+masters, 391 antenna diodes in free sites, the routing of the swapped
+cells' nets, the netlist, the parasitics, the timing models and the GDS
+change. Its port timing moves
 with the downsized cells: outputs launch later at ss and the fill outputs
 earlier, since their hold chains are shorter, so the 1.2 models must be
 taken with its GDS. Every model and the hand-off netlist are checked

@@ -486,10 +486,12 @@ The plan's antenna step made the swaps in the 1.1 database and read
 check_antennas on 1.1's wires. A smaller master's pins lie elsewhere in
 the cell, so the wires no longer reached the swapped gates, and the
 checker left them out: 4,836 nets were read with no pin at all. Of the
-third run's 133 antenna nets after its detailed route, 101 were such nets
-(wire4129, buf_16 to buf_2, read 0.0 in the plan and 6.2 times its
-requirement after the route). The rest lay between 0.2 and 0.77 of a
-requirement on 1.1's wires (21 nets) or carried 1.0's diodes (11).
+third run's 133 antenna nets after its detailed route, 101 had read under
+0.2 of a requirement in the plan's check, most of them with no pin (net233,
+whose gate wire4129 went from buf_16 to buf_2, read nothing in the plan
+and 6.2 times its requirement after the route). 21 had read between 0.2
+and 0.77, and 11 at 1.0 or more; why a ratio of 1.0 or more on wires that
+pass sign-off was read there was not analysed.
 
 The step now reads check_antennas on the unchanged 1.1 database, where
 every gate is reached, and eco/eco2_antenna.py raises each net's ratios by
@@ -516,7 +518,9 @@ The flow's global-route antenna repair was not used as the plan's judge.
 On 1.1 itself, check_antennas on the global-route guides finds 178 nets
 over their ratios that the detailed route of 1.1 meets, and on the third
 run's edit it flagged 362 nets, of which 94 were among the 133 that missed
-after the detailed route. The guides overstate the wires too much to place
+after the detailed route. On the fourth run's edit it flagged 288 nets (224 of
+them rerouted), against 36 antenna nets after the fourth run's detailed route
+(section 10.3). The guides overstate the wires too much to place
 diodes by them, and 1.1's own wires, with the gates' shrink applied, are
 the closer forecast. A miss that remains after the detailed route takes a
 diode in free sites in the repair rounds, as before.
@@ -687,4 +691,136 @@ blue, via3 in black, met4 hatched red, the macro's boundary in grey.
 
 .. image:: eco2_sram_pins.png
    :width: 60%
+
+12. Sign-off of release 1.2
+===========================
+
+``make signoff THREADS=8 SIGNOFF_THREADS=4`` ran in a clean clone beside
+the locked limits. The clone was made at commit 7aa04f8, where ``make
+final eco1`` started from an empty build folder. It was brought forward to
+commit b0aca0d during 1.0's finish, which was stopped and started again so
+that the finish ran with the new stream script, and to dcbfe5b before
+``make signoff``. Its 1.2 group was held between the stage and its
+sign-off step until the sign-off record and the emptied pending list of
+commit 50e9926 were in the clone. The stage made exactly the fifth run of
+section 11 (the same edit lines, detailed-route iterations and repair
+rounds). Every step passed but the test of the hand-off netlist check: the
+check failed on the bad SDC as it must, on 689 rows, but the test took the
+first listed miss for a port, and on 1.2 the rxclk change moves the worst
+path, so the worst slack's miss came first. The test now takes the first
+listed miss that names a port, and the make ran again on the same build.
+The closing lines:
+
+.. code-block:: text
+
+   make signoff (dcbfe5b, with the record and pending list of 50e9926):
+   SIGNOFF PASS iprx: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS iprx-eco1: 32 passed; not applicable: rebuilt, levels
+   SIGNOFF PASS iprx-eco2: 32 passed; not applicable: rebuilt, levels
+   signoff: eco2-handoff FAILED
+   35 passed, 1 failed
+
+   FAILED  rxclk at 12.0 ns: exit 1, expected a failure of the check naming a port
+           ... func ss: worst setup -0.0069 ns (database 0.1141) ... 689 failed,
+           largest: worst setup or hold slack off by more than 0.001 ns
+
+   after the test's fix (commit 2c61a58), make handoff eco1-handoff eco2-handoff:
+   passed  rxclk at 12.0 ns: check failed (exit 1) on port fe_data[83]     (1.2; 1.0 and 1.1 likewise)
+   passed  iprx_func_ss.sdc as written: check passed
+
+``signoff run signoff/iprx_eco2.toml --release`` on the same build
+(``--out build/signoff/iprx-eco2-release``, commit 50e9926):
+
+.. code-block:: text
+
+   SIGNOFF PASS iprx-eco2: 32 passed; not applicable: rebuilt, levels
+
+Sign-off figures (runs/eco2_summary.txt, worst paths in
+runs/eco2_paths.txt; power is an estimate, as it rests on the SRAM's
+typical-only view):
+
+.. code-block:: text
+
+   figure                        1.1          1.2          goal
+   power_mw                      97.619       93.531       94.0
+   core_power_mw                 50.717       46.628       47.1
+   combinational_power_mw        19.485       15.424       16.0
+   clock_power_mw                15.682       15.691       15.75
+   sequential_power_mw           15.549       15.514
+   cell_area_um2                 398,367      339,581      340,000
+   cells resized / moved / added 0 / 0 / 99   9,975 / 0 / 0    9,984 / 0 / 20
+   nets_rerouted                 354          17,983       18,000
+   setup func / capture / shift  +1.084 / +2.029 / +9.946   +0.114 / +0.114 / +9.935
+   hold func / capture / shift   +0.107 / +0.107 / +0.040   +0.108 / +0.108 / +0.073
+
+The recovery is 4.088 mW, 8.1% of the 50.72 mW outside the SRAMs, and
+58,786 um2 of cell area, 14.8%. The worst setup path is the HEADER_ERRORS
+counter path from lane 0's FIFO read pointer at ss, 0.146 ns under the
+plan's 0.260 ns on 1.1's wires, within the floor's allowance for the
+drift of 0.20 ns. By class, from eco/eco2_power.py on the two sign-off
+power tables (runs/eco2_power.txt):
+
+.. code-block:: text
+
+   class                        area um2   before mW    after mW   change mW
+   clock network                    +0.0      15.737      15.745      +0.008
+   registers                        +0.0      15.549      15.514      -0.035
+   logic g_lane[0..3].u_lane    -13894.5       5.784       4.796      -0.989
+   logic u_deskew                -9616.7       4.923       3.932      -0.991
+   logic u_parser                -2812.7       1.573       1.260      -0.313
+   logic u_writer                -3684.8       0.613       0.492      -0.122
+   logic, other units            -3246.9       0.169       0.140      -0.029
+   hold, fe/fill outputs            +0.0       0.155       0.176      +0.021
+   repeaters                    -26509.2       5.988       4.346      -1.642
+   diodes                         +978.4       0.000       0.000      +0.000
+   total with fixed figure                    97.619      93.531      -4.089
+
+The own checks of the 1.2 group of the same make, on the release
+database:
+
+.. code-block:: text
+
+   eco2: antenna nets 0, slew misses 0, capacitance misses 0
+   clock_report: pass rxclk     3451 sinks  insertion  2.898 ns (limit 3.0)  skew  0.413 ns (limit 0.6)
+   clock_report: pass lclk       667 sinks  insertion  3.247 ns (limit 3.5)  skew  0.437 ns (limit 0.6)
+   clock_report: pass cfg_clk    382 sinks  insertion  2.774 ns (limit none)  skew  0.193 ns (limit 0.6)
+   slow  fill outputs setup   257 paths  worst   2.682 ns at fill_data[243]  0 violated
+   fast  fe outputs   hold    120 paths  worst   0.097 ns at fe_thresh[44]  0 violated
+   fast  fill outputs hold    257 paths  worst   0.167 ns at fill_data[38]  0 violated
+   scan shift: 16 passed, 0 failed
+   occ: 402 passed, 0 failed            reset: 32 passed, 0 failed
+   utilisation: 42.19% (the macro row sets the core width)
+   sram_nets: 0 nets over their limit (915 nets)
+   scan_hops: 0 hops over their bound
+   clock_drift: rxclk 337 leaves, drift -0.397 to -0.167 ns; lclk 145 leaves, -0.352 to -0.059 ns
+
+13. What failed or went unchecked
+=================================
+
+* The plan's antenna forecast on 1.1's wires missed 44 nets after the
+  detailed route, 31 of them with a swapped gate within the margin on
+  1.1's wires, since the new route takes more length on the lower layers.
+  The repair's 49 diodes closed them in two rounds. A forecast from the
+  global route's guides was measured and not used (section 10.1).
+* The router's own count ends at six markers at SRAM met4 pins, which the
+  patch stage mends and sign-off's routing and DRC checks pass, as after
+  1.0's route.
+* The bound on nets rerouted (18,000) was met with 17 nets to spare; it
+  rests on the third run's neighbour term alone.
+* The slack floor of 0.20 ns left 0.114 ns after the route on the worst
+  path; the floor's basis, the largest drift measured on 1.1 (0.160 ns),
+  held for this path (0.146 ns).
+* The planned diodes' pin load is in the plan's timing checks but not in
+  its power estimate (about 1 fF a net).
+* The repeater fallback of the repair did not act in the run of record;
+  it was tried once on the third run's last round (one repeater on
+  net3877), not on a routed release.
+* The test of the hand-off netlist check failed in the first clean make
+  (section 12) on its own reading of the check's output, not on the
+  check; it was corrected and passed for 1.0, 1.1 and 1.2 on the same
+  build.
+* The GDS stream script's own checks could not fail before commit
+  b0aca0d (klayout returns 0 for sys.exit with a message); 1.0's and
+  1.1's GDS were judged by sign-off's LVS and DRC, which passed.
+* Power is an estimate, as it rests on the SRAM's typical-only view.
 

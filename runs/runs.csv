@@ -45,3 +45,4 @@ make signoff in a clean clone of 0882372 (stopped in the first ECO round: a shor
 closure run 5 (make signoff in a clean clone of e6f5869),7_final,1.084,0.000,0.041,0,0,397371,42445
 ECO 1 on the routed 1.0 database (make signoff in a clean clone of 54c5197; 99 cells added; release 1.1),7_final,1.084,0.000,0.040,0,0,398367,42545
 ECO 2 power and area recovery on the routed 1.1 database (third plan, best database after four repair rounds; not signed off: one moved cell, one slew miss, SRAM met4 markers),7_final,0.243,0.000,0.064,0,15,339975,42689
+ECO 2 power and area recovery on the routed 1.1 database (fifth routed run; make signoff in a clean clone of dcbfe5b; release 1.2),7_final,0.114,0.000,0.073,0,0,339581,42936

@@ -17,11 +17,10 @@ wrapping. It is made as a scripted stage on 1.0's routed database (section
 "Release 1.1" below). Release 1.0 stays as it was, and make still rebuilds
 its database.
 
-Release 1.2, a power and area recovery on 1.1's routed database, is not
-signed off, and 1.1 stays the signed-off release. Its best database
-recovers 4.0 mW and 58,392 um2 with every slack met, but still has one
-moved cell, one slew miss and markers at SRAM pins (section "Release 1.2"
-below, signoff/pending).
+Release 1.2 adds ECO 2 to release 1.1: a power and area recovery on
+1.1's routed database that takes 4.09 mW and 58,786 um2 with the
+function, constraints, clock tree, pins and placement of 1.1 (section
+"Release 1.2" below). Releases 1.0 and 1.1 stay as they were.
 
 Release 1.0 of the core is signed off by the project's rule, which needs
 SIGNOFF PASS and every own script passing. `signoff run
@@ -54,8 +53,9 @@ The table compares the specification's targets with the measured
 figures, each with the release it was measured on. SRAM timing and power
 rest on the macro's typical-only view, so every figure that involves the
 SRAMs is an estimate. Release 1.0 figures come from run record "Closure
-run 5" (make signoff in a clean clone of commit e6f5869, THREADS=8), and
-release 1.1 figures from run record "ECO 1".
+run 5" (make signoff in a clean clone of commit e6f5869, THREADS=8),
+release 1.1 figures from run record "ECO 1", and release 1.2 figures from
+run record "Power and area recovery".
 
 | Target | Limit | Measured | Release | Source |
 |---|---|---|---|---|
@@ -88,6 +88,12 @@ release 1.1 figures from run record "ECO 1".
 | Hold slack, worst mode and corner (routed) | at least 0 | +0.040 ns (shift, ff) | 1.1 | ECO 1 |
 | Error counters past 0xFFFF (saturation run, RTL) | hold at 0xFFFF | each counter read at 0xFFFF after 65,552 events | 1.1 | make eco1-saturate, ECO 1 |
 | Cells moved by the ECO | none | 0 | 1.1 | signoff frozen, ECO 1 |
+| Setup slack, worst mode and corner (routed) | at least 0 | +0.114 ns (func and capture, ss, HEADER_ERRORS counter) | 1.2 | Power and area recovery, section 12 |
+| Hold slack, worst mode and corner (routed) | at least 0 | +0.073 ns (shift, ff) | 1.2 | Power and area recovery, section 12 |
+| Power, estimate | goal at most 94.0 mW | 93.531 mW (1.1: 97.619 mW) | 1.2 | signoff power, Power and area recovery, section 12 |
+| Cell area | goal at most 340,000 um2 | 339,581 um2 (1.1: 398,367 um2) | 1.2 | signoff figures, Power and area recovery, section 12 |
+| Cells moved, added and removed by the ECO | none moved or removed, at most 20 added | 0 / 0 / 0 (391 diodes, not counted) | 1.2 | signoff frozen and goals, Power and area recovery, section 12 |
+| Routing, DRC, LVS, antenna, slew (routed) | none | 0 / 0 / clean / 0 / 0 | 1.2 | Power and area recovery, section 12 |
 
 ## Tools
 
@@ -283,7 +289,7 @@ The capture setup fell because the worst capture path now ends at a
 CRC_ERRORS bit through its new multiplexer (+2.029 ns, read pointer of
 lane 0's FIFO to u_parser/crc_errors[8]_reg at ss).
 
-## Release 1.2 (not signed off)
+## Release 1.2
 
 Release 1.2 is release 1.1 with ECO 2, a power and area recovery on
 1.1's routed database (`make eco2`, run record "Power and area
@@ -291,56 +297,61 @@ recovery"). Cells of the synthesis logic and the repeaters take smaller
 drives of the same function at their 1.1 origins, down to a setup floor
 of 0.20 ns at ss in every mode, and the hold chains of the fill and fe
 outputs take delay cells of less slow-corner delay within each port's hold
-need and the flow's 0.20 ns port margin. The function, constraints,
-clock tree, pins and outline are those of 1.1, and the testbench is
+need and the flow's 0.20 ns port margin. A gate whose net would come
+within the antenna margin takes a larger drive, a diode or its 1.1 master,
+whichever costs least area. The function, constraints, clock tree, pins,
+outline and every 1.1 cell's place are those of 1.1, and the testbench is
 locked. Its sign-off configuration is signoff/iprx_eco2.toml (name
-iprx-eco2), with goals on power and cell area and bounds on the ECO's
-edits, all written before the first routed run.
+iprx-eco2), with goals on power and cell area written before the first
+routed run and bounds on the ECO's edits derived from the plan before the
+routed run of record.
 
-Release 1.2 is not signed off, and 1.1 stays the signed-off release. The
-plan's own estimate meets the power and area goals (-3.93 mW and
--58,877 um2 on 1.1's wires), but the routed ECO does not meet its bounds:
-the router lays the 17,229 nets of the swapped cells anew, and the new
-route misses the antenna ratios on 133 nets, most of them nets whose gates
-did not change. Their diodes put the cells added over the bound of 30,
-and the drivers that the diodes then load need larger drives at new
-places, so cells move, which the frozen placement keeps at none. The
-items stand in signoff/pending. Three plans were tried; run record "Power
-and area recovery" gives each and what limits the result.
+Release 1.2 is declared on commit 50e9926 with the build of `make
+signoff THREADS=8 SIGNOFF_THREADS=4` in a clean clone beside the locked
+limits. The clone was made at commit 7aa04f8, where `make final eco1`
+started from an empty build folder. It was brought forward to commit
+b0aca0d while 1.0 was in its finish, which then ran again with the new GDS
+stream script, and to dcbfe5b before `make signoff`, which found 1.0 and
+1.1 up to date and built 1.2. The 1.2 group was held between its stage
+and its sign-off step until the record row and the emptied pending list
+of commit 50e9926 were in the clone (run record "Power and area
+recovery", sections 10 to 12). The closing lines:
 
-The best 1.2 database, which the stage's finish rules made from its
-last repair round, was judged by `signoff run signoff/iprx_eco2.toml`
-(run record "Power and area recovery", section 8):
+    make signoff (dcbfe5b, sign-off record and pending list of 50e9926):
+    SIGNOFF PASS iprx: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS iprx-eco1: 32 passed; not applicable: rebuilt, levels
+    SIGNOFF PASS iprx-eco2: 32 passed; not applicable: rebuilt, levels
+    35 passed, 1 failed      (eco2-handoff, on the test of the netlist view check)
 
-    SIGNOFF FAIL iprx-eco2 (not signed off): 26 passed; failed: frozen, routing, drc, electrical, goals, record
+    signoff run signoff/iprx_eco2.toml --release (same build, commit 50e9926):
+    SIGNOFF PASS iprx-eco2: 32 passed; not applicable: rebuilt, levels
 
-Slack, equivalence, crossings, bench, gate simulation, LVS, antenna, power,
-IR drop and clocks pass, and so do the goals on power and area. What fails
-is one moved cell, one slew miss (0.7625 ns against 0.75 ns), 6 router and
-12 m4.1 markers at SRAM met4 pins on nets that the router rewired as
-neighbours, 3 npc.2 markers, and the missing record row. `make signoff`
-in a clean clone (commits c891cef to 79ec506, section 7 of the record)
-gave `SIGNOFF PASS iprx: 30 passed`, `SIGNOFF PASS iprx-eco1: 32 passed`
-and `26 passed, 10 failed`, the ten being the 1.2 steps that need its
-layout.
+The test of the hand-off netlist check failed in the first make, because
+it took the first listed miss for a port, and on 1.2 the rxclk change of
+the bad SDC moves the worst path, so the worst slack's miss came first.
+The check itself failed on 689 rows, as it must. The test now takes the
+first listed miss that names a port (commit 2c61a58).
 
-The table sets 1.2's best database beside 1.1, each from sign-off. Power
-figures are estimates, since they rest on the SRAM's typical-only view.
+The record row was written by `--record` on the development build of the
+same stage code (commit dcbfe5b, THREADS=8), whose routed run and figures
+equal the clean build's. The table sets 1.2 beside 1.1, each from
+sign-off. Power figures are estimates, since they rest on the SRAM's
+typical-only view.
 
-| Figure | Release 1.1 (run record "ECO 1") | 1.2, not signed off (run record "Power and area recovery") | Goal |
+| Figure | Release 1.1 (run record "ECO 1") | Release 1.2 (run record "Power and area recovery", section 12) | Goal |
 |---|---|---|---|
-| Power (mW) | 97.619 | 93.604 | at most 94.0 |
-| Power outside the SRAMs (mW) | 50.717 | 46.701 | at most 47.1 |
-| Clock network / registers (mW) | 15.682 / 15.549 | 15.688 / 15.514 | clock at most 15.75 |
-| Logic / repeaters by class (mW) | 13.06 / 5.99 | 10.60 / 4.44 | combinational at most 16.0 (15.498) |
-| Cell area (um2) | 398,367 | 339,975 | at most 340,000 |
-| Setup func / capture / shift (ns) | +1.084 / +2.029 / +9.946 | +0.243 / +0.243 / +9.932 | at least 0 |
-| Hold func / capture / shift (ns) | +0.107 / +0.107 / +0.040 | +0.107 / +0.107 / +0.064 | at least 0 |
-| Port hold fe / fill outputs, own check (ns) | +0.096 / +0.164 | +0.098 / +0.169 | at least 0 |
-| Fill outputs setup, own check (ns) | +1.574 | +2.693 | at least 0 |
-| Skew rxclk / lclk / cfg_clk, own check (ns) | 0.413 / 0.438 / 0.192 | 0.411 / 0.437 / 0.194 | at most 0.6 |
-| Cells resized / moved / added | 0 / 0 / 99 | 9,947 / 1 / 0 (144 diodes not counted) | 10,359 / 0 / 30 |
-| Nets rerouted | 354 | 17,877 | at most 28,176 |
+| Power (mW) | 97.619 | 93.531 | at most 94.0 |
+| Power outside the SRAMs (mW) | 50.717 | 46.628 | at most 47.1 |
+| Combinational / clock / sequential power (mW) | 19.485 / 15.682 / 15.549 | 15.424 / 15.691 / 15.514 | combinational at most 16.0, clock at most 15.75 |
+| Cell area (um2) | 398,367 | 339,581 | at most 340,000 |
+| Setup func / capture / shift at ss (ns) | +1.084 / +2.029 / +9.946 | +0.114 / +0.114 / +9.935 | at least 0 |
+| Hold func / capture / shift at ff (ns) | +0.107 / +0.107 / +0.040 | +0.108 / +0.108 / +0.073 | at least 0 |
+| Port hold fe / fill outputs, own check (ns) | +0.096 / +0.164 | +0.097 / +0.167 | at least 0 |
+| Fill outputs setup, own check (ns) | +1.574 | +2.682 | at least 0 |
+| Insertion rxclk / lclk, own check (ns) | 2.898 / 3.242 | 2.898 / 3.247 | at most 3.0 / 3.5 |
+| Skew rxclk / lclk / cfg_clk, own check (ns) | 0.413 / 0.438 / 0.192 | 0.413 / 0.437 / 0.193 | at most 0.6 |
+| Cells resized / moved / added / removed | 0 / 0 / 99 / 0 | 9,975 / 0 / 0 / 0 (391 diodes, not counted) | 9,984 / 0 / 20 / 0 |
+| Nets rerouted | 354 | 17,983 | at most 18,000 |
 
 ## Layout of the repository
 
