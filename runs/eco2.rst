@@ -728,6 +728,12 @@ The closing lines:
    passed  rxclk at 12.0 ns: check failed (exit 1) on port fe_data[83]     (1.2; 1.0 and 1.1 likewise)
    passed  iprx_func_ss.sdc as written: check passed
 
+   make signoff again on the same build (2c61a58):
+   SIGNOFF PASS iprx: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS iprx-eco1: 32 passed; not applicable: rebuilt, levels
+   SIGNOFF PASS iprx-eco2: 32 passed; not applicable: rebuilt, levels
+   36 passed, 0 failed
+
 ``signoff run signoff/iprx_eco2.toml --release`` on the same build
 (``--out build/signoff/iprx-eco2-release``, commit 50e9926):
 

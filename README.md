@@ -323,6 +323,12 @@ recovery", sections 10 to 12). The closing lines:
     SIGNOFF PASS iprx-eco2: 32 passed; not applicable: rebuilt, levels
     35 passed, 1 failed      (eco2-handoff, on the test of the netlist view check)
 
+    make signoff again on the same build (2c61a58, the test corrected):
+    SIGNOFF PASS iprx: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS iprx-eco1: 32 passed; not applicable: rebuilt, levels
+    SIGNOFF PASS iprx-eco2: 32 passed; not applicable: rebuilt, levels
+    36 passed, 0 failed
+
     signoff run signoff/iprx_eco2.toml --release (same build, commit 50e9926):
     SIGNOFF PASS iprx-eco2: 32 passed; not applicable: rebuilt, levels
 
