@@ -8,6 +8,7 @@ through make). Every failed rule is listed and the exit status is 1.
 """
 
 import argparse
+import csv
 import fnmatch
 import math
 import os
@@ -384,7 +385,7 @@ def reach(net, pin="SCD"):
     return loads, ports
 
 
-def check_chains(check, block, chain_path):
+def check_chains(check, block, chain_path, spares=frozenset()):
     try:
         lines = [line.split() for line in open(chain_path)
                  if line.strip() and not line.startswith("#")]
@@ -448,7 +449,7 @@ def check_chains(check, block, chain_path):
                    f"chain {index:2d} {domain:7s} {len(walked):4d} flops, one domain "
                    f"{sorted(domains)}, scan_in[{index}] to scan_out[{index}]"
                    + (f" ({problems[0]})" if problems else ""))
-    missing = scan_flops - visited
+    missing = scan_flops - visited - spares
     check.rule(not missing, f"every scan flop is on a chain ({len(missing)} are not)")
     for domain, flops in sorted(domain_flops.items()):
         print(f"check_floorplan: note  {domain} {flops} flops")
@@ -461,6 +462,7 @@ def main():
     parser.add_argument("--netlist-stat", required=True)
     parser.add_argument("--global-placement", action="store_true",
                         help="the database is not legalised yet")
+    parser.add_argument("--spares", help="spare-cell list, whose flops stay off the chains")
     args = parser.parse_args()
 
     db = odb.read_db(odb.dbDatabase.create(), args.odb)
@@ -483,7 +485,17 @@ def main():
     check_supplies(check, block, scale, srams)
     check_ports(check, block, scale, srams)
     check_layers(check, block, tech)
-    check_chains(check, block, args.chains)
+    spares = frozenset()
+    if args.spares:
+        try:
+            with open(args.spares) as handle:
+                spares = frozenset(row["instance"] for row in csv.DictReader(handle))
+        except (OSError, KeyError) as error:
+            sys.exit(f"check_floorplan: cannot read {args.spares}: {error}")
+        if not spares:
+            sys.exit(f"check_floorplan: {args.spares} lists no spare")
+        print(f"check_floorplan: note  {len(spares)} spare cells off the chains ({args.spares})")
+    check_chains(check, block, args.chains, spares)
 
     if check.failures:
         print(f"check_floorplan: {len(check.failures)} rules failed")

@@ -85,7 +85,20 @@ def main():
     parser.add_argument("directory")
     parser.add_argument("modes", nargs="+")
     parser.add_argument("--gate-slack", action="store_true")
+    parser.add_argument("--period", action="append", default=[], metavar="CLOCK=NS",
+                        help="a clock period other than the base grade's")
     args = parser.parse_args()
+
+    for entry in args.period:
+        clock, _, figure = entry.partition("=")
+        if clock not in PERIODS:
+            sys.exit(f"check_timing: --period {entry} names no clock of {', '.join(PERIODS)}")
+        try:
+            PERIODS[clock] = float(figure)
+        except ValueError:
+            sys.exit(f"check_timing: --period {entry} is not CLOCK=NS")
+        if PERIODS[clock] <= 0:
+            sys.exit(f"check_timing: --period {entry} is not positive")
 
     problems = []
     misses = []

@@ -1,0 +1,342 @@
+# ============================================================================
+# grade_100.mk    100 MHz speed grade on the base flow
+# ============================================================================
+
+GRADE100_RXCLK_NS   = 10.000
+GRADE100_DIR        = build/iprx_100
+GRADE100_CONFIG     = signoff/iprx_100.toml
+GRADE100_DESIGN     = grade/design_iprx_100.json
+GRADE100_THREADS   ?= 4
+
+GRADE100_RTL        = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(GRADE100_DESIGN)"))["files"]))')
+GRADE100_PERIOD_PS  = $(shell $(PYTHON) -c 'print(round($(GRADE100_RXCLK_NS) * 1000))')
+GRADE100_REPORTS    = $(GRADE100_DIR)/reports
+GRADE100_LOGS       = $(GRADE100_DIR)/logs
+GRADE100_OPENROAD   = $(OPENROAD) -exit -no_init -no_splash -threads $(GRADE100_THREADS)
+GRADE100_PYTHON     = $(OPENROAD) -python -exit -no_splash
+GRADE100_VIEWS      = SRAM_LEF=$(GRADE100_DIR)/views/$(SRAM_MASTER).lef SRAM_LIB=$(GRADE100_DIR)/views/$(SRAM_MASTER).lib \
+                      LAYER_RC=$(GRADE100_DIR)/views/layer_rc.tcl
+
+# Release 1.1 keeps the die, macros and pins of 1.0
+GRADE100_OUTLINE    = build/iprx/2_floorplan.odb
+GRADE100_OUTLINE_11 = build/iprx_eco1/7_final.odb
+
+.PHONY: grade100 grade100-src grade100-sdc grade100-synth grade100-floorplan grade100-pdn grade100-gplace \
+        grade100-place grade100-cts grade100-timing grade100-timing-place grade100-timing-cts \
+        grade100-timing-4_place grade100-timing-5_cts grade100-hold grade100-hold-4_place grade100-hold-5_cts \
+        grade100-outline grade100-outline-test grade100-sdc-test grade100-clocks grade100-utilisation \
+        grade100-ports grade100-image grade100-early grade100-paths grade100-spares grade100-floorplan-check grade100-spare-test
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+GRADE100_SDC_DIR    = $(GRADE100_DIR)/constraints
+GRADE100_BASE_SDC   = constraints/iprx_common.sdc constraints/iprx_crossings.sdc constraints/iprx_func.sdc \
+                      constraints/iprx_shift.sdc constraints/iprx_capture.sdc flow/iprx_flow.sdc
+GRADE100_SDC        = $(addprefix $(GRADE100_SDC_DIR)/,$(notdir $(GRADE100_BASE_SDC)))
+
+# The sign-off configuration and the design file repeat the period, and
+# no SDC is written unless they agree with the setting above
+$(GRADE100_SDC) &: $(GRADE100_BASE_SDC) grade/grade_sdc.py $(GRADE100_CONFIG) $(GRADE100_DESIGN)
+	$(PYTHON) grade/grade_sdc.py --period $(GRADE100_RXCLK_NS) --out $(GRADE100_SDC_DIR) \
+	    --config $(GRADE100_CONFIG) --design $(GRADE100_DESIGN) $(GRADE100_BASE_SDC)
+
+grade100-sdc: $(GRADE100_SDC)
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+# Every stage is the base flow's own rule, in a sub-make on the grade's
+# folder, sources, synthesis period, constraints and outline setting
+GRADE100_UTILISATION = $(GRADE100_DIR)/utilisation_pct.txt
+
+GRADE100_MAKE       = $(MAKE) --no-print-directory BUILD_DIR=$(GRADE100_DIR) THREADS=$(GRADE100_THREADS) \
+                      RTL_FILES="$(GRADE100_RTL)" SYNTH_PERIOD_PS=$(GRADE100_PERIOD_PS) \
+                      FUNC_SDC=$(GRADE100_SDC_DIR)/iprx_func.sdc SHIFT_SDC=$(GRADE100_SDC_DIR)/iprx_shift.sdc \
+                      CAPTURE_SDC=$(GRADE100_SDC_DIR)/iprx_capture.sdc FLOW_SDC=$(GRADE100_SDC_DIR)/iprx_flow.sdc \
+                      SDC_FILES="$(sort $(wildcard constraints/*.sdc) $(GRADE100_SDC))"
+GRADE100_MAKE_PLACED = $(GRADE100_MAKE) UTILISATION_PCT=$$(cat $(GRADE100_UTILISATION))
+
+# The patched copy is made only where it is missing, because a change to the
+# bench alone would otherwise remove and rebuild it under a running stage
+grade100-src:
+	@for file in $(GRADE100_RTL); do \
+	    test -f $$file || { $(MAKE) --no-print-directory eco1-src; break; }; \
+	done
+
+grade100-synth: grade100-src $(GRADE100_SDC)
+	$(GRADE100_MAKE) synth
+
+# 2_floorplan.tcl sizes the core from the cell area at UTILISATION_PCT. The
+# grade's setting scales 1.0's by the ratio of the two areas, so the width
+# target and with it the die are those of 1.0. The 1.0 netlist is read but
+# not named as a prerequisite, so that no grade target can start a 1.0 stage.
+$(GRADE100_DIR)/area_1.0.txt: grade/grade_area.tcl $(COMMON_TCL)
+	test -f build/iprx/1_synth.v
+	mkdir -p $(GRADE100_LOGS)
+	$(GRADE100_VIEWS) AREA_NETLIST=build/iprx/1_synth.v AREA_OUT=$@ \
+	    $(GRADE100_OPENROAD) grade/grade_area.tcl > $(GRADE100_LOGS)/area_1.0.log 2>&1
+	tail -n 1 $(GRADE100_LOGS)/area_1.0.log
+
+$(GRADE100_DIR)/area_grade.txt: $(GRADE100_DIR)/1_synth.v grade/grade_area.tcl $(COMMON_TCL)
+	$(GRADE100_VIEWS) AREA_NETLIST=$(GRADE100_DIR)/1_synth.v AREA_OUT=$@ \
+	    $(GRADE100_OPENROAD) grade/grade_area.tcl > $(GRADE100_LOGS)/area_grade.log 2>&1
+	tail -n 1 $(GRADE100_LOGS)/area_grade.log
+
+$(GRADE100_UTILISATION): $(GRADE100_DIR)/area_1.0.txt $(GRADE100_DIR)/area_grade.txt
+	awk -v pct=$(UTILISATION_PCT) 'FNR == 1 { area[++files] = $$1 + $$2 } \
+	    END { if (files != 2 || area[1] <= 0 || area[2] <= 0) exit 1; printf "%.9f\n", pct * area[2] / area[1] }' \
+	    $(GRADE100_DIR)/area_1.0.txt $(GRADE100_DIR)/area_grade.txt > $@.tmp
+	mv $@.tmp $@
+	@echo "grade100: UTILISATION_PCT $$(cat $@) for the width target of 1.0 at $(UTILISATION_PCT)"
+
+grade100-floorplan: grade100-synth
+	$(MAKE) --no-print-directory $(GRADE100_UTILISATION)
+	$(GRADE100_MAKE_PLACED) floorplan
+	$(MAKE) --no-print-directory grade100-outline GRADE100_OUTLINE_STAGES=2_floorplan
+
+grade100-pdn: grade100-floorplan
+	$(GRADE100_MAKE_PLACED) pdn
+
+grade100-gplace: grade100-pdn
+	$(GRADE100_MAKE_PLACED) gplace
+
+grade100-place: grade100-gplace
+	$(GRADE100_MAKE_PLACED) place
+
+# The tree and its hold repair, as the base flow's cts target
+grade100-cts: grade100-place
+	$(GRADE100_MAKE_PLACED) cts
+
+grade100: grade100-cts
+	$(MAKE) -k --no-print-directory grade100-timing grade100-hold grade100-paths grade100-outline grade100-clocks \
+	    grade100-spares grade100-floorplan-check grade100-utilisation grade100-ports grade100-image grade100-early
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Detailed placement reads the groups' database in place of the global
+# placement. The variable is private, so that the stages ahead of it still
+# write and read their own files.
+GRADE100_SPARES_ODB    = $(GRADE100_DIR)/4_1_spares.odb
+GRADE100_SPARES_REPORT = $(GRADE100_REPORTS)/4_1_spares.csv
+
+# Each group holds these gates, one scan flop and one tie cell. The groups
+# take about 1% of the cell area, split among the domains by register
+# count, and each flop stays where its domain's registers lie: rxclk within
+# 2.0 mm of its pin in a straight line (1.85 mm as built in 1.0).
+export SPARE_CELLS              = sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__inv_4 \
+                                  sky130_fd_sc_hd__nand2_2 sky130_fd_sc_hd__nand2_2 sky130_fd_sc_hd__nor2_2 \
+                                  sky130_fd_sc_hd__nor2_2 sky130_fd_sc_hd__mux2_2
+export SPARE_FLOP               = sky130_fd_sc_hd__sdfrtp_1
+export SPARE_AREA_PCT           = 1.0
+export SPARE_AREA_TOLERANCE_PCT = 0.2
+export SPARE_DOMAINS            = rxclk lclk cfg_clk
+export SPARE_REGIONS            = rxclk=south,write lclk=north,read cfg_clk=south
+export SPARE_REACH_UM           = rxclk=2000
+export SPARE_REACH_METRIC       = straight
+export SPARE_NEAR_UM            = 50
+export SPARE_NEAR_MIN           = 4
+export SPARE_SEARCH_UM          = 40
+GRADE100_SPARE_SETTINGS         = SPARE_CELLS SPARE_FLOP SPARE_AREA_PCT SPARE_AREA_TOLERANCE_PCT SPARE_DOMAINS \
+                                  SPARE_REGIONS SPARE_REACH_UM SPARE_REACH_METRIC SPARE_NEAR_UM SPARE_NEAR_MIN SPARE_SEARCH_UM
+
+ifeq ($(BUILD_DIR),$(GRADE100_DIR))
+ifneq ($(wildcard grade/spare_cells.tcl),)
+
+$(GRADE100_DIR)/4_1_spares.inputs.sha: FORCE
+	@$(STAMP) $@ --files $(wildcard grade/spare_cells.tcl grade/spare_regions.tcl) $(COMMON_TCL) $(SDC_FILES) \
+	    --settings $(GRADE100_SPARE_SETTINGS) TIE_HI TIE_LO DONT_USE_CELLS CLOCK_ROOTS TAP_CELL ENDCAP_CELL FILL_CELLS \
+	    DECAP_CELLS MACRO_HALO_UM PADDED_CELLS NORTH_STRIP_CELLS CHANNEL_FACE_UM CHANNEL_MOUTH_UM SRAM_MASTER TOOL_VERSIONS
+
+$(GRADE100_SPARES_ODB): $(GRADE100_DIR)/4_1_spares.inputs.sha $(GPLACE_ODB)
+	SPARE_IN_ODB=$(GPLACE_ODB) SPARE_OUT_ODB=$@ SPARE_REPORT=$(GRADE100_SPARES_REPORT) \
+	    $(OPENROAD_RUN) grade/spare_cells.tcl 2>&1 | tee $(LOG_DIR)/4_1_spares.log
+	test -f $@
+
+$(PLACE_ODB): $(GRADE100_SPARES_ODB)
+$(PLACE_ODB): private GPLACE_ODB = $(GRADE100_SPARES_ODB)
+
+endif
+endif
+
+# Every group on the placed database and after the trial tree, each flop
+# in its domain's region and, after the tree, on a leaf of its own clock
+grade100-spares:
+	@status=0; \
+	$(GRADE100_VIEWS) SPARE_CHECK_ODB=$(GRADE100_DIR)/4_place.odb SPARE_REPORT=$(GRADE100_SPARES_REPORT) \
+	    $(GRADE100_OPENROAD) grade/spare_check.tcl > $(GRADE100_REPORTS)/4_place_spares.txt 2>&1 || status=1; \
+	tail -n 3 $(GRADE100_REPORTS)/4_place_spares.txt; \
+	$(GRADE100_VIEWS) SPARE_CHECK_ODB=$(GRADE100_DIR)/5_cts.odb SPARE_REPORT=$(GRADE100_SPARES_REPORT) \
+	    SPARE_CHECK_TREE=1 SPARE_CHECK_SINKS=$(GRADE100_REPORTS)/5_cts_sinks.txt \
+	    $(GRADE100_OPENROAD) grade/spare_check.tcl > $(GRADE100_REPORTS)/5_cts_spares.txt 2>&1 || status=1; \
+	tail -n 3 $(GRADE100_REPORTS)/5_cts_spares.txt; \
+	exit $$status
+
+# The groups and their check on 1.0's global placement, good and bad cases
+grade100-spare-test: $(GPLACE_ODB)
+	SPARE_TEST_IN=$(GPLACE_ODB) SPARE_TEST_DIR=build/spares/test THREADS=$(GRADE100_THREADS) bash grade/test_spare_cells.sh
+
+# The floorplan rules on the placed database, with the spare flops off the
+# scan chains
+grade100-floorplan-check:
+	$(GRADE100_PYTHON) flow/check_floorplan.py --odb $(GRADE100_DIR)/4_place.odb --chains $(GRADE100_DIR)/scan_chains.txt \
+	    --netlist-stat $(GRADE100_REPORTS)/1_synth_stat.json --spares $(GRADE100_SPARES_REPORT) \
+	    2>&1 | tee $(GRADE100_REPORTS)/check_floorplan_placed.txt
+
+# ----------------------------------------------------------------------------
+# Timing
+# ----------------------------------------------------------------------------
+
+# Setup and hold at ss by the base flow's rules, with the grade's period
+# for the placement target
+GRADE100_CHECK_TIMING = $(PYTHON) flow/check_timing.py --period rxclk=$(GRADE100_RXCLK_NS)
+
+# $(1) stage, $(2) clocks
+define grade100_timing_rule
+grade100-timing-$(1):
+	$$(GRADE100_MAKE_PLACED) $$(foreach mode,$$(TIMING_MODES),$$(GRADE100_REPORTS)/$(1)_timing/$$(mode).done)
+	$$(GRADE100_CHECK_TIMING) $$(GRADE100_REPORTS)/$(1)_timing $$(TIMING_MODES) \
+	    2>&1 | tee $$(GRADE100_REPORTS)/$(1)_timing/summary.txt
+
+# Hold at ff, one mode a session
+$$(GRADE100_REPORTS)/$(1)_ff/%.done: $$(GRADE100_DIR)/$(1).odb grade/grade_hold.tcl $$(GRADE100_SDC)
+	mkdir -p $$(@D)
+	$$(GRADE100_VIEWS) TIMING_ODB=$$< MODE=$$* MODE_SDC=$$(GRADE100_SDC_DIR)/iprx_$$*.sdc TIMING_DIR=$$(@D) \
+	    TIMING_CLOCKS=$(2) THREADS=$$(GRADE100_THREADS) \
+	    $$(GRADE100_OPENROAD) grade/grade_hold.tcl 2>&1 | tee $$(@D)/$$*.log
+	touch $$@
+
+grade100-hold-$(1): $$(foreach mode,$$(TIMING_MODES),$$(GRADE100_REPORTS)/$(1)_ff/$$(mode).done)
+	$$(GRADE100_CHECK_TIMING) $$(GRADE100_REPORTS)/$(1)_ff $$(TIMING_MODES) \
+	    2>&1 | tee $$(GRADE100_REPORTS)/$(1)_ff/summary.txt
+endef
+
+$(eval $(call grade100_timing_rule,4_place,ideal))
+$(eval $(call grade100_timing_rule,5_cts,propagated))
+
+grade100-timing-place: grade100-timing-4_place
+grade100-timing-cts:   grade100-timing-5_cts
+
+grade100-timing:
+	$(MAKE) -k --no-print-directory grade100-timing-4_place grade100-timing-5_cts
+
+# Slack by path class and the worst paths, in func at ss
+$(GRADE100_REPORTS)/%_paths.txt: $(GRADE100_DIR)/%.odb grade/grade_paths.tcl $(GRADE100_SDC)
+	$(GRADE100_VIEWS) PATHS_ODB=$< PATHS_SDC=$(GRADE100_SDC_DIR)/iprx_func.sdc PATHS_OUT=$@.tmp THREADS=$(GRADE100_THREADS) \
+	    PATHS_CLOCKS=$(if $(filter 5_cts,$*),propagated,ideal) \
+	    $(GRADE100_OPENROAD) grade/grade_paths.tcl > $(GRADE100_LOGS)/$*_paths.log 2>&1
+	mv $@.tmp $@
+	test -f $@.tmp.worst.rpt && mv $@.tmp.worst.rpt $@.worst.rpt
+
+grade100-paths: $(GRADE100_REPORTS)/4_place_paths.txt $(GRADE100_REPORTS)/5_cts_paths.txt
+	cat $^
+
+grade100-hold:
+	$(MAKE) -k --no-print-directory grade100-hold-4_place grade100-hold-5_cts
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# The floorplan against 1.0's, the placed and tree databases against the
+# final database of 1.1, which adds the supply pins
+GRADE100_OUTLINE_STAGES ?= 2_floorplan 4_place 5_cts
+
+grade100-outline:
+	@status=0; \
+	for stage in $(GRADE100_OUTLINE_STAGES); do \
+	    reference=$(GRADE100_OUTLINE_11); \
+	    [ $$stage = 2_floorplan ] && reference=$(GRADE100_OUTLINE); \
+	    $(GRADE100_PYTHON) grade/grade_outline.py --odb $(GRADE100_DIR)/$$stage.odb --reference $$reference \
+	        --csv $(GRADE100_REPORTS)/$${stage}_pins.csv > $(GRADE100_REPORTS)/$${stage}_outline.txt 2>&1 || status=1; \
+	    grep -v ORD-0039 $(GRADE100_REPORTS)/$${stage}_outline.txt; \
+	done; \
+	exit $$status
+
+# One pin of the checked database moved by a track, which the check must fail
+grade100-outline-test:
+	@if $(GRADE100_PYTHON) grade/grade_outline.py --odb $(GRADE100_DIR)/2_floorplan.odb \
+	        --reference $(GRADE100_OUTLINE) --move-pin 'fe_data[0]' 2>&1 | grep -v ORD-0039; then \
+	    echo "grade100-outline-test: FAIL, a moved pin passed"; exit 1; \
+	fi; \
+	echo "grade100-outline-test: the moved pin failed the check"
+
+# ----------------------------------------------------------------------------
+# Constraint generation test
+# ----------------------------------------------------------------------------
+
+# A base SDC with one more rxclk figure in a form the generator does not
+# know, and a configuration whose shift-mode rxclk keeps the base period
+GRADE100_TEST_DIR = $(GRADE100_DIR)/sdc_test
+
+grade100-sdc-test:
+	rm -rf $(GRADE100_TEST_DIR)
+	mkdir -p $(GRADE100_TEST_DIR)/base
+	cp constraints/iprx_func.sdc $(GRADE100_TEST_DIR)/base/
+	echo 'set_max_delay 12.121 -from [get_ports lclk_rst_n] -to [get_clocks rxclk]' >> $(GRADE100_TEST_DIR)/base/iprx_func.sdc
+	sed 's/^period_ns      = 10.0$$/period_ns      = 12.121/' $(GRADE100_CONFIG) > $(GRADE100_TEST_DIR)/base/iprx_100.toml
+	@status=0; \
+	if $(PYTHON) grade/grade_sdc.py --period $(GRADE100_RXCLK_NS) --out $(GRADE100_TEST_DIR)/out \
+	        $(GRADE100_TEST_DIR)/base/iprx_func.sdc; then \
+	    echo "grade100-sdc-test: FAIL, the unknown figure passed"; status=1; \
+	fi; \
+	if $(PYTHON) grade/grade_sdc.py --period $(GRADE100_RXCLK_NS) \
+	        --config $(GRADE100_TEST_DIR)/base/iprx_100.toml --design $(GRADE100_DESIGN); then \
+	    echo "grade100-sdc-test: FAIL, the base period in the configuration passed"; status=1; \
+	fi; \
+	if ! $(PYTHON) grade/grade_sdc.py --period $(GRADE100_RXCLK_NS) --out $(GRADE100_TEST_DIR)/good \
+	        --config $(GRADE100_CONFIG) --design $(GRADE100_DESIGN) $(GRADE100_BASE_SDC) > /dev/null; then \
+	    echo "grade100-sdc-test: FAIL, the base SDCs did not pass"; status=1; \
+	fi; \
+	[ $$status -eq 0 ] && echo "grade100-sdc-test: both bad inputs failed, the base SDCs passed"; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Clocks, utilisation, ports, picture, early sign-off
+# ----------------------------------------------------------------------------
+
+# Insertion delay and skew at ss, on placement estimates. Before the tree
+# the figures are those of the unbuffered clock nets, so only the trial
+# tree is held to the limits.
+grade100-clocks:
+	-$(GRADE100_VIEWS) CLOCK_ODB=$(GRADE100_DIR)/4_place.odb CLOCK_REPORT=$(GRADE100_REPORTS)/4_place_sinks.txt \
+	    FUNC_SDC=$(GRADE100_SDC_DIR)/iprx_func.sdc $(GRADE100_OPENROAD) flow/clock_report.tcl 2>&1 \
+	    | tee $(GRADE100_REPORTS)/4_place_clocks.txt
+	$(GRADE100_VIEWS) CLOCK_ODB=$(GRADE100_DIR)/5_cts.odb CLOCK_REPORT=$(GRADE100_REPORTS)/5_cts_sinks.txt \
+	    FUNC_SDC=$(GRADE100_SDC_DIR)/iprx_func.sdc $(GRADE100_OPENROAD) flow/clock_report.tcl 2>&1 \
+	    | tee $(GRADE100_REPORTS)/5_cts_clocks.txt
+
+grade100-utilisation:
+	$(GRADE100_MAKE_PLACED) check-utilisation
+
+# The partners' trees against the trial tree, on placement estimates. The
+# check runs each corner in a session of its own, where the views' corner
+# names are unknown, so each session takes its corner's rules alone.
+GRADE100_PORT_CORNERS = slow=ss fast=ff
+
+grade100-ports:
+	@( status=0; \
+	for entry in $(GRADE100_PORT_CORNERS); do \
+	    corner=$${entry%=*}; rules=$${entry#*=}; \
+	    sed -n "s/ -corner $$rules / /p" $(GRADE100_DIR)/views/layer_rc.tcl > $(GRADE100_DIR)/views/layer_rc_$$rules.tcl; \
+	    [ -s $(GRADE100_DIR)/views/layer_rc_$$rules.tcl ] || { echo "grade100-ports: no $$rules rules"; status=1; continue; }; \
+	    PORT_CORNER=$$corner PORT_DB=$(GRADE100_DIR)/5_cts.odb PORT_SDC=$(GRADE100_SDC_DIR)/iprx_func.sdc \
+	        PORT_LAYER_RC=$(GRADE100_DIR)/views/layer_rc_$$rules.tcl SRAM_LIB=$(GRADE100_DIR)/views/$(SRAM_MASTER).lib \
+	        $(OPENROAD) -no_init -no_splash -exit constraints/port_external.tcl > $(GRADE100_LOGS)/port_external_$$corner.log 2>&1 \
+	        || status=1; \
+	    grep -v "^OpenROAD\|^Features\|^This program\|^Components" $(GRADE100_LOGS)/port_external_$$corner.log; \
+	done; \
+	echo "port_external: $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
+	exit $$status ) | tee $(GRADE100_REPORTS)/5_cts_port_external.txt
+
+grade100-image:
+	klayout -zz -r flow/layout_image.py -rd def=$(GRADE100_DIR)/4_place.def -rd png=$(GRADE100_DIR)/placement.png \
+	    -rd lefs="$(CELL_LEF) $(GRADE100_DIR)/views/$(SRAM_MASTER).lef" -rd width=1600
+
+grade100-early: $(GRADE100_SDC)
+	$(SIGNOFF) run $(GRADE100_CONFIG) --early $(GRADE100_DIR)/4_place.odb -j $(GRADE100_THREADS) \
+	    --out $(GRADE100_DIR)/signoff_early 2>&1 | tee $(GRADE100_DIR)/signoff_early.log
