@@ -87,3 +87,14 @@ close $handle
 sta::redirect_file_begin $::env(PATHS_OUT).worst.rpt
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3
 sta::redirect_file_end
+
+# The worst path of each unit-to-unit endpoint group that the plan names
+sta::redirect_file_begin $::env(PATHS_OUT).units.rpt
+foreach pattern {u_parser/u_crc/crc* u_parser/crc_errors* u_parser/header_errors* u_deskew/*} {
+    set ends [get_pins -of_objects [get_cells -hierarchical $pattern] -filter "direction == input && name == D"]
+    if {![llength $ends]} {
+        error "grade_paths: no register data pins under $pattern"
+    }
+    report_checks -path_delay max -to $ends -fields {slew cap fanout} -digits 3
+}
+sta::redirect_file_end
