@@ -413,6 +413,8 @@ bench-jitter:
 	    $(foreach seed,$(JITTER_SEEDS),--run "+test=restarts +seed=$(seed) +verilator+seed+$(seed) +verilator+error+limit+1000") \
 	    $(foreach test,$(JITTER_TESTS),--run "+test=$(test) +verilator+seed+5 +verilator+error+limit+1000")
 
+include tb/bench_periods.mk
+
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
