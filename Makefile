@@ -581,9 +581,9 @@ check-views-model: $(MODEL_CHECKS) flow/check_views_model.py
 
 SIGNOFF   ?= signoff
 CI_DIR     = build/ci
-CI_STEPS   = ci-model ci-function ci-sims ci-flow ci-early ci-scan ci-eco1 ci-eco2
+CI_STEPS   = ci-model ci-function ci-periods ci-sims ci-flow ci-early ci-scan ci-eco1 ci-eco2 ci-grade
 
-.PHONY: ci ci-model ci-function ci-sims ci-early ci-scan ci-eco1 ci-eco2
+.PHONY: ci ci-model ci-function ci-sims ci-early ci-scan ci-eco1 ci-eco2 ci-grade
 
 # Every step runs even when an earlier one fails, and the last line counts them
 ci:

@@ -113,9 +113,32 @@ The chip's rxclk route from the front end's divider must therefore run to
 the middle of the south edge, and its delay to the pin counts in the front
 end's launch tree budget.
 
-lclk may stop at any time. At full link rate a stall of at most 4.5 us
-loses no line, lclk must average at least 25 MHz, and a stall longer than
-127 line times (0.35 ms) must be followed by lclk_rst_n.
+lclk may stop at any time. The following table gives the stall limits at
+full link rate, where a line arrives every T = 229 rxclk periods, for an
+lclk period Pl of 15.151 ns. They were derived from the line reader and
+tested just inside and just outside each limit at both rates (run record
+"Testbench at any rxclk and lclk period", section 2).
+
+===============================================  ================  ==========  ===========
+Limit                                            Formula           82.5 MHz    100 MHz
+===============================================  ================  ==========  ===========
+stall in mid-line with no line lost              2T - 59 Pl        4.658 us    3.686 us
+stall from idle with no line lost (erratum E1)   T - 2 Pl          2.745 us    2.260 us
+lowest average lclk                              58 / T            20.90 MHz   25.33 MHz
+longest stall whose loss is counted              127 T - 2 Pl      352.5 us    290.8 us
+===============================================  ================  ==========  ===========
+
+The 100 MHz column is the speed grade's. A stall longer than the last row
+must be followed by lclk_rst_n. The figures given here before, 4.5 us,
+25 MHz and 127 line times (0.35 ms), hold for a stall in mid-line only.
+
+Two errata of releases 1.0 to 1.2 concern the stalls. E1: a stall that
+starts while the reader is idle and covers two line index steps loses both
+lines and counts one overrun, although both are still in the store. E2:
+after a mid-line stall of more than about 3.5 line times, two words of line
+B+4 leave inside the cut burst of line B before the line is ended. The
+channel array must therefore drop every line of fewer than 57 strobed
+words.
 
 3.2 Partners' trees
 -------------------

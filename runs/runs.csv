@@ -46,3 +46,5 @@ closure run 5 (make signoff in a clean clone of e6f5869),7_final,1.084,0.000,0.0
 ECO 1 on the routed 1.0 database (make signoff in a clean clone of 54c5197; 99 cells added; release 1.1),7_final,1.084,0.000,0.040,0,0,398367,42545
 ECO 2 power and area recovery on the routed 1.1 database (third plan, best database after four repair rounds; not signed off: one moved cell, one slew miss, SRAM met4 markers),7_final,0.243,0.000,0.064,0,15,339975,42689
 ECO 2 power and area recovery on the routed 1.1 database (fifth routed run; make signoff in a clean clone of dcbfe5b; release 1.2),7_final,0.114,0.000,0.073,0,0,339581,42936
+100 MHz speed grade trial at 10.000 ns (make grade100 on commit 8dd7ebf; placement and trial tree; not routed; hold is the fill outputs at ff before their repair at global route),5_cts,0.546,0.000,-0.262,,,,40253
+100 MHz speed grade mapping trial with ABC's delay target (make grade100-map-trial; not routed; slack after the trial tree, area and cells at synthesis),5_cts,-0.303,-0.566,,,,211233,26300

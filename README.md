@@ -17,6 +17,11 @@ wrapping. It is made as a scripted stage on 1.0's routed database (section
 "Release 1.1" below). Release 1.0 stays as it was, and make still rebuilds
 its database.
 
+A 100 MHz speed grade of release 1.1's function is in progress (section
+"Speed grade 100 MHz" below), and releases 1.0 to 1.2 have two errata of
+the line reader under lclk stalls (section "Errata of releases 1.0 to
+1.2").
+
 Release 1.2 adds ECO 2 to release 1.1: a power and area recovery on
 1.1's routed database that takes 4.09 mW and 58,786 um2 with the
 function, constraints, clock tree, pins and placement of 1.1 (section
@@ -121,8 +126,13 @@ placed database, the scan shift simulation of the placed netlist, and for
 release 1.1 `signoff run signoff/iprx_eco1.toml --only lock,design,bench`
 on the patched copy with the patched model's own tests, and for release
 1.2 its lock comparison and the own tests of the recovery's report
-scripts (eco/test_eco2_scripts.sh). Its last line
-counts the steps that passed and failed. The saturation run of release 1.1
+scripts (eco/test_eco2_scripts.sh). It also runs every bench run at six
+pairs of rxclk and lclk periods (`make bench-periods`) and, for the 100 MHz
+speed grade, the tests of its constraint generator and spare-cell scripts,
+its flow through detailed placement with the outline compared pin by pin,
+and `signoff run signoff/iprx_100.toml --early` on the placed database.
+Its last line counts the steps that passed and failed. The bench's
+faulty copies (`make bench-faults`, about six minutes) run outside CI. The saturation run of release 1.1
 takes about ten minutes and runs only in `make eco1-saturate` and in
 sign-off's faults.
 
@@ -359,6 +369,83 @@ typical-only view.
 | Cells resized / moved / added / removed | 0 / 0 / 99 / 0 | 9,975 / 0 / 0 / 0 (391 diodes, not counted) | 9,984 / 0 / 20 / 0 |
 | Nets rerouted | 354 | 17,983 | at most 18,000 |
 
+## Errata of releases 1.0 to 1.2
+
+The testbench, run at other clock periods, found two behaviours of the
+line reader that the documents do not state (run record "Testbench at any
+rxclk and lclk period", section 3). Both are in releases 1.0, 1.1 and
+1.2, whose RTL is frozen, and their fixes belong to the speed grade.
+
+| No. | Behaviour | Effect at integration |
+|---|---|---|
+| E1 | An lclk stall that starts while the reader is idle and covers two line index steps loses both lines, although they are still in the store. The reader takes the two steps at once as lost lines and counts one overrun. | The stall with no line lost is T - 2 lclk periods from idle (2.745 us at 82.5 MHz), not the 4.5 us of the integration notes, which hold only for a stall in mid-line (4.658 us). |
+| E2 | After a mid-line stall of more than about 3.5 line times, the reader reads the slot of the stalled line for two more cycles before it sees the new index, and by then line B+4 is being written there. Two words of line B+4 leave inside line B's burst before the line is ended. | The channel array must drop every line of fewer than 57 strobed words, which an ended line always is. |
+
+The bench keeps E2 as a listed miss: `make bench-faults` requires the
+lclkstop run with a stall of 3.54 line times (`+long_stall_lines=3.54`)
+to fail at 12.121 and 10.0 ns.
+
+## Speed grade 100 MHz
+
+The speed grade, in progress, has the function of release 1.1 with rxclk at
+100 MHz (10.000 ns), so each lane runs at 1.6 Gb/s and the core takes
+6.4 Gb/s. lclk stays at 66 MHz, cfg_clk and scan_clk as in the base grade.
+Its level is iprx-100 (signoff/iprx_100.toml, design file
+grade/design_iprx_100.json, locked limits signoff/iprx_100.limits.toml),
+and `make grade100` builds it in build/iprx_100 with the base flow's own
+stages (grade/grade_100.mk). Its source is release 1.1's, 1.0's frozen RTL
+with ECO 1's patch, and no RTL of the grade has changed yet.
+
+What exists:
+
+* The testbench runs at any rxclk and lclk period (`+period_ns`,
+  `+lclk_period_ns`) and derives every wait and stall limit from them.
+  `make bench-periods` passes all 72 runs at rxclk 12.121, 11.111, 10.0
+  and 9.0 ns with lclk 15.151 ns and at 12.121 and 10.0 ns with lclk
+  12.5 ns. Mutants (28 of 30, 18 of 20) and coverage (98.46% lines,
+  96.90% branches) are as before (run record "Testbench at any rxclk and
+  lclk period").
+* The grade's SDCs are written by grade/grade_sdc.py from the base SDCs
+  with the period set once (GRADE100_RXCLK_NS). It stops on an rxclk
+  figure that it does not know, and on a configuration, design file or
+  locked limit whose rxclk period differs.
+* A trial placement and clock tree at 10.000 ns with 1.1's outline, macro
+  row, pins, power grid and clock plan, and 41 spare-cell groups (0.997%
+  of the cell area) placed by clock domain. The worst rxclk path is
+  +0.681 ns at placement and +0.546 ns after the trial tree, at ss in func
+  and capture. `signoff run signoff/iprx_100.toml --early` on the placed
+  database gave `SIGNOFF PARTIAL iprx-100 (not signed off): 5 passed` (run
+  record "Speed grade trial").
+
+What is open:
+
+* The RTL changes of the plan: a payload stage after the lane FIFOs and a
+  register between the CRC result and the error counters, and the fixes of
+  errata E1 and E2, after the bench is locked again.
+* Routing, the full sign-off and the hand-off views. The trial's tree
+  reads 3.075 ns (rxclk) and 3.527 ns (lclk) on placement estimates, within
+  the flow's targets of 3.18 and 3.58 ns but over the routed limits of 3.0
+  and 3.5 ns, the fill outputs miss hold at ff before the repair at global
+  route, and one cell lies in a channel mouth (run record "Speed grade
+  trial", section 7).
+* The pin-by-pin comparison of the grade's LEF abstract with 1.1's in make
+  signoff. The trial compares every pin's box and layer on the floorplan,
+  placed and tree databases (grade/grade_outline.py).
+* The flow's synthesis never reads SYNTH_PERIOD_PS, since its ABC script
+  maps for least delay, so the grade's netlist equals 1.1's. A mapping
+  with the period as ABC's target was 13% smaller but missed the trial's
+  rxclk timing by 0.303 ns.
+
+The grade's interface figures, from the periods, for lclk at 15.151 ns:
+
+| Figure | 82.5 MHz | 100 MHz |
+|---|---|---|
+| Line time at full rate | 2.776 us | 2.290 us |
+| lclk stall in mid-line with no line lost | 4.658 us | 3.686 us |
+| lclk stall from idle with no line lost (E1) | 2.745 us | 2.260 us |
+| Lowest average lclk | 20.90 MHz | 25.33 MHz |
+| Longest stall whose loss is counted, then lclk_rst_n | 352.5 us | 290.8 us |
+
 ## Layout of the repository
 
 | Folder | Contents |
@@ -371,5 +458,7 @@ typical-only view.
 | constraints/ | one SDC per mode, the crossing bounds, the external-tree port check |
 | flow/ | Yosys and OpenROAD scripts by stage, settings, own checks |
 | sim/ | OCC, four-state reset and scan shift simulations |
+| eco/ | patches, stages and checks of ECO 1 (release 1.1) and ECO 2 (release 1.2) |
+| grade/ | the 100 MHz speed grade: make fragment, SDC generator, design file, spare-cell groups and their checks |
 | signoff/ | sign-off configuration, locked limits, open items |
 | runs/ | run table (runs.csv), the sign-off record (signoff.csv), run records, slack and path excerpts, the layout and placement pictures |
