@@ -267,3 +267,24 @@ passed) were run.
   is measured, not derived from every pipeline stage. The 9th-rise check
   fails the run if it is wrong.
 * The restarts run was not run at other periods.
+
+9. Sign-off on the released builds
+==================================
+
+``signoff run signoff/NAME.toml --record -j 4`` ran with this bench (commit
+d57417b) on the build of release 1.2's clean make, which holds the
+released databases of 1.0, 1.1 and 1.2, after ``make eco1-src`` had copied
+the new bench into the patched sources. The verdicts were:
+
+.. code-block:: text
+
+   SIGNOFF PASS iprx: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS iprx-eco1: 31 passed; not applicable: rebuilt, levels, record
+   SIGNOFF PASS iprx-eco2: 31 passed; not applicable: rebuilt, levels, record
+
+No figure of the bench or of power moved: 1.0 reads 97.615 mW, 1.1
+97.619 mW and 1.2 93.531 mW, as in their release runs, with 64, 57 and 5
+from the bench. The record rewrote three rows of release 1.0 (cell area
+393,719 to 397,371 um2, power 95.704 to 97.615 mW, wire length), which
+dated from closure run 3 and which the release run had passed within the
+record's tolerance.
