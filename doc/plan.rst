@@ -889,3 +889,112 @@ Core at 45% and 3:1                        3,433.9 x 1,144.6 um (3,930,569 um2)
 Width the macro row needs                  3,540 um (40 um channels)
 Core as built                              3,543.84 x 1,183.20 um, 42.2%
 =========================================  ==========================================
+
+11. Speed grade 100 MHz
+=======================
+
+The speed grade (level iprx-100, release 2.0) has the function of release
+1.1, which is that of sections 1 to 10 with the status counters holding at
+0xFFFF, and runs rxclk at 100 MHz (10.000 ns). Each lane then carries
+1.6 Gb/s and the core 6.4 Gb/s. lclk stays at 66 MHz (15.151 ns), and
+cfg_clk and scan_clk are as in section 2.1. The outline, macro row, pins,
+power grid and clock plan are those of release 1.1. Port budgets,
+insertion caps, skew, uncertainty and derates are unchanged in ns.
+
+11.1 Deskew FIFO read
+---------------------
+
+A trial placement of release 1.1's netlist at 10.000 ns had its twenty
+worst rxclk paths start at a deskew FIFO read pointer. Each spent 3.1 to
+3.3 ns in the FIFO's 16-to-1 read multiplexer and its buffers before the
+descrambler and the CRC. The grade therefore moves the multiplexer ahead
+of a register, without a new stage on the payload path.
+
+Each lane FIFO of the grade holds its head word in a register. In every
+cycle the register is loaded with the entry at the read pointer that the
+edge produces (0 on a clear, the pointer plus one on a read, else the
+pointer), or with the write data when that cycle's write goes to the same
+entry. read_data is the register, so it equals the entry at the read
+pointer in every cycle, as in release 1.1, and the read multiplexer now
+ends at a flop. The entries, the pointers and the write side are those of
+release 1.1. The head register has no reset. An asynchronous reset clears
+the pointers at once, and the head follows at the first clock edge in
+reset, which loads entry 0 because the read enable is cleared by the same
+reset. Until the reset synchroniser releases, every register that takes
+the head is held in reset or disabled.
+
+The read is written as a 16-way case on the next pointer. Written as an
+indexed read, synthesis folds the head register into a registered read
+address and puts the multiplexer back behind it. The equality of read_data
+with release 1.1's in every cycle after the first is proved by
+k-induction on the two modules side by side, given equal initial pointers
+and entries and a read enable that is low in reset.
+
+Each lane gains 18 flops, 72 in all. The error counters keep release
+1.1's logic. A register before CRC_ERRORS is added only where the grade's
+own timing report shows a path that needs one.
+
+11.2 Cycle counts
+-----------------
+
+Every cycle count at the ports and in the publish and flush loops is that
+of release 1.1. The table lists those that the testbench checks.
+
+=====================================  ===========================================
+Count                                  Value
+=====================================  ===========================================
+Phase loop, sample pins to             at most 5 rxclk cycles, integral updated in
+interpolator code                      one cycle
+Payload                                64 bits per rxclk cycle
+Line index step                        10.5 rxclk cycles after a line's last word,
+                                       plus the lane lag
+First fill word                        9th lclk rise after the index step
+Fill bus                               57 lclk cycles per line
+Parser flush after a second failed     acts on the deskew in the next cycle
+packet
+=====================================  ===========================================
+
+11.3 Interface figures
+----------------------
+
+With T the line time at full rate (229 rxclk cycles) and Pl the lclk
+period, the reader's limits are as in the table, for lclk at 15.151 ns.
+The channel array's longest lclk stop and slowest average lclk must be
+checked against them at integration.
+
+============================================  ==================  ==========  ==========
+Figure                                        Formula             82.5 MHz    100 MHz
+============================================  ==================  ==========  ==========
+Line time at full rate                        T = 229 cycles      2.776 us    2.290 us
+lclk stall in mid-line, no line lost          2T - 59 Pl          4.658 us    3.686 us
+lclk stall from idle, no line lost            T - 2 Pl            2.745 us    2.260 us
+Lowest average lclk                           58 / T              20.90 MHz   25.33 MHz
+Longest stall whose loss is still counted     127 T - 2 Pl        352.5 us    290.8 us
+============================================  ==================  ==========  ==========
+
+11.4 Errata that stand
+----------------------
+
+Release 2.0 keeps two behaviours of release 1.1's line reader. Their fix
+is a later functional ECO on the grade's layout, using its spare cells.
+
+* E1. An lclk stall that starts while the reader is idle and covers two
+  line index steps loses both lines, although they are still in the
+  store, and counts one overrun. At 100 MHz the stall from idle with no
+  line lost is therefore 2.260 us, not the mid-line 3.686 us.
+* E2. After a mid-line stall of more than about 3.5 line times (8.0 us at
+  100 MHz), two words of line B+4 leave inside line B's cut burst before
+  the line is ended. The channel array must drop every line of fewer than
+  57 strobed words.
+
+11.5 Spare cells
+----------------
+
+The grade carries spare-cell groups for metal-only ECOs, about 1% of the
+standard-cell area. Each group holds two inv_2, one inv_4, two nand2_2,
+two nor2_2, one mux2_2, one sdfrtp_1 and a tie cell, with inputs tied. A
+group's flop belongs to one clock domain and lies where that domain's
+registers may lie (rxclk within 2.0 mm of its pin, lclk in the north
+strip and the read channels, cfg_clk beside the ring). It is clocked from
+the nearest leaf of its tree and counted in the insertion and skew
+figures. The integration notes list every group by domain and location.

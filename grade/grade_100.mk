@@ -21,6 +21,8 @@ GRADE100_VIEWS      = SRAM_LEF=$(GRADE100_DIR)/views/$(SRAM_MASTER).lef SRAM_LIB
 GRADE100_OUTLINE    = build/iprx/2_floorplan.odb
 GRADE100_OUTLINE_11 = build/iprx_eco1/7_final.odb
 
+
+.PHONY: grade100-groute grade100-route grade100-eco grade100-final
 .PHONY: grade100 grade100-src grade100-sdc grade100-synth grade100-floorplan grade100-pdn grade100-gplace \
         grade100-place grade100-cts grade100-timing grade100-timing-place grade100-timing-cts \
         grade100-timing-4_place grade100-timing-5_cts grade100-hold grade100-hold-4_place grade100-hold-5_cts \
@@ -59,12 +61,10 @@ GRADE100_MAKE       = $(MAKE) --no-print-directory BUILD_DIR=$(GRADE100_DIR) THR
                       SDC_FILES="$(sort $(wildcard constraints/*.sdc) $(GRADE100_SDC))"
 GRADE100_MAKE_PLACED = $(GRADE100_MAKE) UTILISATION_PCT=$$(cat $(GRADE100_UTILISATION))
 
-# The patched copy is made only where it is missing, because a change to the
-# bench alone would otherwise remove and rebuild it under a running stage
+# The copy follows the content of release 1.1's sources and the grade's
+# modules, so a changed module of grade/rtl reaches synthesis
 grade100-src:
-	@for file in $(GRADE100_RTL); do \
-	    test -f $$file || { $(MAKE) --no-print-directory eco1-src; break; }; \
-	done
+	$(MAKE) --no-print-directory grade100-rtl
 
 grade100-synth: grade100-src $(GRADE100_SDC)
 	$(GRADE100_MAKE) synth
@@ -109,6 +109,19 @@ grade100-place: grade100-gplace
 # The tree and its hold repair, as the base flow's cts target
 grade100-cts: grade100-place
 	$(GRADE100_MAKE_PLACED) cts
+
+# Routing and finishing, as the base flow's stages
+grade100-groute: grade100-cts
+	$(GRADE100_MAKE_PLACED) groute
+
+grade100-route: grade100-groute
+	$(GRADE100_MAKE_PLACED) route
+
+grade100-eco: grade100-route
+	$(GRADE100_MAKE_PLACED) eco
+
+grade100-final: grade100-eco
+	$(GRADE100_MAKE_PLACED) final
 
 grade100: grade100-cts
 	$(MAKE) -k --no-print-directory grade100-timing grade100-hold grade100-paths grade100-outline grade100-clocks \
@@ -158,7 +171,39 @@ $(GRADE100_SPARES_ODB): $(GRADE100_DIR)/4_1_spares.inputs.sha $(GPLACE_ODB)
 	test -f $@
 
 $(PLACE_ODB): $(GRADE100_SPARES_ODB)
-$(PLACE_ODB): private GPLACE_ODB = $(GRADE100_SPARES_ODB)
+# The base flow's channel clearing keeps every cell on a net that touches
+# an SRAM, the supplies included, so after the spare step connects the
+# supplies it moves nothing. The grade clears the channels again with the
+# supplies left out, ahead of detailed placement.
+GRADE100_CHANNELS_ODB = $(GRADE100_DIR)/4_1_channels.odb
+GRADE100_TRIM_ODB     = $(GRADE100_DIR)/5_1_trim.odb
+
+$(GRADE100_DIR)/4_1_channels.inputs.sha: FORCE
+	@$(STAMP) $@ --files grade/channel_clear.tcl $(COMMON_TCL) --settings CHANNEL_MOUTH_UM SRAM_MASTER TOOL_VERSIONS
+
+$(GRADE100_CHANNELS_ODB): $(GRADE100_DIR)/4_1_channels.inputs.sha $(GRADE100_SPARES_ODB)
+	CHANNEL_IN_ODB=$(GRADE100_SPARES_ODB) CHANNEL_OUT_ODB=$@ \
+	    $(OPENROAD_RUN) grade/channel_clear.tcl 2>&1 | tee $(LOG_DIR)/4_1_channels.log
+	test -f $@
+
+$(PLACE_ODB): $(GRADE100_CHANNELS_ODB)
+$(PLACE_ODB): private GPLACE_ODB = $(GRADE100_CHANNELS_ODB)
+
+# The base tree adds root delay stages up to its placement-estimate target,
+# which left lclk one stage over the routed cap. The grade takes stages off
+# next to the root while the latest sink, spare flops counted, is past the
+# cap.
+$(GRADE100_DIR)/5_1_trim.inputs.sha: FORCE
+	@$(STAMP) $@ --files grade/tree_trim.tcl $(COMMON_TCL) $(SDC_FILES) \
+	    --settings RXCLK_INSERTION_NS LCLK_INSERTION_NS OCC_INSTANCES SRAM_MASTER MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+	    MIN_CLOCK_LAYER TOOL_VERSIONS
+
+$(GRADE100_TRIM_ODB): $(GRADE100_DIR)/5_1_trim.inputs.sha $(CTS_TREE_ODB)
+	TRIM_IN_ODB=$(CTS_TREE_ODB) TRIM_OUT_ODB=$@ $(OPENROAD_RUN) grade/tree_trim.tcl 2>&1 | tee $(LOG_DIR)/5_1_trim.log
+	test -f $@
+
+$(CTS_ODB): $(GRADE100_TRIM_ODB)
+$(CTS_ODB): private CTS_TREE_ODB = $(GRADE100_TRIM_ODB)
 
 endif
 endif
@@ -206,7 +251,7 @@ grade100-timing-$(1):
 $$(GRADE100_REPORTS)/$(1)_ff/%.done: $$(GRADE100_DIR)/$(1).odb grade/grade_hold.tcl $$(GRADE100_SDC)
 	mkdir -p $$(@D)
 	$$(GRADE100_VIEWS) TIMING_ODB=$$< MODE=$$* MODE_SDC=$$(GRADE100_SDC_DIR)/iprx_$$*.sdc TIMING_DIR=$$(@D) \
-	    TIMING_CLOCKS=$(2) THREADS=$$(GRADE100_THREADS) \
+	    TIMING_CLOCKS=$(2) TIMING_PARASITICS=$(3) THREADS=$$(GRADE100_THREADS) \
 	    $$(GRADE100_OPENROAD) grade/grade_hold.tcl 2>&1 | tee $$(@D)/$$*.log
 	touch $$@
 
@@ -215,8 +260,20 @@ grade100-hold-$(1): $$(foreach mode,$$(TIMING_MODES),$$(GRADE100_REPORTS)/$(1)_f
 	    2>&1 | tee $$(GRADE100_REPORTS)/$(1)_ff/summary.txt
 endef
 
-$(eval $(call grade100_timing_rule,4_place,ideal))
-$(eval $(call grade100_timing_rule,5_cts,propagated))
+$(eval $(call grade100_timing_rule,4_place,ideal,placement))
+$(eval $(call grade100_timing_rule,5_cts,propagated,placement))
+
+# Hold at ff on the global routes, after the repair of the routing stage
+grade100-hold-6_1_groute: $(foreach mode,$(TIMING_MODES),$(GRADE100_REPORTS)/6_1_groute_ff/$(mode).done)
+	$(GRADE100_CHECK_TIMING) $(GRADE100_REPORTS)/6_1_groute_ff $(TIMING_MODES) \
+	    2>&1 | tee $(GRADE100_REPORTS)/6_1_groute_ff/summary.txt
+
+$(GRADE100_REPORTS)/6_1_groute_ff/%.done: $(GRADE100_DIR)/6_1_groute.odb grade/grade_hold.tcl $(GRADE100_SDC)
+	mkdir -p $(@D)
+	$(GRADE100_VIEWS) TIMING_ODB=$< MODE=$* MODE_SDC=$(GRADE100_SDC_DIR)/iprx_$*.sdc TIMING_DIR=$(@D) \
+	    TIMING_CLOCKS=propagated TIMING_PARASITICS=global_routing THREADS=$(GRADE100_THREADS) \
+	    $(GRADE100_OPENROAD) grade/grade_hold.tcl 2>&1 | tee $(@D)/$*.log
+	touch $@
 
 grade100-timing-place: grade100-timing-4_place
 grade100-timing-cts:   grade100-timing-5_cts
@@ -227,7 +284,8 @@ grade100-timing:
 # Slack by path class and the worst paths, in func at ss
 $(GRADE100_REPORTS)/%_paths.txt: $(GRADE100_DIR)/%.odb grade/grade_paths.tcl $(GRADE100_SDC)
 	$(GRADE100_VIEWS) PATHS_ODB=$< PATHS_SDC=$(GRADE100_SDC_DIR)/iprx_func.sdc PATHS_OUT=$@.tmp THREADS=$(GRADE100_THREADS) \
-	    PATHS_CLOCKS=$(if $(filter 5_cts,$*),propagated,ideal) \
+	    PATHS_CLOCKS=$(if $(filter 4_place,$*),ideal,propagated) \
+	    PATHS_PARASITICS=$(if $(filter 6_1_groute,$*),global_routing,placement) \
 	    $(GRADE100_OPENROAD) grade/grade_paths.tcl > $(GRADE100_LOGS)/$*_paths.log 2>&1
 	mv $@.tmp $@
 	mv $@.tmp.worst.rpt $@.worst.rpt
@@ -394,3 +452,9 @@ ci-grade: $(GPLACE_ODB)
 	$(MAKE) --no-print-directory grade100-outline GRADE100_OUTLINE_STAGES=2_floorplan
 	$(MAKE) --no-print-directory grade100-outline-test
 	$(MAKE) --no-print-directory grade100-early GRADE100_THREADS=$(THREADS)
+
+# ----------------------------------------------------------------------------
+# Sources, proof and bench runs of the grade
+# ----------------------------------------------------------------------------
+
+include grade/grade_src.mk

@@ -35,7 +35,11 @@ puts "timing: end sdc"
 if {$propagated} {
     set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+set parasitics placement
+if {[info exists ::env(TIMING_PARASITICS)]} {
+    set parasitics $::env(TIMING_PARASITICS)
+}
+estimate_parasitics -$parasitics
 
 # ----------------------------------------------------------------------------
 # Checks and slack by path group

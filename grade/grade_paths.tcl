@@ -15,7 +15,11 @@ read_sdc $::env(PATHS_SDC)
 if {$propagated} {
     set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+set parasitics placement
+if {[info exists ::env(PATHS_PARASITICS)]} {
+    set parasitics $::env(PATHS_PARASITICS)
+}
+estimate_parasitics -$parasitics
 
 # ----------------------------------------------------------------------------
 # Path classes

@@ -113,7 +113,7 @@ reason = "The flow swaps in scan flops and stitches the chains after synthesis. 
 # patched bench of release 1.1
 [[extra_bench]]
 top      = "iprx_tb"
-files    = ["build/eco1/src/tb/iprx_tb.sv"]
+files    = ["build/iprx_100/src/tb/iprx_tb.sv"]
 plusargs = ["+test=restarts +rounds=12 +verilator+error+limit+1000"]
 
 # ============================================================================

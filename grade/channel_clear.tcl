@@ -1,0 +1,99 @@
+# ============================================================================
+# channel_clear.tcl    Logic out of the SRAM channels before legalisation
+# ============================================================================
+
+source flow/common.tcl
+read_db $::env(CHANNEL_IN_ODB)
+
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+set mouth [expr {round($::env(CHANNEL_MOUTH_UM) * $dbu)}]
+
+# ----------------------------------------------------------------------------
+# Channels
+# ----------------------------------------------------------------------------
+
+set macros    {}
+set sram_nets [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::env(SRAM_MASTER)} {
+        continue
+    }
+    set box [$inst getBBox]
+    lappend macros [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set sram_nets [$net getName] 1
+        }
+    }
+}
+if {![llength $macros]} {
+    error "channel: no $::env(SRAM_MASTER) in $::env(CHANNEL_IN_ODB)"
+}
+set macros [lsort -integer -index 0 $macros]
+set bottom [lindex $macros 0 2]
+set top    [lindex $macros 0 3]
+set core   [$block getCoreArea]
+set channels {}
+set west [$core xMin]
+foreach macro $macros {
+    lappend channels [list $west [lindex $macro 0]]
+    set west [lindex $macro 1]
+}
+lappend channels [list $west [$core xMax]]
+
+# ----------------------------------------------------------------------------
+# Moves
+# ----------------------------------------------------------------------------
+
+# The base step keeps every cell with a pin on an SRAM net, and the SRAMs'
+# supply pins put VDD and VSS among those nets. Once the spare step has run
+# global_connect, that keeps every cell, so supply nets are left out here.
+# Only buffers, inverters and ties on a clock or SRAM signal net stay.
+set kept_kinds {buf clkbuf inv clkinv dlygate clkdlybuf dlymetal conb}
+set moved 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$inst getPlacementStatus] ne "PLACED" || [$master getType] ne "CORE" || [string match spare_* [$inst getName]]} {
+        continue
+    }
+    set kind ""
+    regexp {__([a-z0-9]+?)_\d+$} [$master getName] -> kind
+    set keep 0
+    if {$kind in $kept_kinds} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ([$net getSigType] eq "CLOCK" || [dict exists $sram_nets [$net getName]])} {
+                set keep 1
+                break
+            }
+        }
+    }
+    if {$keep} {
+        continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach channel $channels {
+        lassign $channel west east
+        if {$x < $west || $x > $east} {
+            continue
+        }
+        if {($y >= $bottom - $mouth && $y < $bottom) || ($y >= $bottom && $y <= $top) || ($y > $top && $y <= $top + $mouth)} {
+            if {$y < ($bottom + $top) / 2} {
+                set target [expr {$bottom - $mouth - ([$box yMax] - [$box yMin])}]
+            } else {
+                set target [expr {$top + $mouth}]
+            }
+            puts "channel: [$inst getName] ([$master getName]) from y [format %.2f [expr {[$box yMin] / double($dbu)}]] um"
+            $inst setLocation [$box xMin] $target
+            incr moved
+        }
+        break
+    }
+}
+puts "channel: $moved cells moved out of the channels and their mouths"
+
+write_stage $::env(CHANNEL_OUT_ODB)
