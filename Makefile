@@ -658,25 +658,29 @@ ECO2_SIGNOFF_STEPS = eco2-build eco2-signoff-command eco2-check eco2-signoff-clo
 
 # Builds 1.0 to GDS and the ECO 1 layout on it, then runs the sign-off
 # command and the own checks on each release, the steps of release 1.1
-# named eco1-* and those of 1.2 eco2-*. Every step runs even when another
+# named eco1-* and those of 1.2 eco2-*, and on the 100 MHz grade (release
+# 2.0), named grade100-*. Every step runs even when another
 # fails, and the last line counts them. The ECO makefiles are read at the
 # end of this file, so the ECO layouts are made in the recipe rather than
 # named as prerequisites. The releases' steps run side by side, each group
 # in order, after the 1.0 and 1.1 parasitics that the later ECOs read; the
-# ECO 2 layout is built at the head of its group. The sign-off command
-# takes SIGNOFF_THREADS, so that three runs and a stage share the machine.
+# ECO 2 layout and the grade's are built at the head of their groups. The
+# sign-off command takes SIGNOFF_THREADS, so that four runs and a stage
+# share the machine.
 SIGNOFF_THREADS   ?= $(THREADS)
 
 signoff: $(FINAL_GDS)
-	$(MAKE) --no-print-directory $(EXTRACT_DIR)/ss.spef $(ECO1_FINAL_GDS) $(ECO1_SPEF) eco1-src
+	$(MAKE) --no-print-directory $(EXTRACT_DIR)/ss.spef $(ECO1_FINAL_GDS) $(ECO1_SPEF) eco1-src \
+	    $(ECO1_HANDOFF_DIR)/iprx.lef grade100-rtl
 	rm -rf $(SIGNOFF_DIR)
 	mkdir -p $(SIGNOFF_DIR)
 	-$(MAKE) -k --no-print-directory $(addsuffix -mark,$(SIGNOFF_STEPS)) > $(SIGNOFF_DIR)/release_1.0.log 2>&1 & \
 	$(MAKE) -k --no-print-directory $(addsuffix -mark,$(ECO1_SIGNOFF_STEPS)) > $(SIGNOFF_DIR)/release_1.1.log 2>&1 & \
 	$(MAKE) -k --no-print-directory $(addsuffix -mark,$(ECO2_SIGNOFF_STEPS)) > $(SIGNOFF_DIR)/release_1.2.log 2>&1 & \
+	$(MAKE) -k --no-print-directory $(addsuffix -mark,$(GRADE100_SIGNOFF_STEPS)) > $(SIGNOFF_DIR)/release_2.0.log 2>&1 & \
 	wait
 	@passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS) $(ECO1_SIGNOFF_STEPS) $(ECO2_SIGNOFF_STEPS); do \
+	for step in $(SIGNOFF_STEPS) $(ECO1_SIGNOFF_STEPS) $(ECO2_SIGNOFF_STEPS) $(GRADE100_SIGNOFF_STEPS); do \
 	    if [ -f $(SIGNOFF_DIR)/$$step.pass ]; then passed=$$((passed + 1)); echo "signoff: $$step passed"; \
 	    else failed=$$((failed + 1)); echo "signoff: $$step FAILED"; fi; \
 	done; \

@@ -19,8 +19,12 @@ done
 rm -rf "$TEST_DIR"
 mkdir -p "$TEST_DIR/bad" "$TEST_DIR/good"
 
-# rxclk at 12.0 ns in a copy of the resolved SDC
-sed -E 's/^(create_clock -name rxclk -period )12\.1210 /\112.0000 /' "$sdc" > "$TEST_DIR/bad/iprx.sdc"
+# rxclk shortened in a copy of the resolved SDC, by default from 12.121 to
+# 12.0 ns. A speed grade gives its own period as written and a shorter one.
+period=${TEST_PERIOD:-12.1210}
+bad_period=${TEST_BAD_PERIOD:-12.0000}
+bad_label=$(echo "$bad_period" | sed -e 's/0*$//' -e 's/\.$/.0/')
+sed -E "s/^(create_clock -name rxclk -period )${period//./\\.} /\\1$bad_period /" "$sdc" > "$TEST_DIR/bad/iprx.sdc"
 changed=$( (diff "$sdc" "$TEST_DIR/bad/iprx.sdc" || true) | grep -c '^>' || true)
 if [ "$changed" != 1 ]; then
     echo "test_check_views_netlist: $changed lines changed in the copy of $(basename "$sdc"), expected the rxclk period alone"
@@ -45,10 +49,10 @@ message=$(grep -m 1 '^Error: .*check_views_netlist: .* failed, largest: ' "$TEST
 port=$(grep '^  ' "$TEST_DIR/bad/netlist.log" | awk '{ print $1 }' \
        | awk -F, 'NR == FNR { ports[$1] = 1; next } $1 in ports { print $1; exit }' "$BLOCK_DIR/block_ports.csv" - || true)
 if [ "$status" != 0 ] && [ ! -e "$TEST_DIR/bad/netlist.txt" ] && [ -n "$message" ] && [ -n "$port" ]; then
-    echo "passed  rxclk at 12.0 ns: check failed (exit $status) on port $port"
+    echo "passed  rxclk at $bad_label ns: check failed (exit $status) on port $port"
     passed=$((passed + 1))
 else
-    echo "FAILED  rxclk at 12.0 ns: exit $status, expected a failure of the check naming a port"
+    echo "FAILED  rxclk at $bad_label ns: exit $status, expected a failure of the check naming a port"
     failed=$((failed + 1))
 fi
 echo "        ${message#Error: }"

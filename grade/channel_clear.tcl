@@ -7,26 +7,23 @@ read_db $::env(CHANNEL_IN_ODB)
 
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
-set mouth [expr {round($::env(CHANNEL_MOUTH_UM) * $dbu)}]
+# Cells are taken only from the channels and the rows next to their ends,
+# and only as far as those rows. Cleared over the whole mouth, the u_fill
+# cells of the north mouth were pushed over the macro's top rows, whose
+# gcells have almost no tracks, and global routing overflowed there.
+set mouth [expr {round($::env(CHANNEL_CLEAR_UM) * $dbu)}]
 
 # ----------------------------------------------------------------------------
 # Channels
 # ----------------------------------------------------------------------------
 
-set macros    {}
-set sram_nets [dict create]
+set macros {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $::env(SRAM_MASTER)} {
         continue
     }
     set box [$inst getBBox]
     lappend macros [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            dict set sram_nets [$net getName] 1
-        }
-    }
 }
 if {![llength $macros]} {
     error "channel: no $::env(SRAM_MASTER) in $::env(CHANNEL_IN_ODB)"
@@ -49,8 +46,9 @@ lappend channels [list $west [$core xMax]]
 
 # The base step keeps every cell with a pin on an SRAM net, and the SRAMs'
 # supply pins put VDD and VSS among those nets. Once the spare step has run
-# global_connect, that keeps every cell, so supply nets are left out here.
-# Only buffers, inverters and ties on a clock or SRAM signal net stay.
+# global_connect, that keeps every cell. Here every cell but the buffers,
+# inverters and ties is moved, which the channel rule allows, and the
+# base step moves buffers again at global route.
 set kept_kinds {buf clkbuf inv clkinv dlygate clkdlybuf dlymetal conb}
 set moved 0
 foreach inst [$block getInsts] {
@@ -60,17 +58,7 @@ foreach inst [$block getInsts] {
     }
     set kind ""
     regexp {__([a-z0-9]+?)_\d+$} [$master getName] -> kind
-    set keep 0
     if {$kind in $kept_kinds} {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ([$net getSigType] eq "CLOCK" || [dict exists $sram_nets [$net getName]])} {
-                set keep 1
-                break
-            }
-        }
-    }
-    if {$keep} {
         continue
     }
     set box [$inst getBBox]

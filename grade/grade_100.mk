@@ -22,7 +22,7 @@ GRADE100_OUTLINE    = build/iprx/2_floorplan.odb
 GRADE100_OUTLINE_11 = build/iprx_eco1/7_final.odb
 
 
-.PHONY: grade100-groute grade100-route grade100-eco grade100-final
+.PHONY: grade100-groute grade100-route grade100-eco grade100-final grade100-build
 .PHONY: grade100 grade100-src grade100-sdc grade100-synth grade100-floorplan grade100-pdn grade100-gplace \
         grade100-place grade100-cts grade100-timing grade100-timing-place grade100-timing-cts \
         grade100-timing-4_place grade100-timing-5_cts grade100-hold grade100-hold-4_place grade100-hold-5_cts \
@@ -175,11 +175,28 @@ $(PLACE_ODB): $(GRADE100_SPARES_ODB)
 # an SRAM, the supplies included, so after the spare step connects the
 # supplies it moves nothing. The grade clears the channels again with the
 # supplies left out, ahead of detailed placement.
+GRADE100_EDGE_ODB     = $(GRADE100_DIR)/3_1_edge.odb
+# Two rows above the halo: cells in them have pins in the gcell row of the
+# macros' north edge
+export MACRO_EDGE_BLOCK_UM = 7.63
+
+$(GRADE100_DIR)/3_1_edge.inputs.sha: FORCE
+	@$(STAMP) $@ --files grade/macro_edge.tcl $(COMMON_TCL) --settings MACRO_EDGE_BLOCK_UM MACRO_HALO_UM SRAM_MASTER TOOL_VERSIONS
+
+$(GRADE100_EDGE_ODB): $(GRADE100_DIR)/3_1_edge.inputs.sha $(PDN_ODB)
+	EDGE_IN_ODB=$(PDN_ODB) EDGE_OUT_ODB=$@ $(OPENROAD_RUN) grade/macro_edge.tcl 2>&1 | tee $(LOG_DIR)/3_1_edge.log
+	test -f $@
+
+$(GPLACE_ODB): $(GRADE100_EDGE_ODB)
+$(GPLACE_ODB): private PDN_ODB = $(GRADE100_EDGE_ODB)
+
 GRADE100_CHANNELS_ODB = $(GRADE100_DIR)/4_1_channels.odb
+# Three rows beyond each end of the channels
+export CHANNEL_CLEAR_UM = 8.16
 GRADE100_TRIM_ODB     = $(GRADE100_DIR)/5_1_trim.odb
 
 $(GRADE100_DIR)/4_1_channels.inputs.sha: FORCE
-	@$(STAMP) $@ --files grade/channel_clear.tcl $(COMMON_TCL) --settings CHANNEL_MOUTH_UM SRAM_MASTER TOOL_VERSIONS
+	@$(STAMP) $@ --files grade/channel_clear.tcl $(COMMON_TCL) --settings CHANNEL_CLEAR_UM SRAM_MASTER TOOL_VERSIONS
 
 $(GRADE100_CHANNELS_ODB): $(GRADE100_DIR)/4_1_channels.inputs.sha $(GRADE100_SPARES_ODB)
 	CHANNEL_IN_ODB=$(GRADE100_SPARES_ODB) CHANNEL_OUT_ODB=$@ \
@@ -458,3 +475,13 @@ ci-grade: $(GPLACE_ODB)
 # ----------------------------------------------------------------------------
 
 include grade/grade_src.mk
+
+# ----------------------------------------------------------------------------
+# Own sign-off steps and hand-off views
+# ----------------------------------------------------------------------------
+
+# The layout is built at the head of the grade's group in make signoff
+grade100-build:
+	$(MAKE) --no-print-directory grade100-final
+
+include grade/grade_signoff.mk

@@ -32,9 +32,10 @@ GRADE100_PROOF_FAULTS = $(sort $(wildcard grade/proof/fifo_*.sed))
 # ----------------------------------------------------------------------------
 
 $(GRADE100_SRC_STAMP): FORCE eco1-src
-	@$(STAMP) $@ --files $(GRADE100_SRC_INPUTS)
+	@$(STAMP) $@ --files $(GRADE100_SRC_INPUTS) grade/grade_src.mk
 
-# Each module of grade/rtl must replace one of rtl/
+# Each module of grade/rtl must replace one of rtl/. The copy's design file
+# takes the grade's rxclk period, which the simulations of sim/ read.
 $(GRADE100_SRC_MARK): $(GRADE100_SRC_STAMP)
 	rm -rf $(GRADE100_SRC)
 	mkdir -p $(GRADE100_SRC)/build $(GRADE100_BENCH_ROOT)
@@ -45,6 +46,11 @@ $(GRADE100_SRC_MARK): $(GRADE100_SRC_STAMP)
 	    echo "grade100-rtl: $$file"; \
 	    cp $$file $(GRADE100_SRC)/rtl/ || exit 1; \
 	done
+	$(PYTHON) -c 'import json, sys; path, period = sys.argv[1], float(sys.argv[2]); design = json.load(open(path)); \
+	    clocks = [clock for clock in design["clocks"] if clock["port"] == "rxclk"]; assert len(clocks) == 1; \
+	    clocks[0].update(period_ns=period, target_ns=period); json.dump(design, open(path, "w"), indent=2)' \
+	    $(GRADE100_SRC)/design.json $(GRADE100_RXCLK_NS)
+	grep -q '"period_ns": $(GRADE100_RXCLK_NS:.000=.0)' $(GRADE100_SRC)/design.json
 	ln -s $(GRADE100_BENCH_LINK) $(GRADE100_SRC)/build/bench
 	touch $@
 
