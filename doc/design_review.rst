@@ -491,3 +491,156 @@ named "Power and area recovery".
      - The test takes the first listed miss that names a port.
      - check-views-netlist-test of 1.0, 1.1 and 1.2 (make handoff,
        eco1-handoff, eco2-handoff)
+
+6. Speed grade findings
+=======================
+
+The 100 MHz grade (release 2.0, specification section 11) keeps release
+1.1's function and retimes the deskew FIFO read. Its retiming plan was read
+against the testbench's cycle checks before any RTL change (G6 to G9).
+A reviewer who had no part in the change then read the specification and
+the grade's FIFO and tried to break the claim that its read data equal
+release 1.1's in every cycle (G10 to G17). That review compared release
+1.1 and the grade side by side in simulation: the whole core twice on the
+testbench's pins in every bench run at 10.000/15.151 ns, the deskew and
+parser pair under directed cases and four random seeds, and the lane FIFO
+pair under 200,000 cycles of unconstrained inputs. A fault copy of the FIFO
+(no write bypass) was seen to fail the whole-core comparison. The table
+gives each case, its fix and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G6
+     - The bench predicts each line index step 10.5 rxclk cycles after a
+       line's last word plus the lane lag, and the first fill word at the
+       9th lclk rise after it. A payload register after the lane FIFOs
+       makes the step 11.5 cycles. In lclkstop's stall from idle over the
+       limit at 10.000/12.5 ns the reader then sees two rises before the
+       real step and reads a line that the bench has marked lost, and the
+       9th-rise check fails on about two lines in three.
+     - high
+     - The grade keeps every cycle count of release 1.1 at the ports and
+       in the publish and flush loops. The FIFO read is retimed without a
+       new stage (registered head loaded from the next read pointer, with
+       a bypass for a same-cycle write).
+     - bench, all twelve runs at 10.000 ns; grade100-bench-periods (72
+       runs)
+   * - G7
+     - A register after the FIFOs makes the parser's flush loop two
+       cycles long. With lanes 0 to 2 one word ahead of lane 3, two
+       bad-CRC packets, two idle words and packet P, release 1.1
+       publishes P and counts one deskew error, while the registered
+       version loses P's marker on lanes 0 to 2, flushes again on the
+       timeout and counts two.
+     - high
+     - Covered by G6: no stage on the payload path, so the flush acts in
+       the same cycle as in release 1.1.
+     - bench crc and deskew runs; G12
+   * - G8
+     - With the FIFO read multiplexer out of the counter path, the planned
+       register before the error counters has no report behind it. Only
+       CRC_ERRORS is fed by the CRC result, and OVERRUNS is in the lclk
+       domain.
+     - low
+     - A counter register only where the grade's report with the FIFO
+       change shows the need, and only before CRC_ERRORS. The placed
+       report shows +3.453 ns at the counters, so none is added.
+     - grade100-paths at placement (run record "Speed grade 2.0")
+   * - G9
+     - The plan gave the no-loss stall at 100 MHz as about 3.7 us. A stall
+       from idle that covers the step of B+1 loses two intact lines
+       (erratum E1), so the limit from idle is lower.
+     - medium
+     - The specification gives the four limits from the periods (section
+       11.3): mid-line 3.686 us, from idle 2.260 us, lowest average lclk
+       25.33 MHz, counted loss up to 290.8 us.
+     - bench lclkstop; integration notes, section 13
+   * - G10
+     - No failure. rxclk_rst_n asserted between edges (37%, 93% and
+       random phases) while the lanes were locked and reading, released
+       through the synchroniser, and a pulse shorter than one cycle. Only
+       aligned_word differs, from the assertion to the next rxclk edge.
+       aligned_valid, the marks, the parser state, the descrambler, the
+       CRC, the payload word and the ports are equal in every sample.
+     - none
+     - None needed. Every register that takes the head is in reset in
+       that interval, and the head holds entry 0 from the first edge in
+       reset.
+     - whole-core comparison, resets run; deskew pair, directed case and
+       random seeds 1 to 4
+   * - G11
+     - No failure. lclk_rst_n alone, cfg_rst_n alone, and run low for
+       three cycles in mid-line. Ports equal in every sample.
+     - none
+     - None needed. These reach the FIFO only through run, which acts as
+       clear, and clear gives the same next pointer in both designs.
+     - whole-core comparison, resets and config runs; deskew pair
+   * - G12
+     - No failure. Second failed CRC with lanes 0 to 2 one word ahead of
+       lane 3, and with 15 words of skew: two bad packets, idle words,
+       then P. P is published after 5 idle words at one word of lag and
+       after 20 at 15 words of skew. After 3 or 7 idle words at 15 words
+       of skew, P's marker on the leading lane is emptied by the flush in
+       both designs alike. DESKEW_ERRORS and CRC_ERRORS are equal after
+       every packet, over 2,787 writes to a full FIFO in its read cycle.
+     - none
+     - None needed.
+     - deskew pair, directed cases; bench crc and deskew runs
+   * - G13
+     - No failure. Clear in the same cycle as a write (9,129 cases at the
+       FIFO alone; the deskew gates write with restart, so the pair never
+       occurs there), a timeout in the cycle after a lock, 16 words of
+       skew (a timeout per packet), stray marks.
+     - none
+     - None needed.
+     - lane FIFO pair; deskew pair, directed cases
+   * - G14
+     - Not simulated on a netlist. After a shift the head holds scan data,
+       not the entry at the read pointer, so the first capture pulse
+       loads the descrambler and CRC from the head where release 1.1 used
+       the entry. The head has no enable, so each OCC pulse reloads it
+       from the multiplexer, and the second pulse tests that path at
+       speed.
+     - low
+     - None in the RTL. Release 1.1's test patterns do not apply to the
+       grade, which needs its own. Functional mode starts with an rxclk
+       reset after test, as for every other flop without reset.
+     - open: test patterns of the grade; scan shift of the grade's
+       netlist (grade100-signoff-scan) covers shift only
+   * - G15
+     - In test mode the reset synchroniser is bypassed, so a reset pulse
+       with no rxclk edge in it leaves the head on its old word after
+       release until the next edge (39 to 62 aligned_word samples in
+       three of four seeds). aligned_valid is low, so no register takes
+       the word.
+     - low
+     - None needed for function. The RTL comment's statement that the
+       synchroniser releases only after an edge holds in functional mode
+       only.
+     - deskew pair with the bypass, seeds 1 to 4
+   * - G16
+     - The proof assumes one clock, the asynchronous reset sampled once a
+       cycle, two-state values, equal initial pointers and entries, read
+       low while the reset is asserted, and leaves out the first cycle of
+       a reset. Without the read assumption or the exclusion the proof
+       fails in its base case.
+     - low
+     - None in the RTL. The deskew meets both conditions, since its read
+       enable is cleared by the same reset, and section 11.1 states them.
+       Pulses between edges and unknown values are covered by the
+       simulations, not by the proof.
+     - grade100-fifo-proof; the weakened proofs; lane FIFO pair with read
+       high in reset (fails)
+   * - G17
+     - No failure. Four-state reset simulation of both source trees
+       (power-up, each reset pin alone): every output free of X and Z.
+     - none
+     - None needed.
+     - sim/reset_sim.py on the grade's copy (grade100-signoff-reset)

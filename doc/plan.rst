@@ -928,7 +928,11 @@ indexed read, synthesis folds the head register into a registered read
 address and puts the multiplexer back behind it. The equality of read_data
 with release 1.1's in every cycle after the first is proved by
 k-induction on the two modules side by side, given equal initial pointers
-and entries and a read enable that is low in reset.
+and entries and a read enable that is low while the reset is asserted. The
+first cycle of a reset is left out, since the head follows the pointers at
+the next edge. In test mode, where the reset synchroniser is bypassed, a
+reset pulse without an rxclk edge leaves the head on its old word until
+the next edge, while no register takes it.
 
 Each lane gains 18 flops, 72 in all. The error counters keep release
 1.1's logic. A register before CRC_ERRORS is added only where the grade's

@@ -176,12 +176,12 @@ $(PLACE_ODB): $(GRADE100_SPARES_ODB)
 # supplies it moves nothing. The grade clears the channels again with the
 # supplies left out, ahead of detailed placement.
 GRADE100_EDGE_ODB     = $(GRADE100_DIR)/3_1_edge.odb
-# Two rows above the halo: cells in them have pins in the gcell row of the
-# macros' north edge
+# Rows within this distance of the macros' north edges: cells in them have
+# pins in the gcell row of the edge
 export MACRO_EDGE_BLOCK_UM = 7.63
 
 $(GRADE100_DIR)/3_1_edge.inputs.sha: FORCE
-	@$(STAMP) $@ --files grade/macro_edge.tcl $(COMMON_TCL) --settings MACRO_EDGE_BLOCK_UM MACRO_HALO_UM SRAM_MASTER TOOL_VERSIONS
+	@$(STAMP) $@ --files grade/macro_edge.tcl $(COMMON_TCL) --settings MACRO_EDGE_BLOCK_UM MACRO_HALO_UM DECAP_CELLS SRAM_MASTER TOOL_VERSIONS
 
 $(GRADE100_EDGE_ODB): $(GRADE100_DIR)/3_1_edge.inputs.sha $(PDN_ODB)
 	EDGE_IN_ODB=$(PDN_ODB) EDGE_OUT_ODB=$@ $(OPENROAD_RUN) grade/macro_edge.tcl 2>&1 | tee $(LOG_DIR)/3_1_edge.log
@@ -460,9 +460,14 @@ grade100-excerpts: $(GRADE100_REPORTS)/4_place_paths.txt $(GRADE100_REPORTS)/5_c
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# The constraint generator and spare tests, the grade placed with 1.0's
+# The grade's lock, design and bench, the FIFO proof and its faulty copies,
+# the constraint generator and spare tests, the grade placed with 1.0's
 # outline and pins, and its constraints held to the locked limits
 ci-grade: $(GPLACE_ODB)
+	$(MAKE) --no-print-directory grade100-rtl
+	$(SIGNOFF) run $(GRADE100_CONFIG) --only lock,design,bench -j $(THREADS) --out $(CI_DIR)/grade100
+	$(MAKE) --no-print-directory grade100-fifo-proof
+	$(MAKE) --no-print-directory grade100-fifo-proof-faults
 	$(MAKE) --no-print-directory grade100-sdc-test
 	$(MAKE) --no-print-directory grade100-spare-test
 	$(MAKE) --no-print-directory grade100-place GRADE100_THREADS=$(THREADS)
