@@ -581,3 +581,81 @@ row. The following points remain for the chip team.
 * The timing models carry no derates, so the chip adds them (section
   11.2), and they assume ideal port slews (section 11).
 * Every SRAM figure rests on the typical-only view (section 10).
+
+13. Speed grade 100 MHz
+=======================
+
+Release 2.0 is the 100 MHz speed grade of the block. It drops into the
+place of release 1.1: the outline (3,564.08 x 1,204.96 um), the macro row
+and all 646 signal pins are those of release 1.1, compared pin by pin on
+the grade's databases, and the hand-off abstract is compared with 1.1's in
+make signoff (grade100-signoff-lef). The function is release 1.1's. The
+grade's layout is not yet signed off, and figures of its layout in this
+section come from the first routed run of run record "Speed grade 2.0".
+
+13.1 Clocks
+-----------
+
+rxclk runs at 100 MHz (10.000 ns). lclk, cfg_clk and scan_clk, the port
+budgets in ns, the partners' trees of section 3.2, the insertion limits
+(3.0 ns rxclk, 3.5 ns lclk) and the skew limit of 0.6 ns are those of the
+base grade. In capture the rxclk OCC passes its two pulses at 10.000 ns.
+
+13.2 lclk stalls
+----------------
+
+At full link rate a line arrives every T = 229 rxclk periods, 2.290 us at
+100 MHz. The channel array's longest lclk stop and slowest average lclk
+must be checked against the grade's own limits, for lclk at 15.151 ns:
+
+===============================================  ================  ==========
+Limit                                            Formula           100 MHz
+===============================================  ================  ==========
+stall in mid-line with no line lost              2T - 59 Pl        3.686 us
+stall from idle with no line lost (erratum E1)   T - 2 Pl          2.260 us
+lowest average lclk                              58 / T            25.33 MHz
+longest stall whose loss is counted              127 T - 2 Pl      290.8 us
+===============================================  ================  ==========
+
+A stall longer than the last row must be followed by lclk_rst_n.
+
+13.3 Errata
+-----------
+
+Errata E1 and E2 of section 3.1 stand in release 2.0. E1 sets the stall
+from idle to 2.260 us. E2 applies after a mid-line stall of more than
+about 3.5 line times (8.0 us at 100 MHz), so the channel array must drop
+every line of fewer than 57 strobed words, as for the base grade. Their
+fix is planned as a functional ECO on the grade's layout with its spare
+cells.
+
+13.4 Spare cells
+----------------
+
+The grade carries 41 spare-cell groups for metal-only ECOs (410 cells,
+0.997% of the cell area at placement). Each group holds two inv_2, one
+inv_4, two nand2_2, two nor2_2, one mux2_2, one sdfrtp_1 and a conb_1 tie,
+with inputs tied. Each flop is clocked from the nearest leaf of its
+domain's tree and counted in the insertion and skew figures. The table
+gives the groups by domain, with the flops' placed locations.
+
+========  ======  =====================  =====================  ==========================
+Domain    Groups  Flop x (um)            Flop y (um)            Region
+========  ======  =====================  =====================  ==========================
+rxclk     32      26.0 to 2,789.2        58.5 to 618.8          south, within 2.0 mm of
+                                                                the rxclk pin
+lclk      6       258.8 to 3,177.9       1,138.3 to 1,181.8     north strip
+cfg_clk   3       131.3 to 511.3         259.8 to 333.2         beside the ring
+========  ======  =====================  =====================  ==========================
+
+The hand-off gives every spare cell with its instance, master, domain,
+location and group in spare_cells.csv (grade100-spare-list, from the final
+database).
+
+13.5 SRAM figures
+-----------------
+
+Every SRAM timing and power figure of the grade rests on the macro's
+typical-only view, with its own delays derated by 10% (0.90 early, 1.10
+late) as in section 10, and is an estimate. So are the grade's power and
+IR drop figures, which take each SRAM at 3 mW.

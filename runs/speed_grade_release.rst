@@ -1,0 +1,191 @@
+.. ===========================================================================
+.. speed_grade_release.rst    Speed grade 2.0: retimed RTL and layout
+.. ===========================================================================
+
+==================
+Speed grade 2.0
+==================
+
+Release 2.0 is the 100 MHz speed grade with release 1.1's function. Its
+RTL is release 1.1's with one module of its own, the deskew FIFO with a
+registered head (specification, section 11.1). This record covers the
+change, its checks and the first layout built from it with ``make
+grade100-final`` at GRADE100_THREADS=8 in build/iprx_100, from commit
+40b0c6b with the floorplan changes of commits ab2db0e and 37f47b3. The
+layout is not signed off: its detailed routing ends with violations in one
+spot of the north strip (section 6).
+
+runs/speed_grade_release_paths.txt holds the slack by path class and the
+twenty worst paths at placement, after the tree and on the global routes,
+the worst paths into the CRC, the error counters and the FIFO heads, the
+tree figures and hold at ff on the global routes (``make
+grade100-release-excerpts``). runs/speed_grade_trial_paths.txt holds the
+same reports of the trial on release 1.1's netlist.
+
+1. FIFO read
+============
+
+In the trial, the twenty worst rxclk paths started at a deskew FIFO read
+pointer and spent 3.1 to 3.3 ns in the read multiplexer. The grade's FIFO
+loads an 18-bit head register from the entry at the next read pointer, or
+from the write data when that cycle's write goes to the same entry, and
+read_data is the register. The multiplexer now ends at a flop, and no
+stage is added on the payload path.
+
+The first form, ``head <= entry[read_pointer_next]``, was undone by
+synthesis: Yosys folded the head into a registered read address of four
+flops and put the multiplexer back behind them (a FIFO alone gave 6.24 ns
+from the clock to read_data, against 5.46 ns for release 1.1's). The read
+is therefore written as a case on the next pointer, and the netlist holds
+the 72 head flops (4,564 flops against 4,492).
+
+========================  =============  ============
+Figure (synthesis)        Release 1.1    Grade
+========================  =============  ============
+Cells                     34,226         34,354
+Flops                     4,492          4,564
+Cell area                 243,232 um2    244,872 um2
+One FIFO, clock to data   5.46 ns        0.67 ns
+========================  =============  ============
+
+``make grade100-fifo-proof`` proves by k-induction that read_data equals
+release 1.1's in every cycle but the first of a reset, with equal initial
+pointers and entries and read low in reset (PASS, basecase and induction).
+``make grade100-fifo-proof-faults`` runs the proof on a copy without the
+bypass and on one that loads the head at the present pointer, and both
+fail.
+
+2. Function
+===========
+
+The locked bench runs on the grade's sources (build/iprx_100/src, release
+1.1's copy with the grade's FIFO, its design file at the grade's period).
+The following table gives the results against release 1.1's.
+
+===========================================  =================  ==================
+Run                                          Release 1.1        Grade
+===========================================  =================  ==================
+signoff --only lock,design,bench (10.0 ns)   all pass           lock 3, design 14,
+                                                                bench 18 of 18
+Period matrix, 6 pairs x 12 runs             72 of 72           72 of 72
+Restarts, 12 rounds                          pass               pass
+Mutants, all / control                       28 of 30, 18 of 20 29 of 30, 18 of 20
+Coverage, lines / branches                   98.46% / 96.90%    98.51% / 97.08%
+===========================================  =================  ==================
+
+The surviving mutants are at iprx_adapt.sv line 102 (a stuck sign bit) and
+iprx_cfg_bridge.sv lines 72 and 113 (an inverted transfer), which also
+survived in release 1.1. The bench is locked for this release, so they
+stay as listed misses. The independent review of the change compared both
+designs in every bench run and in directed and random cases and found no
+difference outside the first cycle of a reset (design review, section 6,
+G10 to G17).
+
+3. Paths before and after
+=========================
+
+The following table gives the worst setup slack at ss in func, from
+grade/grade_paths.tcl, for the trial (release 1.1's netlist) and the
+grade.
+
+=====================================  ============  ============
+Path                                   Trial         Grade
+=====================================  ============  ============
+Worst rxclk path, placement            +0.681 ns     +1.212 ns
+Worst rxclk path, after the tree       +0.546 ns     +1.285 ns
+Worst path into the CRC, placement     +0.681 ns     +2.992 ns
+Worst path into the error counters,    +0.976 ns     +3.453 ns
+placement
+Worst rxclk path, global routes        -0.045 ns     +0.057 ns
+=====================================  ============  ============
+
+The trial's worst path ran from ``u_deskew/g_lane[2].u_fifo/read_pointer[0]``
+to ``u_parser/u_crc/crc[7]``. The grade's worst path is inside the lane's
+adaptation unit (``g_lane[1].u_lane/data_q[1]`` to ``u_adapt/sign_sum[4]``
+at placement, ``sign_sum[14]`` on the global routes), and the next ones run
+from the configuration bridge into the phase loop's step registers. The
+counter path has +3.453 ns at placement, so no register before CRC_ERRORS
+is added (design review, G8).
+
+4. Floorplan and trees
+======================
+
+Three faults of the trial were fixed in the grade's own stages.
+
+* Channels. A nand3_4 of the fill had been legalised into the north
+  mouth of the channel between banks 0 and 1. The base flow's channel
+  step keeps every cell on a net that touches an SRAM, and the SRAMs'
+  supply pins put VDD and VSS among those nets, so once the spare step
+  connects the supplies it moves nothing (listed as a weakness of the base
+  flow, which releases 1.0 to 1.2 keep). grade/channel_clear.tcl moves
+  every cell but buffers, inverters and ties out of the channels and the
+  rows within 8.16 um of their ends before detailed placement. The channel
+  rule of flow/check_floorplan.py passes.
+* Macro edges. The first global routes of the retimed netlist overflowed
+  (26, then 35 gcells) in the gcell row that holds the macros' north edge,
+  which keeps few tracks. The channel mouths' soft blockages push their
+  cells sideways into the rows just above the macros, and their pins fall
+  into that row. grade/macro_edge.tcl fills the two rows above each macro
+  with 1,397 fixed decaps before global placement (a placement blockage
+  took the taps out of their rows for the placement check). Global
+  routing then had no overflow.
+* lclk tree. The base tree adds root delay stages while the latest sink
+  plus 1.25 stages stays under its placement target of 3.58 ns. The
+  trial's lclk was 0.055 ns earlier than release 1.0's before that loop,
+  so it took a third stage and ended 0.13 to 0.18 ns later (3.527 ns). The
+  spare flops and spare cells were ruled out by rerunning the tree without
+  them. grade/tree_trim.tcl takes stages off next to the root while the
+  latest sink, spare flops counted, is past the insertion cap. In the
+  grade's layout lclk came to 3.500 ns and no stage was taken off.
+
+Tree figures at ss on placement estimates (flow/clock_report.tcl, spare
+flops counted; the extracted figures of release 1.0 were about 0.2 ns
+lower):
+
+========  =====  =========  ========
+Clock     Sinks  Insertion  Skew
+========  =====  =========  ========
+rxclk     3,555  3.059 ns   0.222 ns
+lclk      673    3.500 ns   0.239 ns
+cfg_clk   385    3.244 ns   0.204 ns
+========  =====  =========  ========
+
+5. Global route
+===============
+
+The global route had no overflow. Its repair met setup, and hold at ff on
+the global routes is met in every mode (+0.112 ns worst, lclk in func and
+scan_clk in shift). The fill outputs, which missed hold by 0.622 ns at ff after the
+tree, were padded by the stage's hold repair as in the base flow.
+
+6. Detailed route and ECO rounds
+================================
+
+Detailed routing (14 iterations, 35 min at 8 threads) ended with 324 violations
+against 155 for release 1.0's own run, and 93% of its shorts and spacing
+violations lay in one spot of the north strip, at x 480 to 600 um and
+y 1,100 to 1,200 um. The nets there are the fill's index logic
+(u_fill/_0722_, _0721_, _0833_, index_binary[7] and their neighbours).
+The ECO stage's two repair rounds left no antenna, slew or capacitance
+miss and rerouted the touched nets, but the violations stayed at about
+200, and 64 remain in the final database (flow/7_finish.tcl's check):
+
+================  =====  ==========================================
+Type              Count  Where
+================  =====  ==========================================
+Short             33     met1 to met3, x 500 to 600, y 1,150 to 1,200
+Metal spacing     23     mostly the same spot; 12 on li1 elsewhere
+NS metal          8      li1, beside repeaters in the south half
+================  =====  ==========================================
+
+The spot is where the fill's index logic packs: cell area is 48% of the
+box x 470 to 540, y 1,145 to 1,170 um, against 38% in release 1.0's
+layout, and 30% against 25% over the wider box x 440 to 640, y 1,110 to
+1,200 um. The decap rows of section 4 take the two rows just below this
+spot, and the channel mouth west of it is a soft blockage, so the placer
+packs the logic into the rows above. The fix belongs to placement (the
+cluster spread, for example by padding the fill's index cells in global
+placement or a density limit over the spot), followed by a new route.
+It was not run in this session. The li1 markers elsewhere are single
+pin-access cases beside buffers and flops, which release 1.0's ECO rounds
+had cleared.

@@ -104,7 +104,8 @@ run record "Power and area recovery".
 
 The project needs the machine's `signoff` command, which is its sign-off:
 it judges the bench, mutants, constraints, timing, layout, power, DRC and
-LVS. It also needs Yosys (with read_slang), OpenROAD and OpenSTA,
+LVS. It also needs Yosys (with read_slang), SymbiYosys with Yices (the
+grade's FIFO proof), OpenROAD and OpenSTA,
 Verilator, Icarus Verilog, KLayout, Python 3 and make, and the sky130A PDK
 under `$PDK_ROOT` (default /opt/pdk).
 
@@ -128,9 +129,11 @@ on the patched copy with the patched model's own tests, and for release
 1.2 its lock comparison and the own tests of the recovery's report
 scripts (eco/test_eco2_scripts.sh). It also runs every bench run at six
 pairs of rxclk and lclk periods (`make bench-periods`) and, for the 100 MHz
-speed grade, the tests of its constraint generator and spare-cell scripts,
-its flow through detailed placement with the outline compared pin by pin,
-and `signoff run signoff/iprx_100.toml --early` on the placed database.
+speed grade, `signoff run signoff/iprx_100.toml --only lock,design,bench`
+on the grade's sources, the FIFO proof and its faulty copies, the tests of
+its constraint generator and spare-cell scripts, its flow through detailed
+placement with the outline compared pin by pin, and `signoff run
+signoff/iprx_100.toml --early` on the placed database.
 Its last line counts the steps that passed and failed. The bench's
 faulty copies (`make bench-faults`, about six minutes) run outside CI. The saturation run of release 1.1
 takes about ten minutes and runs only in `make eco1-saturate` and in
@@ -374,7 +377,8 @@ typical-only view.
 The testbench, run at other clock periods, found two behaviours of the
 line reader that the documents do not state (run record "Testbench at any
 rxclk and lclk period", section 3). Both are in releases 1.0, 1.1 and
-1.2, whose RTL is frozen, and their fixes belong to the speed grade.
+1.2, whose RTL is frozen, and release 2.0 keeps them. Their fix is planned as a functional ECO
+on the grade's layout after release 2.0.
 
 | No. | Behaviour | Effect at integration |
 |---|---|---|
@@ -385,58 +389,64 @@ The bench keeps E2 as a listed miss: `make bench-faults` requires the
 lclkstop run with a stall of 3.54 line times (`+long_stall_lines=3.54`)
 to fail at 12.121 and 10.0 ns.
 
-## Speed grade 100 MHz
+## Speed grade 100 MHz (release 2.0, in progress)
 
-The speed grade, in progress, has the function of release 1.1 with rxclk at
-100 MHz (10.000 ns), so each lane runs at 1.6 Gb/s and the core takes
-6.4 Gb/s. lclk stays at 66 MHz, cfg_clk and scan_clk as in the base grade.
-Its level is iprx-100 (signoff/iprx_100.toml, design file
+The speed grade, release 2.0 when signed off, has the function of release
+1.1 with rxclk at 100 MHz (10.000 ns), so each lane runs at 1.6 Gb/s and
+the core takes 6.4 Gb/s. lclk stays at 66 MHz, cfg_clk and scan_clk as in
+the base grade. Its level is iprx-100 (signoff/iprx_100.toml, design file
 grade/design_iprx_100.json, locked limits signoff/iprx_100.limits.toml),
-and `make grade100` builds it in build/iprx_100 with the base flow's own
-stages (grade/grade_100.mk). Its source is release 1.1's, 1.0's frozen RTL
-with ECO 1's patch, and no RTL of the grade has changed yet.
+and `make grade100-final` builds it in build/iprx_100 with the base flow's
+own stages and the grade's own steps (grade/grade_100.mk). It is not
+signed off: its first routed layout ends with routing violations in one
+spot of the north strip (run record "Speed grade 2.0", section 6).
 
-What exists:
+The grade's RTL is release 1.1's (1.0's frozen RTL with ECO 1's patch,
+built into build/iprx_100/src by `make grade100-rtl`) with one module of
+its own, grade/rtl/iprx_lane_fifo.sv. Its deskew FIFO holds the head word
+in a register loaded from the next read pointer, with a bypass for a
+same-cycle write, so the read multiplexer that took 3.1 to 3.3 ns of the
+trial's twenty worst paths ends at a flop and every cycle count of 1.1
+stays (specification, section 11). What exists, from commit 40b0c6b on:
 
-* The testbench runs at any rxclk and lclk period (`+period_ns`,
-  `+lclk_period_ns`) and derives every wait and stall limit from them.
-  `make bench-periods` passes all 72 runs at rxclk 12.121, 11.111, 10.0
-  and 9.0 ns with lclk 15.151 ns and at 12.121 and 10.0 ns with lclk
-  12.5 ns. Mutants (28 of 30, 18 of 20) and coverage (98.46% lines,
-  96.90% branches) are as before (run record "Testbench at any rxclk and
-  lclk period").
-* The grade's SDCs are written by grade/grade_sdc.py from the base SDCs
-  with the period set once (GRADE100_RXCLK_NS). It stops on an rxclk
-  figure that it does not know, and on a configuration, design file or
-  locked limit whose rxclk period differs.
-* A trial placement and clock tree at 10.000 ns with 1.1's outline, macro
-  row, pins, power grid and clock plan, and 41 spare-cell groups (0.997%
-  of the cell area) placed by clock domain. The worst rxclk path is
-  +0.681 ns at placement and +0.546 ns after the trial tree, at ss in func
-  and capture. `signoff run signoff/iprx_100.toml --early` on the placed
-  database gave `SIGNOFF PARTIAL iprx-100 (not signed off): 5 passed` (run
-  record "Speed grade trial").
+* `make grade100-fifo-proof`: k-induction proof that the FIFO's read data
+  equal release 1.1's in every cycle but the first of a reset. Two faulty
+  copies fail it (`make grade100-fifo-proof-faults`).
+* On the grade's RTL: `signoff run signoff/iprx_100.toml --only
+  lock,design,bench` passes all twelve runs at 10.000 ns, `make
+  grade100-bench-periods` passes 72 of 72 runs, the restarts run passes,
+  mutants 29 of 30 and 18 of 20, coverage 98.51% lines and 97.08%
+  branches. An independent review found no difference from release 1.1
+  outside the first cycle of a reset (design review, section 6).
+* Layout: 1.1's outline, macro row, 646 pins (compared pin by pin), power
+  grid and clock plan, 41 spare-cell groups, decap rows along the macros'
+  north edges, the channels cleared of logic, and a tree trim against the
+  insertion caps. Worst rxclk setup at ss in func: +1.212 ns at placement
+  (trial +0.681), +1.285 ns after the tree, +0.057 ns on the global routes
+  with no overflow. Hold at ff on the global routes +0.112 ns.
+* The grade's own sign-off steps run in `make signoff` beside 1.0 to 1.2
+  (grade/grade_signoff.mk): clocks with the spare flops counted, partner
+  trees, scan shift, OCC and reset simulations at 10.000 ns, utilisation,
+  SRAM nets, scan hops, clock drift, hand-off views with their checks, the
+  spare-cell list, and the LEF abstract compared with 1.1's pin by pin
+  (`make grade100-lef-test` shows a moved pin failing).
 
 What is open:
 
-* The RTL changes of the plan: a payload stage after the lane FIFOs and a
-  register between the CRC result and the error counters, and the fixes of
-  errata E1 and E2, after the bench is locked again.
-* Routing, the full sign-off and the hand-off views. The trial's tree
-  reads 3.075 ns (rxclk) and 3.527 ns (lclk) on placement estimates, within
-  the flow's targets of 3.18 and 3.58 ns but over the routed limits of 3.0
-  and 3.5 ns, the fill outputs miss hold at ff before the repair at global
-  route, and one cell lies in a channel mouth (run record "Speed grade
-  trial", section 7).
-* The pin-by-pin comparison of the grade's LEF abstract with 1.1's in make
-  signoff. The trial compares every pin's box and layer on the floorplan,
-  placed and tree databases (grade/grade_outline.py).
+* Detailed routing leaves violations (shorts and spacing on met1 and
+  met2) where the fill's index logic packs at about x 480 to 530 um and
+  y 1,150 to 1,163 um, which the ECO rounds do not clear. The cell
+  density there is 48% against 38% in release 1.0.
+* The grade's sign-off, its release run and the Release 2.0 column of the
+  targets, which wait for a clean routed layout.
+* Test patterns of the grade: after a shift the FIFO heads hold scan
+  data, so release 1.1's patterns do not apply (design review, G14).
 * The flow's synthesis never reads SYNTH_PERIOD_PS, since its ABC script
-  maps for least delay, so the grade's netlist equals 1.1's. A mapping
-  with the period as ABC's target was 13% smaller but missed the trial's
-  rxclk timing by 0.303 ns.
+  maps for least delay. A mapping with the period as ABC's target missed
+  the trial's timing by 0.303 ns, so the grade keeps the delay mapping.
 
-The grade's interface figures, from the periods, for lclk at 15.151 ns:
+The grade's interface figures, from the periods, for lclk at 15.151 ns
+(integration notes, section 13):
 
 | Figure | 82.5 MHz | 100 MHz |
 |---|---|---|
@@ -445,6 +455,8 @@ The grade's interface figures, from the periods, for lclk at 15.151 ns:
 | lclk stall from idle with no line lost (E1) | 2.745 us | 2.260 us |
 | Lowest average lclk | 20.90 MHz | 25.33 MHz |
 | Longest stall whose loss is counted, then lclk_rst_n | 352.5 us | 290.8 us |
+
+Errata E1 and E2 stand in release 2.0 and are fixed after it.
 
 ## Layout of the repository
 
