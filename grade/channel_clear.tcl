@@ -84,4 +84,36 @@ foreach inst [$block getInsts] {
 }
 puts "channel: $moved cells moved out of the channels and their mouths"
 
+# ----------------------------------------------------------------------------
+# North strip spread
+# ----------------------------------------------------------------------------
+
+# The fill's index logic packs into a few columns of the north strip, where
+# detailed routing left shorts. STRIP_SPREAD_UM gives a span of the strip
+# and a wider one (west, east, new west, new east), and the strip's cells
+# in the first are spread linearly over the second.
+if {[info exists ::env(STRIP_SPREAD_UM)] && [llength $::env(STRIP_SPREAD_UM)] == 4} {
+    lassign [lmap value $::env(STRIP_SPREAD_UM) {expr {round($value * $dbu)}}] west east new_west new_east
+    set spread 0
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED"} {
+            continue
+        }
+        set member 0
+        foreach pattern $::env(NORTH_STRIP_CELLS) {
+            if {[string match $pattern [$inst getName]]} {
+                set member 1
+                break
+            }
+        }
+        lassign [$inst getLocation] x y
+        if {!$member || $y <= $top || $x < $west || $x > $east} {
+            continue
+        }
+        $inst setLocation [expr {$new_west + round(double($x - $west) / ($east - $west) * ($new_east - $new_west))}] $y
+        incr spread
+    }
+    puts "channel: $spread north strip cells spread from $::env(STRIP_SPREAD_UM)"
+}
+
 write_stage $::env(CHANNEL_OUT_ODB)

@@ -193,10 +193,11 @@ $(GPLACE_ODB): private PDN_ODB = $(GRADE100_EDGE_ODB)
 GRADE100_CHANNELS_ODB = $(GRADE100_DIR)/4_1_channels.odb
 # Three rows beyond each end of the channels
 export CHANNEL_CLEAR_UM = 8.16
+export STRIP_SPREAD_UM ?=
 GRADE100_TRIM_ODB     = $(GRADE100_DIR)/5_1_trim.odb
 
 $(GRADE100_DIR)/4_1_channels.inputs.sha: FORCE
-	@$(STAMP) $@ --files grade/channel_clear.tcl $(COMMON_TCL) --settings CHANNEL_CLEAR_UM SRAM_MASTER TOOL_VERSIONS
+	@$(STAMP) $@ --files grade/channel_clear.tcl $(COMMON_TCL) --settings CHANNEL_CLEAR_UM STRIP_SPREAD_UM NORTH_STRIP_CELLS SRAM_MASTER TOOL_VERSIONS
 
 $(GRADE100_CHANNELS_ODB): $(GRADE100_DIR)/4_1_channels.inputs.sha $(GRADE100_SPARES_ODB)
 	CHANNEL_IN_ODB=$(GRADE100_SPARES_ODB) CHANNEL_OUT_ODB=$@ \

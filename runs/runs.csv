@@ -48,3 +48,7 @@ ECO 2 power and area recovery on the routed 1.1 database (third plan, best datab
 ECO 2 power and area recovery on the routed 1.1 database (fifth routed run; make signoff in a clean clone of dcbfe5b; release 1.2),7_final,0.114,0.000,0.073,0,0,339581,42936
 100 MHz speed grade trial at 10.000 ns (make grade100 on commit 8dd7ebf; placement and trial tree; not routed; hold is the fill outputs at ff before their repair at global route),5_cts,0.546,0.000,-0.262,,,,40253
 100 MHz speed grade mapping trial with ABC's delay target (make grade100-map-trial; not routed; slack after the trial tree, area and cells at synthesis),5_cts,-0.303,-0.566,,,,211233,26300
+Speed grade 2.0 first global route (retimed FIFO; channels cleared over their whole mouths; stopped by GRT-0116 at the macros' north edges),6_1_groute,,,,26,,,
+Speed grade 2.0 second global route (channels cleared within 8.16 um of their ends; stopped by GRT-0116 at the macros' north edges),6_1_groute,,,,35,,,
+Speed grade 2.0 global route with decap rows along the macros' north edges (make grade100-final with the flow of 37f47b3; slack at ss on the global routes; hold at ff),6_1_groute,0.057,0.000,0.112,0,,,
+Speed grade 2.0 first routed layout (make grade100-final with the flow of 37f47b3; signoff without --record: FAIL on routing, drc and lvs in one spot of the fill's index logic),7_final,1.189,0.000,0.065,0,11,403153,43083

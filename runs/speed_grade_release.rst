@@ -189,3 +189,88 @@ placement or a density limit over the spot), followed by a new route.
 It was not run in this session. The li1 markers elsewhere are single
 pin-access cases beside buffers and flops, which release 1.0's ECO rounds
 had cleared.
+
+7. Sign-off command
+===================
+
+``signoff run signoff/iprx_100.toml -j 6`` on this layout, without
+``--record`` and with its own --out folder, took 21 minutes and gave
+``SIGNOFF FAIL iprx-100 (not signed off): 26 passed; failed: routing,
+drc, lvs, record``. Every routing, DRC and LVS item that failed lies in
+the spot of section 6 (40 router markers on met1 to met3, 12 of them
+shorts, 11 DRC markers and 6 LVS shorts between u_fill nets). The record
+check fails because signoff.csv has no row of the level yet, which only a
+``--record`` run of a layout that passes can give.
+runs/speed_grade_release_summary.txt holds the slack table, the verdict of
+every check and the figures, and runs/speed_grade_release_routed_paths.txt
+the worst setup and hold path of each mode and corner
+(flow/run_excerpts.py). runs/speed_grade_layout.png is the picture of this
+layout's GDS.
+
+The following table gives the worst slack by mode and corner, with OCV
+and uncertainty, from the sign-off command's timing on its own
+extraction.
+
+=======  ======  ===========  ==========
+Mode     Corner  Setup        Hold
+=======  ======  ===========  ==========
+func     ss      +1.189 ns    +0.487 ns
+func     tt      +2.648 ns    +0.185 ns
+func     ff      +3.196 ns    +0.085 ns
+capture  ss      +1.394 ns    +0.487 ns
+capture  ff      +5.801 ns    +0.085 ns
+shift    ss      +7.829 ns    +0.406 ns
+shift    ff      +9.151 ns    +0.065 ns
+=======  ======  ===========  ==========
+
+TNS is 0 in every mode and corner. The worst setup path in func is the
+fe_thresh output budget (thresh_code[11] to fe_thresh[47]), and in capture
+the adaptation unit's sign sum. Other figures of the run: 43,083 placed
+cells, 403,153 um2 of cell area, 47.05% utilisation as the command counts
+it, 1,887,860 um of wire, power 107.10 mW in the bench workload at
+10.000 ns (release 1.1: 97.62 mW at 12.121 ns), static IR drop 0.23%
+(4.19 mV), payload 6.4 Gb/s. Power and IR drop take each SRAM at 3 mW
+and every SRAM timing figure rests on the typical-only view, so they are
+estimates.
+
+8. Own checks
+=============
+
+The grade's own steps ran on this layout (grade/grade_signoff.mk, with the
+flow's extraction build/iprx_100/spef):
+
+========================  =======  =====================================================
+Step                      Result   Figures
+========================  =======  =====================================================
+clocks (routed, ss)       pass     rxclk 2.859 ns / skew 0.389 ns (3,555 sinks), lclk
+                                   3.383 / 0.420 ns (673), cfg_clk 2.815 / 0.256 ns (385);
+                                   41 of 41 spare flops counted under their own clocks
+ports (partners' trees)   pass     hold at ff: fe outputs +0.113 ns, fill outputs
+                                   +0.158 ns; setup at ss: fe outputs +1.517 ns, fill
+                                   outputs +1.631 ns
+scan shift                pass     16 of 16 chains of the final netlist
+OCC                       pass     rxclk 10,000 ps and lclk 15,151 ps, 200 of 200
+                                   trigger phases each, 402 passed
+reset (four-state)        pass     32 passed
+utilisation               pass     42.23%, the macro row sets the core width
+SRAM nets                 pass     0 of 915 nets over their bound
+scan hops                 FAILED   3 hops over their bounds in chain 12, among them
+                                   scan_in[12] to u_bridge_cfg_l/u_armed_sync/stage1
+                                   (2,359 um against 1,800 um)
+========================  =======  =====================================================
+
+The clock drift report, the hand-off views with their checks and the LEF
+comparison were not run on this layout, since it is not signed off.
+
+9. Open items
+=============
+
+* The routing spot of section 6. Its fix is in placement: a second run
+  with the fill's index cells between x 470 and 610 um spread over 440 to
+  720 um ahead of detailed placement (grade/channel_clear.tcl,
+  STRIP_SPREAD_UM) was started after this record and is not reported
+  here.
+* The scan hops of chain 12, whose stitching follows the new placement.
+* The sign-off with ``--record``, the release run and the hand-off views,
+  which wait for a clean routed layout.
+* Test patterns of the grade (design review, G14).

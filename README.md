@@ -433,10 +433,21 @@ stays (specification, section 11). What exists, from commit 40b0c6b on:
 
 What is open:
 
-* Detailed routing leaves violations (shorts and spacing on met1 and
-  met2) where the fill's index logic packs at about x 480 to 530 um and
-  y 1,150 to 1,163 um, which the ECO rounds do not clear. The cell
-  density there is 48% against 38% in release 1.0.
+* Detailed routing leaves violations (shorts and spacing on met1 to met3)
+  where the fill's index logic packs at about x 480 to 600 um and
+  y 1,150 to 1,165 um, which the ECO rounds do not clear. The cell
+  density there is 48% against 38% in release 1.0. `signoff run
+  signoff/iprx_100.toml` on this layout gave `SIGNOFF FAIL iprx-100 (not
+  signed off): 26 passed; failed: routing, drc, lvs, record`, every
+  failing item in that spot (record unrun without a passing layout). The
+  rest met its limits: setup +1.189 ns and hold +0.065 ns worst over the
+  modes and corners, TNS 0, IR drop 0.23%, power 107.10 mW (estimate),
+  routed rxclk 2.859 ns and lclk 3.383 ns of insertion with skew 0.389 and
+  0.420 ns, ports, scan shift, OCC at 10.000 ns and reset simulations
+  passed, and the scan hops failed on three hops of chain 12 (run record
+  "Speed grade 2.0", sections 7 and 8). A second placement with the
+  index cells spread ahead of detailed placement (STRIP_SPREAD_UM) is
+  not yet reported.
 * The grade's sign-off, its release run and the Release 2.0 column of the
   targets, which wait for a clean routed layout.
 * Test patterns of the grade: after a shift the FIFO heads hold scan
