@@ -268,8 +268,13 @@ comparison were not run on this layout, since it is not signed off.
 * The routing spot of section 6. Its fix is in placement: a second run
   with the fill's index cells between x 470 and 610 um spread over 440 to
   720 um ahead of detailed placement (grade/channel_clear.tcl,
-  STRIP_SPREAD_UM) was started after this record and is not reported
-  here.
+  STRIP_SPREAD_UM="470 610 440 720", build/iprx_100_spread, same thread
+  count) was started after this layout. Its global route had no overflow
+  and +0.111 ns of setup at ss, and its detailed route ended with 155
+  markers, all on met4 at the SRAM pin landings (y 700 to 1,000 um), as
+  in release 1.0's own run before its ECO rounds and pin patch. The
+  north-strip spot is clear there. Its ECO rounds, finish and sign-off
+  had not run when this record was written.
 * The scan hops of chain 12, whose stitching follows the new placement.
 * The sign-off with ``--record``, the release run and the hand-off views,
   which wait for a clean routed layout.

@@ -446,8 +446,10 @@ What is open:
   0.420 ns, ports, scan shift, OCC at 10.000 ns and reset simulations
   passed, and the scan hops failed on three hops of chain 12 (run record
   "Speed grade 2.0", sections 7 and 8). A second placement with the
-  index cells spread ahead of detailed placement (STRIP_SPREAD_UM) is
-  not yet reported.
+  index cells spread ahead of detailed placement (STRIP_SPREAD_UM) routed
+  with 155 markers, all at the SRAM pin landings as in release 1.0's own
+  run and none in that spot; its ECO rounds and sign-off have not run
+  (same record, section 9).
 * The grade's sign-off, its release run and the Release 2.0 column of the
   targets, which wait for a clean routed layout.
 * Test patterns of the grade: after a shift the FIFO heads hold scan
