@@ -92,6 +92,10 @@ puts "channel: $moved cells moved out of the channels and their mouths"
 # detailed routing left shorts. STRIP_SPREAD_UM gives a span of the strip
 # and a wider one (west, east, new west, new east), and the strip's cells
 # in the first are spread linearly over the second.
+if {[info exists ::env(STRIP_SPREAD_UM)] && [llength $::env(STRIP_SPREAD_UM)] != 0 && [llength $::env(STRIP_SPREAD_UM)] != 4} {
+    puts stderr "channel: STRIP_SPREAD_UM needs four values (west east new_west new_east), got '$::env(STRIP_SPREAD_UM)'"
+    exit 1
+}
 if {[info exists ::env(STRIP_SPREAD_UM)] && [llength $::env(STRIP_SPREAD_UM)] == 4} {
     lassign [lmap value $::env(STRIP_SPREAD_UM) {expr {round($value * $dbu)}}] west east new_west new_east
     set spread 0

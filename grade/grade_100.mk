@@ -6,7 +6,9 @@ GRADE100_RXCLK_NS   = 10.000
 GRADE100_DIR        = build/iprx_100
 GRADE100_CONFIG     = signoff/iprx_100.toml
 GRADE100_DESIGN     = grade/design_iprx_100.json
-GRADE100_THREADS   ?= 4
+# The grade's layout results (run record 'Speed grade 2.0') were made at
+# eight threads; a run repeats exactly only at the same count, so it is pinned.
+GRADE100_THREADS   ?= 8
 
 GRADE100_RTL        = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(GRADE100_DESIGN)"))["files"]))')
 GRADE100_PERIOD_PS  = $(shell $(PYTHON) -c 'print(round($(GRADE100_RXCLK_NS) * 1000))')
@@ -193,7 +195,13 @@ $(GPLACE_ODB): private PDN_ODB = $(GRADE100_EDGE_ODB)
 GRADE100_CHANNELS_ODB = $(GRADE100_DIR)/4_1_channels.odb
 # Three rows beyond each end of the channels
 export CHANNEL_CLEAR_UM = 8.16
-export STRIP_SPREAD_UM ?=
+# The fill's index cells of the north strip between x 470 and 610 um are
+# spread over 440 to 720 um before detailed placement. Without it the
+# first routed layout had 48% cell density in x 470 to 540 um (release
+# 1.0: 38%) and every router marker, DRC error and LVS short of its
+# sign-off lay there; with it detailed routing ended with 155 markers, all
+# at the SRAM pin landings (run record 'Speed grade 2.0', section 9).
+export STRIP_SPREAD_UM ?= 470 610 440 720
 GRADE100_TRIM_ODB     = $(GRADE100_DIR)/5_1_trim.odb
 
 $(GRADE100_DIR)/4_1_channels.inputs.sha: FORCE
