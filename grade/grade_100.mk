@@ -189,8 +189,21 @@ $(GRADE100_EDGE_ODB): $(GRADE100_DIR)/3_1_edge.inputs.sha $(PDN_ODB)
 	EDGE_IN_ODB=$(PDN_ODB) EDGE_OUT_ODB=$@ $(OPENROAD_RUN) grade/macro_edge.tcl 2>&1 | tee $(LOG_DIR)/3_1_edge.log
 	test -f $@
 
-$(GPLACE_ODB): $(GRADE100_EDGE_ODB)
-$(GPLACE_ODB): private PDN_ODB = $(GRADE100_EDGE_ODB)
+# The cfg_clk and lclk reset synchronisers beside their domains' flops
+# (grade/sync_place.tcl): cfg_clk's beside the ring node's flops south of
+# bank 1, lclk's in the north strip above bank 3, where its domain lies
+GRADE100_SYNC_ODB     = $(GRADE100_DIR)/3_2_syncs.odb
+export SYNC_PLACES ?= u_reset_cfg 640 190 u_reset_l 1700 1160
+
+$(GRADE100_DIR)/3_2_syncs.inputs.sha: FORCE
+	@$(STAMP) $@ --files grade/sync_place.tcl $(COMMON_TCL) --settings SYNC_PLACES TOOL_VERSIONS
+
+$(GRADE100_SYNC_ODB): $(GRADE100_DIR)/3_2_syncs.inputs.sha $(GRADE100_EDGE_ODB)
+	SYNC_IN_ODB=$(GRADE100_EDGE_ODB) SYNC_OUT_ODB=$@ $(OPENROAD_RUN) grade/sync_place.tcl 2>&1 | tee $(LOG_DIR)/3_2_syncs.log
+	test -f $@
+
+$(GPLACE_ODB): $(GRADE100_SYNC_ODB)
+$(GPLACE_ODB): private PDN_ODB = $(GRADE100_SYNC_ODB)
 
 GRADE100_CHANNELS_ODB = $(GRADE100_DIR)/4_1_channels.odb
 # Three rows beyond each end of the channels
