@@ -244,6 +244,26 @@ $(GRADE100_TRIM_ODB): $(GRADE100_DIR)/5_1_trim.inputs.sha $(CTS_TREE_ODB)
 $(CTS_ODB): $(GRADE100_TRIM_ODB)
 $(CTS_ODB): private CTS_TREE_ODB = $(GRADE100_TRIM_ODB)
 
+# The last routing fix after the repair rounds: a buffer before each scan
+# input that keeps an antenna miss, and no diode on the SRAM output nets
+# (grade/route_fix.sh)
+GRADE100_FIX_ODB = $(GRADE100_DIR)/6_2_fix.odb
+
+$(GRADE100_DIR)/6_2_fix.inputs.sha: FORCE
+	@$(STAMP) $@ --files grade/route_fix.sh grade/route_fix.tcl flow/6_2_check.tcl flow/6_2_droute.tcl flow/6_2_unblock.tcl \
+	    flow/6_2_access.py flow/eco_procs.tcl $(COMMON_TCL) $(SDC_FILES) \
+	    --settings PARTNER_FE_TREE_NS PARTNER_LATCH_TREE_NS PARTNER_FAST_SHARE PORT_HOLD_MARGIN_NS MIN_ROUTING_LAYER \
+	    MAX_ROUTING_LAYER MIN_CLOCK_LAYER DROUTE_END_ITER RC_RULES_MAX DIODE_CELL SRAM_MASTER CHANNEL_FACE_UM \
+	    CHANNEL_MOUTH_UM PADDED_CELLS NORTH_STRIP_CELLS FILL_CELLS DECAP_CELLS TOOL_VERSIONS
+
+$(GRADE100_FIX_ODB): $(GRADE100_DIR)/6_2_fix.inputs.sha $(ECO_ODB)
+	FIX_IN_ODB=$(ECO_ODB) FIX_OUT_ODB=$@ OPENROAD_RUN="$(OPENROAD_RUN)" \
+	    OPENROAD_PYTHON="$(OPENROAD) -python -exit -no_splash" bash grade/route_fix.sh 2>&1 | tee $(LOG_DIR)/6_2_fix.log
+	test -f $@
+
+$(PATCH_ODB): $(GRADE100_FIX_ODB)
+$(PATCH_ODB): private ECO_ODB = $(GRADE100_FIX_ODB)
+
 endif
 endif
 
