@@ -589,9 +589,10 @@ Release 2.0 is the 100 MHz speed grade of the block. It drops into the
 place of release 1.1: the outline (3,564.08 x 1,204.96 um), the macro row
 and all 646 signal pins are those of release 1.1, compared pin by pin on
 the grade's databases, and the hand-off abstract is compared with 1.1's in
-make signoff (grade100-signoff-lef). The function is release 1.1's. The
-grade's layout is not yet signed off, and figures of its layout in this
-section come from the first routed run of run record "Speed grade 2.0".
+make signoff (grade100-signoff-lef). The function is release 1.1's.
+Figures of its layout in this section come from the layout of record of
+run record "Speed grade 2.0" (sections 10 to 13, flow of commit 96ee7a1),
+signed off by the sign-off command.
 
 13.1 Clocks
 -----------
@@ -633,7 +634,7 @@ cells.
 ----------------
 
 The grade carries 41 spare-cell groups for metal-only ECOs (410 cells,
-0.997% of the cell area at placement). Each group holds two inv_2, one
+0.993% of the cell area at placement). Each group holds two inv_2, one
 inv_4, two nand2_2, two nor2_2, one mux2_2, one sdfrtp_1 and a conb_1 tie,
 with inputs tied. Each flop is clocked from the nearest leaf of its
 domain's tree and counted in the insertion and skew figures. The table
@@ -642,10 +643,10 @@ gives the groups by domain, with the flops' placed locations.
 ========  ======  =====================  =====================  ==========================
 Domain    Groups  Flop x (um)            Flop y (um)            Region
 ========  ======  =====================  =====================  ==========================
-rxclk     32      26.0 to 2,789.2        58.5 to 618.8          south, within 2.0 mm of
+rxclk     32      21.4 to 2,783.2        74.8 to 618.8          south, within 2.0 mm of
                                                                 the rxclk pin
-lclk      6       258.8 to 3,177.9       1,138.3 to 1,181.8     north strip
-cfg_clk   3       131.3 to 511.3         259.8 to 333.2         beside the ring
+lclk      6       270.3 to 3,177.5       1,146.5 to 1,181.8     north strip
+cfg_clk   3       119.4 to 496.6         311.4 to 409.4         beside the ring
 ========  ======  =====================  =====================  ==========================
 
 The hand-off gives every spare cell with its instance, master, domain,
@@ -658,4 +659,6 @@ database).
 Every SRAM timing and power figure of the grade rests on the macro's
 typical-only view, with its own delays derated by 10% (0.90 early, 1.10
 late) as in section 10, and is an estimate. So are the grade's power and
-IR drop figures, which take each SRAM at 3 mW.
+IR drop figures, which take each SRAM at 3 mW: 107.14 mW in the bench
+workload at 10.000 ns and a static drop of 4.19 mV (0.23%) in the layout
+of record, which leaves the chip's grid 2.77% of the 3% per rail.

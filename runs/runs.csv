@@ -52,3 +52,5 @@ Speed grade 2.0 first global route (retimed FIFO; channels cleared over their wh
 Speed grade 2.0 second global route (channels cleared within 8.16 um of their ends; stopped by GRT-0116 at the macros' north edges),6_1_groute,,,,35,,,
 Speed grade 2.0 global route with decap rows along the macros' north edges (make grade100-final with the flow of 37f47b3; slack at ss on the global routes; hold at ff),6_1_groute,0.057,0.000,0.112,0,,,
 Speed grade 2.0 first routed layout (make grade100-final with the flow of 37f47b3; signoff without --record: FAIL on routing, drc and lvs in one spot of the fill's index logic),7_final,1.189,0.000,0.065,0,11,403153,43083
+Speed grade 2.0 second routed layout (north strip's index cells spread; cfg_clk and lclk reset synchronisers placed beside their domains; make grade100-final with the flow of a4a26ff in a clean clone; signoff FAIL on antenna (one net) and electrical (one SRAM output pin) only),7_final,0.965,0.000,0.002,0,0,402106,42783
+Speed grade 2.0 layout of record (the second layout with the routing fix stage 6_2_fix; flow of 96ee7a1; signoff --record on the development build: SIGNOFF PASS iprx-100),7_final,0.965,0.000,0.002,0,0,402118,42783

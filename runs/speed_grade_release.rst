@@ -12,8 +12,10 @@ registered head (specification, section 11.1). This record covers the
 change, its checks and the first layout built from it with ``make
 grade100-final`` at GRADE100_THREADS=8 in build/iprx_100, from commit
 40b0c6b with the floorplan changes of commits ab2db0e and 37f47b3. The
-layout is not signed off: its detailed routing ends with violations in one
-spot of the north strip (section 6).
+first layout was not signed off: its detailed routing ended with violations
+in one spot of the north strip (section 6). Sections 10 to 14 cover the
+layout of record, built with the flow of commit 96ee7a1, which gives
+``SIGNOFF PASS iprx-100`` (section 12), and the release run.
 
 runs/speed_grade_release_paths.txt holds the slack by path class and the
 twenty worst paths at placement, after the tree and on the global routes,
@@ -262,8 +264,8 @@ scan hops                 FAILED   3 hops over their bounds in chain 12, among t
 The clock drift report, the hand-off views with their checks and the LEF
 comparison were not run on this layout, since it is not signed off.
 
-9. Open items
-=============
+9. Open items after the first layout
+====================================
 
 * The routing spot of section 6. Its fix is in placement: a second run
   with the fill's index cells between x 470 and 610 um spread over 440 to
@@ -279,3 +281,133 @@ comparison were not run on this layout, since it is not signed off.
 * The sign-off with ``--record``, the release run and the hand-off views,
   which wait for a clean routed layout.
 * Test patterns of the grade (design review, G14).
+
+10. Second layout
+=================
+
+The build folders of the earlier sessions were lost with the machine, so
+every layout of this section was built anew. The second layout is built
+with the flow of commit a4a26ff by ``make grade100-final`` at
+GRADE100_THREADS=8 (now the grade's default, pinned since a run repeats
+only at the same count) in a clean clone, the one of the release run
+(section 13). It differs from the first in three steps:
+
+* North strip spread. The fill's index cells between x 470 and 610 um are
+  spread over 440 to 720 um before detailed placement
+  (STRIP_SPREAD_UM="470 610 440 720", now the grade's default, commit
+  d74570c).
+* Reset synchronisers. The scan hops of chain 12 in the first layout had
+  one cause: the grade's 72 head flops raise rxclk's share of the 16
+  chains (flow/scan_stitch.tcl gives chains in proportion to the flops,
+  largest remainder first), so rxclk took 13 chains and cfg_clk one,
+  where release 1.0 had 12 and 2. cfg_clk's reset synchroniser lay
+  1,132 um from the nearest cfg_clk flop and had had a chain of its own;
+  in one chain it crossed the 300 um bound, and the chain's port hop went
+  to a bridge synchroniser 2,359 um away. The lclk reset synchroniser lay
+  907 um from the nearest lclk flop, across the macro row, over the lclk
+  bound of 900 um. grade/sync_place.tcl (stage 3_2_syncs) places the
+  cfg_clk pair beside the ring node's flops south of bank 1 and the lclk
+  pair in the north strip above bank 3, FIRM, before global placement
+  (SYNC_PLACES). The base stitch is unchanged, since releases 1.0 to 1.2
+  rebuild with it. On the placed database every hop is then within its
+  bound (longest flop hop 297.6 um, the lclk crossing 662 um).
+* The tree trim, channel clearing and macro edge rows as in the first
+  layout.
+
+================  ========  ========  =======  ========  ==================================
+Stage             WNS (ns)  TNS (ns)  Hold     Overflow  Markers
+================  ========  ========  =======  ========  ==================================
+Placement (ideal  +1.857    0         -        -         -
+clocks)
+Global route      -         -         -        0         -
+Detailed route    -         -         -        -         153, all met4 at the SRAM pin
+                                                         landings (91 spacing, 62 shorts)
+ECO, 4 rounds     -         -         -        -         153; antenna nets 34, 4, 1, 1, 1
+Macro pin patch   -         -         -        -         91 patches on 608 pins
+Final             +0.965    0         +0.002   0         19 li1 markers in the flow's own
+                                                         check (release 1.0: 30)
+================  ========  ========  =======  ========  ==================================
+
+The slack figures of the final row are the sign-off command's (worst over
+the modes and corners at ss, tt and ff with OCV and uncertainty). The
+north-strip spot of the first layout is gone. ``signoff run
+signoff/iprx_100.toml`` on this layout (in the clone, ``--out
+build/signoff-grade/iprx-100-record``) gave ``SIGNOFF FAIL`` on two items
+only, routing, DRC and LVS passing:
+
+* antenna: l_last_line[5] breaks the met1 side-area rule at the scan input
+  of u_store/g_bank[0].read_data[11]_reg (ratio 811 against 400). The ECO
+  rounds had found this net in rounds 2 to 4 and put seven diodes beside
+  the gate without clearing it.
+* electrical: the SRAM output u_store/g_bank[5].u_sram/u_macro/dout1[22]
+  carries 27.92 fF at ss against the macro's limit of 27.56 fF. Its net
+  runs 116 um, 90 um of it on met4 along the macro's east edge, to a buffer
+  110 um north of the pin, and a diode that global routing's antenna repair
+  put beside the buffer adds 0.98 fF. The flow's round check counted no
+  capacitance miss on the same extraction (27.74 to 27.92 fF), which is
+  listed as a weakness of flow/6_2_check.tcl.
+
+11. Routing fix on the routed database
+======================================
+
+grade/route_fix.sh is a scripted stage (6_2_fix) between the repair rounds
+and the macro pin patch. It checks the database as the rounds do
+(flow/6_2_check.tcl), then:
+
+* each scan input that still breaks the antenna rule gets a buf_8 of its
+  own beside its flop. The long net then ends on a gate of 0.7425 um2
+  against the scan input's 0.159 um2, and only the buffer's short net
+  reaches the scan input. The buffer sits on a scan hop only.
+* each SRAM output net over the macro's limit less 3% on the check's own
+  extraction has its buffer moved beside the pin, where legalisation puts
+  it in the channel's face strip, and its diodes taken off.
+
+The touched nets (13, with the neighbours that legalisation moved) are
+routed again after the router's pin access check, and the check runs once
+more. On this layout: one scan input buffered, one buffer moved and one
+diode taken off; the check after the fix counts 0 antenna nets, 0 slew and
+0 capacitance misses. The stage takes about 10 minutes at eight threads.
+
+12. Sign-off of the layout of record
+====================================
+
+``signoff run signoff/iprx_100.toml --record -j 4`` on the development
+build (build/iprx_100, the second layout with the fix stage, flow of
+commit 96ee7a1, own --out folder) took 20 minutes and gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS iprx-100: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Its record row is in runs/signoff.csv (commit 96ee7a1).
+runs/speed_grade_release_summary.txt holds the slack table, the verdict of
+every check and the figures, runs/speed_grade_release_routed_paths.txt the
+worst setup and hold path of each mode and corner, and
+runs/speed_grade_layout.png the picture of the GDS (flow/gds_image.py).
+
+=======  ======  ===========  ==========
+Mode     Corner  Setup        Hold
+=======  ======  ===========  ==========
+func     ss      +0.965 ns    +0.452 ns
+func     tt      +2.581 ns    +0.204 ns
+func     ff      +3.148 ns    +0.098 ns
+capture  ss      +1.580 ns    +0.452 ns
+capture  tt      +5.221 ns    +0.204 ns
+capture  ff      +5.815 ns    +0.098 ns
+shift    ss      +7.830 ns    +0.032 ns
+shift    tt      +8.805 ns    +0.046 ns
+shift    ff      +9.150 ns    +0.002 ns
+=======  ======  ===========  ==========
+
+TNS is 0 in every mode and corner. The worst setup path is the fe_pi_code
+output budget (g_lane[1] pi_code[2] to fe_pi_code[9], func at ss), and in
+capture the configuration bridge into the phase loop's step register. The
+worst hold is in shift at ff, +0.002 ns, from u_bridge_l_cfg/acknowledge
+into the first stage of its synchroniser, a margin far thinner than the
+first layout's +0.065 ns; it is listed. Other figures: 42,783 placed
+cells, 402,118 um2 of cell area, 47.02% utilisation as the command counts
+it, 1,887,126 um of wire, power 107.14 mW in the bench workload at
+10.000 ns (release 1.1: 97.62 mW at 12.121 ns), static IR drop 0.23%
+(4.19 mV), clock slew 124.8 ps at tt, payload 6.4 Gb/s. Power, IR drop
+and every SRAM timing figure rest on the SRAM's typical-only view and are
+estimates.
