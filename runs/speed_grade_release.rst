@@ -411,3 +411,95 @@ it, 1,887,126 um of wire, power 107.14 mW in the bench workload at
 (4.19 mV), clock slew 124.8 ps at tt, payload 6.4 Gb/s. Power, IR drop
 and every SRAM timing figure rest on the SRAM's typical-only view and are
 estimates.
+
+13. Release run
+===============
+
+The machine of this session started with empty build folders. One clean
+clone beside the locked limits (build folder outside it) was made at
+commit d74570c. Its releases 1.0 to 1.2 were built there from nothing
+(1.0 to its final database, extraction and hand-off abstract, 1.1 and
+1.2 by their ECO stages), at THREADS=8, while the grade was built beside
+them. The clone was brought forward to a4a26ff before the grade's
+layout, and to 96ee7a1 for the grade's fix stage; none of the inputs of
+1.0 to 1.2 changed on the way, and the content stamps rebuilt nothing of
+them.
+
+``make signoff THREADS=8 SIGNOFF_THREADS=4`` at a4a26ff took 80 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS iprx: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS iprx-eco1: 32 passed; not applicable: rebuilt, levels
+   SIGNOFF PASS iprx-eco2: 32 passed; not applicable: rebuilt, levels
+   SIGNOFF FAIL iprx-100 (not signed off): 28 passed; failed: antenna, electrical; not applicable: frozen, rebuilt, levels, faults
+   47 passed, 2 failed      (grade100-signoff-command, grade100-signoff-scan-hops)
+
+Every step of releases 1.0, 1.1 and 1.2 passed. The grade's layout of
+that commit is the second layout of section 10, without the fix stage.
+At 96ee7a1 the grade's group of steps ran again in the same clone
+(``make -k`` of the grade100-* steps with their own steps folder), which
+built the fix stage, the patch and the finish, and then:
+
+.. code-block:: text
+
+   grade100-signoff-command:  SIGNOFF PASS iprx-100: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   grade100-signoff-clocks:   rxclk 2.949 / 0.452 ns (3,555 sinks), lclk 3.217 / 0.395 ns (673),
+                              cfg_clk 2.834 / 0.221 ns (385), every register and spare flop a sink of its clock
+   grade100-signoff-ports:    hold at ff fe outputs +0.116 ns, fill outputs +0.148 ns;
+                              setup at ss fe outputs +1.260 ns, fill outputs +1.614 ns
+   grade100-signoff-scan:     16 passed, 0 failed
+   grade100-signoff-occ:      402 passed, 0 failed
+   grade100-signoff-reset:    32 passed, 0 failed
+   grade100-signoff-utilisation: 42.23%, the macro row sets the core width
+   grade100-signoff-sram-nets: 0 of 915 nets over their bound
+   grade100-signoff-scan-hops: FAIL, 2 hops (section 14)
+   grade100-signoff-clock-drift: rxclk drift -0.399 to -0.149 ns (spread 0.251), lclk -0.309 to
+                              -0.074 ns (0.235), cfg_clk -0.514 to -0.468 ns (0.047)
+
+``signoff run signoff/iprx_100.toml --release`` on the same build at
+96ee7a1 (own --out folder, 20 minutes):
+
+.. code-block:: text
+
+   SIGNOFF PASS iprx-100: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The record row was written by ``--record`` on the development build of
+the same stage code (commit 96ee7a1, GRADE100_THREADS=8), whose routed
+layout is the clone's: the clone's own sign-off step compared its figures
+with that row and passed.
+
+14. Open items
+==============
+
+* Scan hops, two over the project's own bounds on the routed layout:
+
+  - chain 2 (lclk): u_fill/overruns[4] to u_bridge_l_cfg/held[25], 1,330 um
+    through the repeaters of the functional net l_overruns[4], which
+    global routing took round bank 0 through the west gap (662 um direct,
+    bound 900 um);
+  - chain 12 (rxclk): u_store/write_data[1][63] to
+    u_deskew/g_lane[2].u_fifo/entry[3][8], 297.6 um at placement and
+    300.5 um after the hold repair's legalisations (bound 300 um).
+
+  Three approaches were tried: the base stitch (three hops over in the
+  first layout); the reset synchronisers placed by their domains (section
+  10; every hop within its bound at placement, these two on the routed
+  layout); and an order step after stitching that keeps each chain's
+  flops and ends, takes a margin of 20 um off each bound and measures a
+  hop across the macro row through the row's nearest gap. The third was
+  run on the placed database only: it shortened chain 12's hop to 290 um
+  but took chain 2's crossing as 852 um, within bound, since the router's
+  choice of the west gap is not known at placement, so it was not
+  carried to routing. A fix needs the crossing placed where its net can
+  take a channel, or chains split so that the bridge's lclk flops need no
+  crossing, which the base stitch's shares do not give the grade. Scan
+  shift passes in simulation on every chain, and shift timing is met.
+* Shift hold at ff is +0.002 ns (u_bridge_l_cfg/acknowledge to its
+  synchroniser's first stage), far thinner than the first layout's
+  +0.065 ns.
+* flow/6_2_check.tcl counted no capacitance miss on the SRAM pin that the
+  sign-off found over its limit on the same extraction; the grade's fix
+  stage checks the SRAM outputs itself. The base flow is kept for 1.0 to
+  1.2.
+* Test patterns of the grade (design review, G14).
