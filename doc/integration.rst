@@ -592,7 +592,9 @@ the grade's databases, and the hand-off abstract is compared with 1.1's in
 make signoff (grade100-signoff-lef). The function is release 1.1's.
 Figures of its layout in this section come from the layout of record of
 run record "Speed grade 2.0" (sections 10 to 13, flow of commit 96ee7a1),
-signed off by the sign-off command.
+signed off by the sign-off command. Its abstract keeps 1.1's die and
+every pin in place, but 26 input pins carry other antenna gate areas, so
+the chip's antenna check must read release 2.0's abstract.
 
 13.1 Clocks
 -----------

@@ -17,10 +17,10 @@ wrapping. It is made as a scripted stage on 1.0's routed database (section
 "Release 1.1" below). Release 1.0 stays as it was, and make still rebuilds
 its database.
 
-A 100 MHz speed grade of release 1.1's function is in progress (section
-"Speed grade 100 MHz" below), and releases 1.0 to 1.2 have two errata of
-the line reader under lclk stalls (section "Errata of releases 1.0 to
-1.2").
+Release 2.0 is a 100 MHz speed grade of release 1.1's function, passed
+by the sign-off command with one own check open (section "Release 2.0"
+below), and releases 1.0 to 2.0 have two errata of the line reader under
+lclk stalls (section "Errata of releases 1.0 to 1.2").
 
 Release 1.2 adds ECO 2 to release 1.1: a power and area recovery on
 1.1's routed database that takes 4.09 mW and 58,786 um2 with the
@@ -60,7 +60,8 @@ rest on the macro's typical-only view, so every figure that involves the
 SRAMs is an estimate. Release 1.0 figures come from run record "Closure
 run 5" (make signoff in a clean clone of commit e6f5869, THREADS=8),
 release 1.1 figures from run record "ECO 1", and release 1.2 figures from
-run record "Power and area recovery".
+run record "Power and area recovery". Release 2.0, the 100 MHz grade, has
+its own table beside 1.1 in section "Release 2.0".
 
 | Target | Limit | Measured | Release | Source |
 |---|---|---|---|---|
@@ -189,6 +190,19 @@ database into build/iprx_eco2:
 | 8 | flow/macro_pin_patch.py | patch metal at the router's landings on the SRAM pins |
 | 9 | flow/7_finish.tcl, flow/stream_gds.py | supplies, DEF, netlist, GDS (`make eco2-check` counts antenna, slew and capacitance) |
 
+Release 2.0, the 100 MHz speed grade, is built by `make grade100-final`
+(grade/grade_100.mk) from the grade's sources into build/iprx_100, with
+the base stages and these stages of its own:
+
+| Stage | Script | Work |
+|---|---|---|
+| 3.1 | grade/macro_edge.tcl | fixed decaps in the two rows above each macro's north edge |
+| 3.2 | grade/sync_place.tcl | the cfg_clk and lclk reset synchronisers placed beside their domains' flops (SYNC_PLACES) |
+| 4.1 spares | grade/spare_cells.tcl | 41 spare-cell groups by domain |
+| 4.1 channels | grade/channel_clear.tcl | channels and their ends cleared of logic; the north strip's index cells spread (STRIP_SPREAD_UM) |
+| 5.1 trim | grade/tree_trim.tcl | root delay stages taken off while the latest sink is past the insertion cap |
+| 6.3 fix | grade/route_fix.sh, grade/route_fix.tcl | after the repair rounds: a buf_8 before each scan input that keeps an antenna miss, and each SRAM output net over the macro's load limit less 3% shortened by moving its buffer beside the pin, its diodes taken off; access check, reroute and a last count |
+
 `make eco2-drift`, `make eco2-chain-masters` and `make eco2-estimate` write
 the analysis of the run record; the estimate reads the activity of a 1.1
 sign-off run in the same build.
@@ -205,9 +219,12 @@ and a timing model per mode and corner). It then builds release 1.1 and
 runs `signoff run signoff/iprx_eco1.toml` and the same own checks on the
 ECO's database (steps named eco1-*), and builds release 1.2 and runs
 `signoff run signoff/iprx_eco2.toml` and the same checks on it (steps
-named eco2-*), the three groups side by side. `SIGNOFF_THREADS` sets the
+named eco2-*), and builds release 2.0 and runs `signoff run
+signoff/iprx_100.toml`, the same checks at its periods, its hand-off views
+and the comparison of its LEF abstract with 1.1's (steps named
+grade100-*), the four groups side by side. `SIGNOFF_THREADS` sets the
 sign-off command's threads apart from the stages'. Its last line counts
-the steps of all three releases that passed and failed.
+the steps of all four releases that passed and failed.
 
 ## Hand-off
 
@@ -389,74 +406,150 @@ The bench keeps E2 as a listed miss: `make bench-faults` requires the
 lclkstop run with a stall of 3.54 line times (`+long_stall_lines=3.54`)
 to fail at 12.121 and 10.0 ns.
 
-## Speed grade 100 MHz (release 2.0, in progress)
+## Release 2.0 (100 MHz speed grade)
 
-The speed grade, release 2.0 when signed off, has the function of release
-1.1 with rxclk at 100 MHz (10.000 ns), so each lane runs at 1.6 Gb/s and
-the core takes 6.4 Gb/s. lclk stays at 66 MHz, cfg_clk and scan_clk as in
-the base grade. Its level is iprx-100 (signoff/iprx_100.toml, design file
-grade/design_iprx_100.json, locked limits signoff/iprx_100.limits.toml),
-and `make grade100-final` builds it in build/iprx_100 with the base flow's
-own stages and the grade's own steps (grade/grade_100.mk). It is not
-signed off: its first routed layout ends with routing violations in one
-spot of the north strip (run record "Speed grade 2.0", section 6).
+Release 2.0 is the 100 MHz speed grade of release 1.1's function: rxclk
+at 10.000 ns, so each lane runs at 1.6 Gb/s and the core takes 6.4 Gb/s;
+lclk stays at 66 MHz, cfg_clk and scan_clk as in the base grade. Its
+level is iprx-100 (signoff/iprx_100.toml, design file
+grade/design_iprx_100.json, locked limits signoff/iprx_100.limits.toml).
+`make grade100-final` builds it in build/iprx_100 from release 1.1's
+sources with one module of its own, grade/rtl/iprx_lane_fifo.sv: the
+deskew FIFO holds its head word in a register loaded from the next read
+pointer, with a bypass for a same-cycle write, so the read multiplexer that
+took 3.1 to 3.3 ns of the trial's worst paths ends at a flop and every
+cycle count of 1.1 stays (specification, section 11; run record "Speed
+grade 2.0", sections 1 to 3). Its outline, macro row, 646 pins, power grid
+and clock plan are 1.1's, and it carries 41 spare-cell groups.
 
-The grade's RTL is release 1.1's (1.0's frozen RTL with ECO 1's patch,
-built into build/iprx_100/src by `make grade100-rtl`) with one module of
-its own, grade/rtl/iprx_lane_fifo.sv. Its deskew FIFO holds the head word
-in a register loaded from the next read pointer, with a bypass for a
-same-cycle write, so the read multiplexer that took 3.1 to 3.3 ns of the
-trial's twenty worst paths ends at a flop and every cycle count of 1.1
-stays (specification, section 11). What exists, from commit 40b0c6b on:
+Sign-off status. The sign-off command passes the grade:
+`signoff run signoff/iprx_100.toml --record` on the development build of
+the flow of commit 96ee7a1 gave `SIGNOFF PASS iprx-100: 29 passed`, and
+in the release clone the grade's sign-off step at that commit gave `SIGNOFF
+PASS iprx-100: 30 passed` with the record compared, and `signoff run
+signoff/iprx_100.toml --release` on the same build gave `SIGNOFF PASS
+iprx-100: 30 passed; not applicable: frozen, rebuilt, levels, faults`.
+Every own script of the grade passes but one: the scan hop
+check finds two hops over the project's own bounds (below). By the
+project's rule, which needs SIGNOFF PASS and every own script passing,
+release 2.0 is therefore not fully signed off; it is handed off from
+this layout of record with that item open.
 
-* `make grade100-fifo-proof`: k-induction proof that the FIFO's read data
-  equal release 1.1's in every cycle but the first of a reset. Two faulty
-  copies fail it (`make grade100-fifo-proof-faults`).
-* On the grade's RTL: `signoff run signoff/iprx_100.toml --only
-  lock,design,bench` passes all twelve runs at 10.000 ns, `make
-  grade100-bench-periods` passes 72 of 72 runs, the restarts run passes,
-  mutants 29 of 30 and 18 of 20, coverage 98.51% lines and 97.08%
-  branches. An independent review found no difference from release 1.1
-  outside the first cycle of a reset (design review, section 6).
-* Layout: 1.1's outline, macro row, 646 pins (compared pin by pin), power
-  grid and clock plan, 41 spare-cell groups, decap rows along the macros'
-  north edges, the channels cleared of logic, and a tree trim against the
-  insertion caps. Worst rxclk setup at ss in func: +1.212 ns at placement
-  (trial +0.681), +1.285 ns after the tree, +0.057 ns on the global routes
-  with no overflow. Hold at ff on the global routes +0.112 ns.
-* The grade's own sign-off steps run in `make signoff` beside 1.0 to 1.2
-  (grade/grade_signoff.mk): clocks with the spare flops counted, partner
-  trees, scan shift, OCC and reset simulations at 10.000 ns, utilisation,
-  SRAM nets, scan hops, clock drift, hand-off views with their checks, the
-  spare-cell list, and the LEF abstract compared with 1.1's pin by pin
-  (`make grade100-lef-test` shows a moved pin failing).
+The release run. One clean clone (commit d74570c, brought forward to
+a4a26ff before its grade layout and to 96ee7a1 for the grade's fix
+stage; no 1.x input changed on the way, so 1.0 to 1.2 were built once)
+ran `make signoff THREADS=8 SIGNOFF_THREADS=4` at a4a26ff: releases 1.0,
+1.1 and 1.2 passed every step, and the grade's layout of that commit
+failed its sign-off step on one antenna net and one SRAM pin's load,
+which the fix stage of commit 96ee7a1 removes (run record, sections 10
+and 11). The grade's group of steps then ran again in the same clone at
+96ee7a1 on the fixed layout. The closing lines:
 
-What is open:
+    make signoff THREADS=8 SIGNOFF_THREADS=4 (a4a26ff, 80 min):
+    SIGNOFF PASS iprx: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS iprx-eco1: 32 passed; not applicable: rebuilt, levels
+    SIGNOFF PASS iprx-eco2: 32 passed; not applicable: rebuilt, levels
+    SIGNOFF FAIL iprx-100 (not signed off): 28 passed; failed: antenna, electrical; ...
+    47 passed, 2 failed      (grade100-signoff-command, grade100-signoff-scan-hops)
 
-* Detailed routing leaves violations (shorts and spacing on met1 to met3)
-  where the fill's index logic packs at about x 480 to 600 um and
-  y 1,150 to 1,165 um, which the ECO rounds do not clear. The cell
-  density there is 48% against 38% in release 1.0. `signoff run
-  signoff/iprx_100.toml` on this layout gave `SIGNOFF FAIL iprx-100 (not
-  signed off): 26 passed; failed: routing, drc, lvs, record`, every
-  failing item in that spot (record unrun without a passing layout). The
-  rest met its limits: setup +1.189 ns and hold +0.065 ns worst over the
-  modes and corners, TNS 0, IR drop 0.23%, power 107.10 mW (estimate),
-  routed rxclk 2.859 ns and lclk 3.383 ns of insertion with skew 0.389 and
-  0.420 ns, ports, scan shift, OCC at 10.000 ns and reset simulations
-  passed, and the scan hops failed on three hops of chain 12 (run record
-  "Speed grade 2.0", sections 7 and 8). A second placement with the
-  index cells spread ahead of detailed placement (STRIP_SPREAD_UM) routed
-  with 155 markers, all at the SRAM pin landings as in release 1.0's own
-  run and none in that spot; its ECO rounds and sign-off have not run
-  (same record, section 9).
-* The grade's sign-off, its release run and the Release 2.0 column of the
-  targets, which wait for a clean routed layout.
+    grade's steps again in the same clone (96ee7a1, 70 min):
+    SIGNOFF PASS iprx-100: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    12 passed, 1 failed      (grade100-signoff-scan-hops)
+    passed: build, command, clocks, ports, scan, OCC, reset, utilisation, SRAM nets,
+            clock drift, hand-off views with their checks, LEF compared with 1.1's
+
+    signoff run signoff/iprx_100.toml --release (same build, commit 96ee7a1):
+    SIGNOFF PASS iprx-100: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The grade's LEF abstract has 1.1's die and every pin in place (648 pins,
+0 different); 26 input pins carry other antenna gate areas, so the chip's
+antenna check must read 2.0's abstract. The hand-off views are under
+build/iprx_100/handoff (`make grade100-handoff`), with the spare-cell list
+spare_cells.csv.
+
+Figures of release 2.0 beside release 1.1 (1.1 from run record "ECO 1";
+2.0 from the layout of record, run record "Speed grade 2.0", sections 12
+and 13, commit 96ee7a1; sign-off figures from `signoff run
+signoff/iprx_100.toml --record` on the development build, own figures
+from the grade's steps of the release clone). Power, IR drop and every
+SRAM timing figure rest on the SRAM's typical-only view and are estimates.
+
+| Target | Limit | 1.1 | 2.0 | Source of the 2.0 figure |
+|---|---|---|---|---|
+| rxclk period | | 12.121 ns | 10.000 ns | grade/design_iprx_100.json |
+| Setup func / capture / shift at ss | at least 0 | +1.084 / +2.029 / +9.946 ns | +0.965 / +1.580 / +7.830 ns | sign-off, record run, 96ee7a1 |
+| Setup func / capture / shift at tt | at least 0 | | +2.581 / +5.221 / +8.805 ns | sign-off, record run, 96ee7a1 |
+| Setup func / capture / shift at ff | at least 0 | | +3.148 / +5.815 / +9.150 ns | sign-off, record run, 96ee7a1 |
+| Hold func / capture / shift at ss | at least 0 | | +0.452 / +0.452 / +0.032 ns | sign-off, record run, 96ee7a1 |
+| Hold func / capture / shift at tt | at least 0 | | +0.204 / +0.204 / +0.046 ns | sign-off, record run, 96ee7a1 |
+| Hold func / capture / shift at ff | at least 0 | +0.107 / +0.107 / +0.040 ns | +0.098 / +0.098 / +0.002 ns | sign-off, record run, 96ee7a1 |
+| TNS, every mode and corner | 0 | 0 | 0 | sign-off, record run, 96ee7a1 |
+| rxclk insertion / skew at ss (own, spare flops counted) | at most 3.0 / 0.6 ns | 2.898 / 0.413 ns | 2.949 / 0.452 ns | grade100-signoff-clocks, 96ee7a1 |
+| lclk insertion / skew at ss (own) | at most 3.5 / 0.6 ns | 3.242 / 0.438 ns | 3.217 / 0.395 ns | grade100-signoff-clocks, 96ee7a1 |
+| cfg_clk insertion / skew at ss (own) | skew at most 0.6 ns | 2.775 (1.0's run) / 0.192 ns | 2.834 / 0.221 ns | grade100-signoff-clocks, 96ee7a1 |
+| Port hold at ff, fe / fill outputs (own, partners' trees) | at least 0 | +0.096 / +0.164 ns | +0.116 / +0.148 ns | grade100-signoff-ports, 96ee7a1 |
+| Static IR drop | at most 3% | 0.22% (1.0's run) | 0.23% (4.19 mV), estimate | sign-off, record run, 96ee7a1 |
+| Power, bench workload | | 97.62 mW | 107.14 mW, estimate | sign-off, record run, 96ee7a1 |
+| Placed cells / cell area | | 42,545 / 398,367 um2 | 42,783 / 402,118 um2 | sign-off, record run, 96ee7a1 |
+| Utilisation (own, synthesised cells and macros over the core) | 45% | 42.2% | 42.23%, the macro row sets the width | grade100-signoff-utilisation, 96ee7a1 |
+| Utilisation as the sign-off command counts it | | | 47.02% | sign-off, record run, 96ee7a1 |
+| payload_gbps | | 5.28 | 6.4 | sign-off, record run, 96ee7a1 |
+| Routing, DRC, LVS, antenna, electrical | none | clean | clean | sign-off, record run, 96ee7a1 |
+| Scan hops (own bounds: 300 um, lclk 900 um, ports 1,800 um) | none over | 0 | 2 over: chain 2, 1,330 um (lclk); chain 12, 300.5 um | grade100-signoff-scan-hops, 96ee7a1 |
+| Scan shift, every chain of the final netlist (own) | every bit | 16 of 16 chains | 16 of 16 chains | grade100-signoff-scan, 96ee7a1 |
+| OCC, 200 trigger phases per OCC at 10.000 and 15.151 ns (own) | two full pulses, no runt | 402 passed | 402 passed, 0 failed | grade100-signoff-occ, 96ee7a1 |
+| Outputs after each domain's reset, four-state (own) | no X | 32 passed | 32 passed, 0 failed | grade100-signoff-reset, 96ee7a1 |
+| SRAM pin net lengths (own) | own bound | 0 over | 0 of 915 over | grade100-signoff-sram-nets, 96ee7a1 |
+
+What changed in the grade's layout flow, each a stage of its own in
+grade/grade_100.mk (run record "Speed grade 2.0", sections 4, 10 and 11):
+decap rows above the macros' north edges (grade/macro_edge.tcl), the
+cfg_clk and lclk reset synchronisers placed beside their domains' flops
+(grade/sync_place.tcl), spare-cell groups (grade/spare_cells.tcl), the
+channels cleared of logic and the north strip's index cells spread
+(grade/channel_clear.tcl), a trim of the trees' root stages against the
+insertion caps (grade/tree_trim.tcl), and a last routing fix on the
+routed database (grade/route_fix.sh): a buffer before a scan input that
+keeps an antenna miss, and an SRAM output net over the macro's load limit
+shortened by moving its buffer beside the pin.
+
+What is open in release 2.0:
+
+* Scan hops. Two hops exceed the project's own bounds on the routed
+  layout. In chain 2 the hop from the north strip to the bridge flops
+  south of the macro row rides the functional net l_overruns[4], whose
+  repeaters take it round bank 0 through the west gap (1,330 um through
+  them, 662 um direct, against the lclk bound of 900 um). In chain 12 a
+  hop of 297.6 um at placement ends at 300.5 um after the later
+  legalisations (bound 300 um). Tried: the base stitch (three hops over in
+  the first layout), the reset synchronisers placed by their domains (all
+  hops within bounds at placement, these two on the routed layout), and
+  an order step at placement that measures a hop across the macro row
+  through its nearest gap (drafted and run on the placed database; it
+  took the chain 2 hop as 852 um, within bound, since the router's choice
+  of the west gap is not seen at placement, so it was not carried to
+  routing). Scan shift of every chain passes in simulation, and the
+  shift-mode timing of the sign-off command is met.
+* Shift hold at ff is +0.002 ns (u_bridge_l_cfg/acknowledge into its
+  synchroniser), far thinner than the first layout's +0.065 ns.
 * Test patterns of the grade: after a shift the FIFO heads hold scan
   data, so release 1.1's patterns do not apply (design review, G14).
 * The flow's synthesis never reads SYNTH_PERIOD_PS, since its ABC script
   maps for least delay. A mapping with the period as ABC's target missed
   the trial's timing by 0.303 ns, so the grade keeps the delay mapping.
+* The flow's round check (flow/6_2_check.tcl) counted no capacitance miss
+  on the SRAM pin that the sign-off found at 27.92 fF against 27.56 fF on
+  the same extraction; the grade's fix stage checks the SRAM outputs
+  itself.
+
+On the grade's RTL (commit 40b0c6b on): `make grade100-fifo-proof` proves
+by k-induction that the FIFO's read data equal release 1.1's in every cycle
+but the first of a reset, and two faulty copies fail it (`make
+grade100-fifo-proof-faults`); the twelve bench runs pass at 10.000 ns,
+`make grade100-bench-periods` passes 72 of 72 runs, the restarts run
+passes, mutants 29 of 30 and 18 of 20, coverage 98.51% lines and 97.08%
+branches. An independent review found no difference from release 1.1
+outside the first cycle of a reset (design review, section 6).
 
 The grade's interface figures, from the periods, for lclk at 15.151 ns
 (integration notes, section 13):
