@@ -113,32 +113,24 @@ The chip's rxclk route from the front end's divider must therefore run to
 the middle of the south edge, and its delay to the pin counts in the front
 end's launch tree budget.
 
-lclk may stop at any time. The following table gives the stall limits at
-full link rate, where a line arrives every T = 229 rxclk periods, for an
-lclk period Pl of 15.151 ns. They were derived from the line reader and
-tested just inside and just outside each limit at both rates (run record
-"Testbench at any rxclk and lclk period", section 2).
+lclk may stop at any time, within the limits on a stall and on the
+average lclk rate that the specification gives for both rxclk rates
+(*IPRX receiver core: specification*, section 11.3). They were derived
+from the line reader and tested just inside and just outside each limit
+at both rates (run record "Testbench at any rxclk and lclk period",
+section 2).
 
-===============================================  ================  ==========  ===========
-Limit                                            Formula           82.5 MHz    100 MHz
-===============================================  ================  ==========  ===========
-stall in mid-line with no line lost              2T - 59 Pl        4.658 us    3.686 us
-stall from idle with no line lost (erratum E1)   T - 2 Pl          2.745 us    2.260 us
-lowest average lclk                              58 / T            20.90 MHz   25.33 MHz
-longest stall whose loss is counted              127 T - 2 Pl      352.5 us    290.8 us
-===============================================  ================  ==========  ===========
-
-The 100 MHz column is the speed grade's. A stall longer than the last row
-must be followed by lclk_rst_n. The figures given here before, 4.5 us,
-25 MHz and 127 line times (0.35 ms), hold for a stall in mid-line only.
-
-Two errata of releases 1.0 to 1.2 concern the stalls. E1: a stall that
-starts while the reader is idle and covers two line index steps loses both
-lines and counts one overrun, although both are still in the store. E2:
-after a mid-line stall of more than about 3.5 line times, two words of line
-B+4 leave inside the cut burst of line B before the line is ended. The
-channel array must therefore drop every line of fewer than 57 strobed
-words.
+Releases 1.0 to 2.0 have two errata of the line reader under lclk stops,
+E1 and E2 (specification, section 11.4). E1 sets the limit on a stall
+that starts while the reader is idle, which is shorter than the limit in
+mid-line. E2 puts words of a later line, written into the same slot during
+a long stop, into the line read across the stop, and that line can still
+leave with all 57 strobed words. It needs a stop in mid-line of more than
+about 3T - 62 Pl in reverse scan or about 3T in forward scan, with T the
+line time at full rate and Pl the lclk period, so a stop within the
+mid-line limit never meets it. An ended line has fewer than 57 strobed
+words and must be dropped by the channel array, but that rule does not
+catch E2.
 
 3.2 Partners' trees
 -------------------
@@ -243,17 +235,24 @@ Pin            While asserted                            After release
 =============  ========================================  ===========================================
 rxclk_rst_n    samples are ignored, fe_pi_code 0,        the link is ignored until the first
                fe_thresh 16, 32 and 48, fe_gain 16,      configuration transfer has arrived (about
-               line index 0. The lclk reader ends any    1.5 us), so the programmed configuration
-               line in progress (fill_strobe low,        is kept. The reader's first agreed index
-               counted as an overrun)                    sample only sets its base index
+               line index 0. The lclk reader ends any    1.5 us, and at most 2 us after the
+               line in progress (fill_strobe low,        release), so the programmed configuration
+               counted as an overrun)                    is kept. The reader's first agreed index
+                                                         sample only sets its base index
 lclk_rst_n     fill_strobe and fill_data are 0, and any  the first agreed index sample only sets the
                line in progress is ended                 base index, and no line starts until the
                                                          first configuration transfer has arrived
-                                                         (about 1.5 us)
-cfg_rst_n      the register file returns to its          the defaults are sent to both other
-               defaults, ring_data_out and               domains. A frame that is high in the first
-               ring_frame_out are 0, and no packet is    cycle after release starts a packet
-               taken or passed
+                                                         (about 1.5 us, and at most 2 us after the
+                                                         release). Until then the reader acts as
+                                                         with fill_enable 0, so a line whose index
+                                                         step is agreed before that transfer is
+                                                         skipped and not counted
+cfg_rst_n      the register file returns to its          the defaults reach both other domains
+               defaults, ring_data_out and               about 1.5 us after the release, and at
+               ring_frame_out are 0, and no packet is    most 2 us. Until then they keep the
+               taken or passed                           programmed configuration. A frame that is
+                                                         high in the first cycle after release
+                                                         starts a packet
 =============  ========================================  ===========================================
 
 The configuration transfer after an rxclk or lclk reset crosses from the
@@ -607,30 +606,15 @@ base grade. In capture the rxclk OCC passes its two pulses at 10.000 ns.
 13.2 lclk stalls
 ----------------
 
-At full link rate a line arrives every T = 229 rxclk periods, 2.290 us at
-100 MHz. The channel array's longest lclk stop and slowest average lclk
-must be checked against the grade's own limits, for lclk at 15.151 ns:
-
-===============================================  ================  ==========
-Limit                                            Formula           100 MHz
-===============================================  ================  ==========
-stall in mid-line with no line lost              2T - 59 Pl        3.686 us
-stall from idle with no line lost (erratum E1)   T - 2 Pl          2.260 us
-lowest average lclk                              58 / T            25.33 MHz
-longest stall whose loss is counted              127 T - 2 Pl      290.8 us
-===============================================  ================  ==========
-
-A stall longer than the last row must be followed by lclk_rst_n.
+The grade's line time at full rate and its limits on lclk stalls and on
+the average lclk rate are the 100 MHz column of the specification, section
+11.3.
 
 13.3 Errata
 -----------
 
-Errata E1 and E2 of section 3.1 stand in release 2.0. E1 sets the stall
-from idle to 2.260 us. E2 applies after a mid-line stall of more than
-about 3.5 line times (8.0 us at 100 MHz), so the channel array must drop
-every line of fewer than 57 strobed words, as for the base grade. Their
-fix is planned as a functional ECO on the grade's layout with its spare
-cells.
+Errata E1 and E2 of section 3.1 apply to release 2.0 (specification,
+section 11.4).
 
 13.4 Spare cells
 ----------------

@@ -70,7 +70,8 @@ line bits 256w to 256w + 255 (fill_data[k] is bit 256w + k). In word 56
 only bits 63 to 0 carry the line, and bits 255 to 64 are 0. fill_data is
 0 whenever fill_strobe is low. Between two lines fill_strobe is low for at
 least one cycle. A line that is ended by an overrun has fill_strobe low
-from the cycle after the overrun is seen, and fewer than 57 strobed words.
+from the lclk edge after the one at which the new index is agreed, and
+fewer than 57 strobed words.
 
 Lines leave in the order in which they were published, and each published
 line leaves at most once.
@@ -103,7 +104,8 @@ hop not 0 passes with hop decreased by one. A packet with done = 0 and hop
 register's value, and a write is written to the register once bit 29 has
 been received. A packet that ends before bit 29 writes nothing. It leaves
 with done = 1 if it was taken (the done bit leaves before bit 29 arrives),
-and unchanged if it ended before its hop field was complete. A frame that
+and unchanged if it ended before its hop field was complete. A read that
+ends early carries the register's bits up to its end. A frame that
 is high in the first cycle after cfg_rst_n is released starts a packet,
 so the host may send in that cycle, but must not send a packet across a
 cfg reset. Data between frames pass with the same delay. A frame that
@@ -116,7 +118,9 @@ reads of unused addresses return 0.
 
 All registers are 16 bits wide. Bits not listed read 0 and are not
 writable. Status registers are snapshots taken in their own domain, so a
-read returns a value at most about 1 us old.
+read returns a value at most about 1 us old, counted to the cycle in which
+the node inserts the data. While lclk is stopped, reads of its status
+return the last snapshot taken before the stop.
 
 =======  =============  ====  ==========  ===========================================
 Address  Name           Kind  Reset       Fields
@@ -129,8 +133,10 @@ Address  Name           Kind  Reset       Fields
 0x02     LOOP           RW    0x0018      bits 3..0 Kp, bits 7..4 Ki
 0x03     ADAPT          RW    0x4100      bits 9..0 adapt_bound, bits 15..12
                                           rt_latency
-0x08     STATUS         RO    0x0000      bit 0 aligned (rxclk), bit 1 reading a line
-                                          (lclk)
+0x08     STATUS         RO    0x0000      bit 0 aligned: the lane FIFOs are being
+                                          read (rxclk), bit 1 reading a line: the
+                                          reader is issuing the reads of a line,
+                                          descriptor to word 56 (lclk)
 0x09     LINES          RO    0x0000      published lines (rxclk)
 0x0A     CRC_ERRORS     RO    0x0000      lines with a bad CRC (rxclk)
 0x0B     DESKEW_ERRORS  RO    0x0000      flushes of the lane FIFOs (rxclk)
@@ -155,7 +161,9 @@ reverse_scan 0, rgb_order 0 (RGB), fill_enable 1, Kp 8, Ki 1, adapt_bound
 256 and rt_latency 4.
 
 A write reaches the rxclk and lclk domains within about eight cfg_clk
-cycles. Mapping settings take effect from the next line header, the
+cycles. While lclk is stopped, the time counts from when it runs again. A
+write whose transfer has not arrived when cfg_rst_n is asserted may be
+lost. Mapping settings take effect from the next line header, the
 others from the cycle in which they arrive. A read of a status register
 in the same packet time as a write has no defined order with it.
 

@@ -117,18 +117,24 @@ continue.
 Domain in reset   What is seen
 ================  ===========================================================
 rxclk             Samples are ignored. fe_pi_code, fe_thresh and fe_gain
-                  return to their reset values. The line index returns to 0.
-                  After release the receiver ignores the link until the
-                  first configuration transfer has arrived (about 1.5 us),
-                  so the programmed configuration is kept.
+                  return to their reset values. The line index returns to 0
+                  at the assertion. After release the receiver ignores the
+                  link until the first configuration transfer has arrived
+                  (about 1.5 us, and at most 2 us after the release), so the
+                  programmed configuration is kept.
 lclk              fill_strobe is low and any line in progress is ended. After
                   release the first agreed index sample only sets the base
                   index. No line starts until the first configuration
-                  transfer has arrived (about 1.5 us), so the programmed
-                  configuration is kept.
-cfg_clk           The register file returns to its defaults, which are then
-                  sent to both other domains. ring_data_out and
-                  ring_frame_out are low and no packet is taken or passed.
+                  transfer has arrived (about 1.5 us, and at most 2 us after
+                  the release), so the programmed configuration is kept.
+                  Until then the reader acts as with fill_enable 0, so a
+                  line whose index step is agreed before that transfer is
+                  skipped and not counted.
+cfg_clk           The register file returns to its defaults. The defaults
+                  reach both other domains about 1.5 us after the release,
+                  and at most 2 us. Until then they keep the programmed
+                  configuration. ring_data_out and ring_frame_out are low
+                  and no packet is taken or passed.
 ================  ===========================================================
 
 The lclk domain also learns that the write side has been in reset. The
@@ -313,9 +319,10 @@ cleared. Codes saturate at 0 and at their maximum (63, 31). The signs of
 that cycle are dropped with the cleared counter.
 
 The bound is B = max(adapt_bound, Bmin(Kp)), where Bmin = ceil(640 /
-max(Kp, 1)) is a table in hardware. The phase loop moves Kp/64 of a code
-step per vote and adaptation at most 1/B of a code step per sign, so any
-setting keeps adaptation at least ten times slower than the phase loop.
+max(Kp, 1)) is a table in hardware. B follows Kp and adapt_bound one cycle
+after they arrive. The phase loop moves Kp/64 of a code step per vote and
+adaptation at most 1/B of a code step per sign, so any setting keeps
+adaptation at least ten times slower than the phase loop.
 Adaptation also steps at most once per adaptation word, that is once in
 16 of the phase loop's updates.
 
@@ -333,19 +340,23 @@ The following rules settle what the text above leaves open.
 
 * Edge bits are used as received, with no bubble correction, and only
   e[t] of the voting threshold is read.
-* After reset the previous level of symbol 0 is 0, as for y[-1].
+* After reset the previous level of symbol 0 is 0, as for y[-1]. Lane
+  decode runs from the release of rxclk_rst_n, so only the first word after
+  the release takes 0 as the previous level.
 * fe_pi_code is bits 12 to 6 of the two's complement phase, so a phase of
   -1 gives code 127.
 * Adaptation keeps counting the signs of a word whose votes are dropped.
-  A blank that is pending when adapt_enable falls still takes effect.
+  A blank that is pending when adapt_enable falls still takes effect. A
+  blank that is pending when rt_latency is written uses the new value, in
+  the next adaptation word if that capture has already passed.
 * With rt_latency = 0 the dropped word is the one captured at the edge at
   which the code changes.
 * A counter that has not reached the bound keeps its count into the next
   word. A counter at the bound of a code that is already at its limit is
   cleared, the code holds and no word is dropped. Codes that step in the
   same cycle drop one word.
-* When adapt_enable rises the counters start from 0, and no step is taken
-  in that cycle.
+* When adapt_enable rises the counters start from 0 with the signs of that
+  cycle, and no step is taken in that cycle.
 
 4.4 Marker search and deskew
 ----------------------------
@@ -514,12 +525,11 @@ the next rising edge by registers beside each bank's read pins. fill_data
 leaves from a register in the north strip.
 
 The writer overwrites the slot being read only when the index reaches
-B + 4 (line B+4 being written into slot B mod 4). The reader ends the line one line earlier,
-at d >= 3. At full link rate (a line every 229 rxclk cycles, 2.78 us) and
-66 MHz, a line is read in 58 lclk cycles (0.88 us) plus the synchroniser,
-so an lclk stall of at most 4.5 us loses no line, and lclk must average at
-least 25 MHz. The 8-bit index aliases after 256 lines, so a stall longer
-than 127 line times (0.35 ms at full rate) must be followed by lclk_rst_n.
+B + 4 (line B+4 being written into slot B mod 4). The reader ends the line
+one line earlier, at d >= 3. A line can be ended until its last read is
+issued, so an ended line has at most 54 strobed words. A line is read in
+58 lclk cycles plus the synchroniser. The limits on lclk stalls and on the
+average lclk rate that follow are given in section 11.3.
 
 4.9 Register ring and bridges
 -----------------------------
@@ -950,28 +960,34 @@ Count                                  Value
 Phase loop, sample pins to             at most 5 rxclk cycles, integral updated in
 interpolator code                      one cycle
 Payload                                64 bits per rxclk cycle
-Line index step                        10.5 rxclk cycles after a line's last word,
-                                       plus the lane lag
+Line index step                        10 or 11 rxclk cycles, depending on the
+                                       lanes' symbol offsets, after the rising
+                                       edge that captures the last symbol of the
+                                       CRC word on the latest lane
 First fill word                        9th lclk rise after the index step
 Fill bus                               57 lclk cycles per line
-Parser flush after a second failed     acts on the deskew in the next cycle
-packet
+Parser flush after a second failed     the FIFOs are emptied in the cycle after
+packet                                 the failing word is read from them, so a
+                                       marker that completes in the cycle after
+                                       the flush is kept
 =====================================  ===========================================
 
 11.3 Interface figures
 ----------------------
 
-With T the line time at full rate (229 rxclk cycles) and Pl the lclk
-period, the reader's limits are as in the table, for lclk at 15.151 ns.
-The channel array's longest lclk stop and slowest average lclk must be
-checked against them at integration.
+With T the line time at full rate (229 rxclk cycles at four lanes) and Pl
+the lclk period, the reader's limits are as in the table, for lclk at
+15.151 ns. They hold in every release. The channel array's longest lclk
+stop and slowest average lclk must be checked against them at integration.
+The 8-bit index aliases after 256 lines, so a stall longer than the last
+row must be followed by lclk_rst_n.
 
 ============================================  ==================  ==========  ==========
 Figure                                        Formula             82.5 MHz    100 MHz
 ============================================  ==================  ==========  ==========
 Line time at full rate                        T = 229 cycles      2.776 us    2.290 us
 lclk stall in mid-line, no line lost          2T - 59 Pl          4.658 us    3.686 us
-lclk stall from idle, no line lost            T - 2 Pl            2.745 us    2.260 us
+lclk stall from idle, no line lost (E1)       T - 2 Pl            2.745 us    2.260 us
 Lowest average lclk                           58 / T              20.90 MHz   25.33 MHz
 Longest stall whose loss is still counted     127 T - 2 Pl        352.5 us    290.8 us
 ============================================  ==================  ==========  ==========
@@ -979,17 +995,40 @@ Longest stall whose loss is still counted     127 T - 2 Pl        352.5 us    29
 11.4 Errata that stand
 ----------------------
 
-Release 2.0 keeps two behaviours of release 1.1's line reader. Their fix
-is a later functional ECO on the grade's layout, using its spare cells.
+Releases 1.0 to 2.0 share the line reader's RTL and have two errata under
+lclk stops.
 
 * E1. An lclk stall that starts while the reader is idle and covers two
   line index steps loses both lines, although they are still in the
-  store, and counts one overrun. At 100 MHz the stall from idle with no
-  line lost is therefore 2.260 us, not the mid-line 3.686 us.
-* E2. After a mid-line stall of more than about 3.5 line times (8.0 us at
-  100 MHz), two words of line B+4 leave inside line B's cut burst before
-  the line is ended. The channel array must drop every line of fewer than
-  57 strobed words.
+  store, and counts one overrun. It sets the limit on a stall from idle in
+  section 11.3, which is shorter than the limit in mid-line.
+* E2. When lclk runs again after a stop in mid-line, the reader needs four
+  lclk rises to agree the new index (two synchroniser flops and two equal
+  samples). Until then it goes on issuing reads of the slot of line B, the
+  line it was reading, and their words leave on fill_data as words of line
+  B. If the writer has written a later line into that slot during the stop,
+  these words are that line's (line B+4, or line B+8 or a later one after a
+  stop of eight line times or more). When the read of word 56 is issued
+  before the index is agreed, the line is not ended and leaves with all 57
+  strobed words. Otherwise two or three such words leave before the line is
+  ended. For example, a stop of 4.6 line times that begins just after the
+  read of word 54 is issued lets a complete line leave with words 55 and 56
+  of line B+4, and a stop of 8.1 to 8.9 line times at word 19 or word 35
+  lets two or three words of line B+8 leave before the line is cut at 22 or
+  37 words.
+
+  The writer starts line B+4 in the slot of line B at the index step that
+  publishes line B+3, about 3T after the step that publishes line B and
+  starts its read. A stop in mid-line begins about 6 to 62 lclk periods
+  after that step, at the reads of words 0 to 56 (section 6). Forward scan
+  fills the slot from word 0 up, so E2 needs a stop of more than about 3T,
+  and more for a stop later in the line. Reverse scan fills it from word 56
+  down, so a stop late in the line needs only about 3T - 62 Pl (7.39 us at
+  82.5 MHz and 5.93 us at 100 MHz, at four lanes). A stop in mid-line
+  shorter than about 3T - 62 Pl is therefore free of E2 in either scan
+  order, and so is every stop within the mid-line limit of section 11.3.
+  Dropping every line of fewer than 57 strobed words does not catch E2,
+  since the line can leave complete.
 
 11.5 Spare cells
 ----------------

@@ -20,7 +20,7 @@ its database.
 Release 2.0 is a 100 MHz speed grade of release 1.1's function, passed
 by the sign-off command with one own check open (section "Release 2.0"
 below), and releases 1.0 to 2.0 have two errata of the line reader under
-lclk stalls (section "Errata of releases 1.0 to 1.2").
+lclk stalls (section "Errata of releases 1.0 to 2.0").
 
 Release 1.2 adds ECO 2 to release 1.1: a power and area recovery on
 1.1's routed database that takes 4.09 mW and 58,786 um2 with the
@@ -389,18 +389,18 @@ typical-only view.
 | Cells resized / moved / added / removed | 0 / 0 / 99 / 0 | 9,975 / 0 / 0 / 0 (391 diodes, not counted) | 9,984 / 0 / 20 / 0 |
 | Nets rerouted | 354 | 17,983 | at most 18,000 |
 
-## Errata of releases 1.0 to 1.2
+## Errata of releases 1.0 to 2.0
 
 The testbench, run at other clock periods, found two behaviours of the
-line reader that the documents do not state (run record "Testbench at any
-rxclk and lclk period", section 3). Both are in releases 1.0, 1.1 and
-1.2, whose RTL is frozen, and release 2.0 keeps them. Their fix is planned as a functional ECO
-on the grade's layout after release 2.0.
+line reader under lclk stalls (run record "Testbench at any rxclk and lclk
+period", section 3). Releases 1.0 to 2.0 share the reader's RTL, so each
+of them has both. The specification gives them in section 11.4. Below, T
+is the line time at full rate and Pl the lclk period.
 
 | No. | Behaviour | Effect at integration |
 |---|---|---|
-| E1 | An lclk stall that starts while the reader is idle and covers two line index steps loses both lines, although they are still in the store. The reader takes the two steps at once as lost lines and counts one overrun. | The stall with no line lost is T - 2 lclk periods from idle (2.745 us at 82.5 MHz), not the 4.5 us of the integration notes, which hold only for a stall in mid-line (4.658 us). |
-| E2 | After a mid-line stall of more than about 3.5 line times, the reader reads the slot of the stalled line for two more cycles before it sees the new index, and by then line B+4 is being written there. Two words of line B+4 leave inside line B's burst before the line is ended. | The channel array must drop every line of fewer than 57 strobed words, which an ended line always is. |
+| E1 | An lclk stall that starts while the reader is idle and covers two line index steps loses both lines, although they are still in the store. The reader takes the two steps at once as lost lines and counts one overrun. | The stall from idle with no line lost is shorter than the stall in mid-line (specification, section 11.3). |
+| E2 | After a stop in mid-line of more than about 3T - 62 Pl in reverse scan or about 3T in forward scan, the reader keeps reading the slot of the line it was reading (line B) until it has agreed the new index, and words of line B+4, or of a later line written into that slot during the stop, leave inside line B. The line can leave complete, with all 57 strobed words, or be ended after two or three such words. | Dropping every line of fewer than 57 strobed words does not catch it. A stop within the mid-line limit with no line lost (specification, section 11.3) is free of it. |
 
 The bench keeps E2 as a listed miss: `make bench-faults` requires the
 lclkstop run with a stall of 3.54 line times (`+long_stall_lines=3.54`)
@@ -551,18 +551,9 @@ passes, mutants 29 of 30 and 18 of 20, coverage 98.51% lines and 97.08%
 branches. An independent review found no difference from release 1.1
 outside the first cycle of a reset (design review, section 6).
 
-The grade's interface figures, from the periods, for lclk at 15.151 ns
-(integration notes, section 13):
-
-| Figure | 82.5 MHz | 100 MHz |
-|---|---|---|
-| Line time at full rate | 2.776 us | 2.290 us |
-| lclk stall in mid-line with no line lost | 4.658 us | 3.686 us |
-| lclk stall from idle with no line lost (E1) | 2.745 us | 2.260 us |
-| Lowest average lclk | 20.90 MHz | 25.33 MHz |
-| Longest stall whose loss is counted, then lclk_rst_n | 352.5 us | 290.8 us |
-
-Errata E1 and E2 stand in release 2.0 and are fixed after it.
+The grade's line time at full rate and its limits on lclk stalls and on
+the average lclk rate are given beside the base grade's in the
+specification, section 11.3.
 
 ## Layout of the repository
 
