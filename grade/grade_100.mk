@@ -388,15 +388,16 @@ grade100-outline-test:
 # ----------------------------------------------------------------------------
 
 # A base SDC with one more rxclk figure in a form the generator does not
-# know, and a configuration whose shift-mode rxclk keeps the base period
-GRADE100_TEST_DIR = $(GRADE100_DIR)/sdc_test
+# know, and a configuration whose shift-mode rxclk is another grade's
+GRADE100_TEST_DIR      = $(GRADE100_DIR)/sdc_test
+GRADE100_TEST_RXCLK_NS = 12.121
 
 grade100-sdc-test:
 	rm -rf $(GRADE100_TEST_DIR)
 	mkdir -p $(GRADE100_TEST_DIR)/base
 	cp constraints/iprx_func.sdc $(GRADE100_TEST_DIR)/base/
 	echo 'set_max_delay 12.121 -from [get_ports lclk_rst_n] -to [get_clocks rxclk]' >> $(GRADE100_TEST_DIR)/base/iprx_func.sdc
-	sed 's/^period_ns      = 10.0$$/period_ns      = 12.121/' $(GRADE100_CONFIG) > $(GRADE100_TEST_DIR)/base/iprx_100.toml
+	sed 's/^period_ns      = $(GRADE100_RXCLK_NS:.000=.0)$$/period_ns      = $(GRADE100_TEST_RXCLK_NS)/' $(GRADE100_CONFIG) > $(GRADE100_TEST_DIR)/base/iprx_100.toml
 	@status=0; \
 	if $(PYTHON) grade/grade_sdc.py --period $(GRADE100_RXCLK_NS) --out $(GRADE100_TEST_DIR)/out \
 	        $(GRADE100_TEST_DIR)/base/iprx_func.sdc; then \
@@ -485,7 +486,8 @@ grade100-map-trial:
 # Run record excerpts
 # ----------------------------------------------------------------------------
 
-GRADE100_EXCERPT = runs/speed_grade_trial_paths.txt
+GRADE100_EXCERPT       = runs/speed_grade_trial_paths.txt
+GRADE100_EXCERPT_IMAGE = runs/speed_grade_placement.png
 
 grade100-excerpts: $(GRADE100_REPORTS)/4_place_paths.txt $(GRADE100_REPORTS)/5_cts_paths.txt
 	test -f $(GRADE100_REPORTS)/5_cts_paths.txt.units.rpt
@@ -496,7 +498,7 @@ grade100-excerpts: $(GRADE100_REPORTS)/4_place_paths.txt $(GRADE100_REPORTS)/5_c
 	  cat $(GRADE100_REPORTS)/5_cts_paths.txt.units.rpt; \
 	  echo; echo "==== trial tree: insertion and skew (flow/clock_report.tcl, placement parasitics) ===="; \
 	  grep "^clock_report:" $(GRADE100_REPORTS)/5_cts_clocks.txt; } > $(GRADE100_EXCERPT)
-	cp $(GRADE100_DIR)/placement.png runs/speed_grade_placement.png
+	cp $(GRADE100_DIR)/placement.png $(GRADE100_EXCERPT_IMAGE)
 
 # Release 2.0: the retimed FIFO's paths at placement, after the tree and on
 # the global routes, beside the trial's in runs/speed_grade_trial_paths.txt

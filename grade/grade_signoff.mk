@@ -22,6 +22,8 @@ GRADE100_HANDOFF_DIR   = $(GRADE100_DIR)/handoff
 GRADE100_HANDOFF_WORK  = $(GRADE100_DIR)/handoff_work
 GRADE100_CHECK_DIR     = $(GRADE100_HANDOFF_WORK)/checks
 GRADE100_MODEL_SDC_DIR = $(GRADE100_HANDOFF_WORK)/model_sdc
+GRADE100_SIGNOFF_LOG   = $(SIGNOFF_DIR)/signoff_iprx_100.log
+GRADE100_SCAN_OUT      = build/scan/grade100_final
 
 GRADE100_SIGNOFF_STEPS = grade100-build grade100-signoff-command grade100-signoff-clocks grade100-signoff-ports \
                          grade100-signoff-scan grade100-signoff-occ grade100-signoff-reset \
@@ -42,7 +44,7 @@ GRADE100_SIGNOFF_STEPS = grade100-build grade100-signoff-command grade100-signof
 # SIGNOFF OPEN, with every failure on the pending list, exits 0 as well
 grade100-signoff-command: $(GRADE100_FINAL_GDS)
 	mkdir -p $(SIGNOFF_DIR)
-	$(SIGNOFF) run $(GRADE100_CONFIG) -j $(SIGNOFF_THREADS) 2>&1 | tee $(SIGNOFF_DIR)/signoff_iprx_100.log
+	$(SIGNOFF) run $(GRADE100_CONFIG) -j $(SIGNOFF_THREADS) 2>&1 | tee $(GRADE100_SIGNOFF_LOG)
 
 # ----------------------------------------------------------------------------
 # Routed parasitics
@@ -173,7 +175,7 @@ grade100-signoff-scan: $(GRADE100_FINAL_ODB)
 	$(PYTHON) grade/scan_spares.py --netlist $(GRADE100_SCAN_DIR)/7_final.v --spares $(GRADE100_SPARES_REPORT) \
 	    --out $(GRADE100_SCAN_DIR)/7_final_chained.v
 	$(GRADE100_VIEWS) $(PYTHON) sim/scan_shift_sim.py --netlist $(GRADE100_SCAN_DIR)/7_final_chained.v \
-	    --chains $(GRADE100_CHAINS) --out build/scan/grade100_final
+	    --chains $(GRADE100_CHAINS) --out $(GRADE100_SCAN_OUT)
 
 # The simulations take their root from their own location and their clock
 # periods from that root's design.json, so the grade's copy must carry the

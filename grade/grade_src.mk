@@ -3,12 +3,15 @@
 # ============================================================================
 
 # The design file names these paths, so they stay fixed when another
-# folder is given for the grade's flow
+# folder is given for the grade's flow. A release on other sources names
+# its own copy, the copy it starts from and the target that makes that.
 GRADE100_SRC         = build/iprx_100/src
+GRADE100_SRC_BASE    = $(ECO1_SRC)
+GRADE100_SRC_MAKER   = eco1-src
 GRADE100_SRC_RTL     = $(sort $(wildcard grade/rtl/*.sv))
 GRADE100_SRC_COPIED  = rtl model tb sim tests design.json
-GRADE100_SRC_INPUTS  = $(shell find $(ECO1_SRC) -path $(ECO1_SRC)/build -prune -o -type f -not -path '*/__pycache__/*' -print \
-                         | LC_ALL=C sort) $(GRADE100_SRC_RTL)
+GRADE100_SRC_INPUTS  = $(shell find $(GRADE100_SRC_BASE) -path $(GRADE100_SRC_BASE)/build -prune -o -type f \
+                         -not -path '*/__pycache__/*' -print | LC_ALL=C sort) $(GRADE100_SRC_RTL)
 GRADE100_SRC_STAMP   = $(GRADE100_SRC).inputs.sha
 GRADE100_SRC_MARK    = $(GRADE100_SRC)/.overlaid
 
@@ -31,7 +34,7 @@ GRADE100_PROOF_FAULTS = $(sort $(wildcard grade/proof/fifo_*.sed))
 # Sources: release 1.1 with the grade's modules in place
 # ----------------------------------------------------------------------------
 
-$(GRADE100_SRC_STAMP): FORCE eco1-src
+$(GRADE100_SRC_STAMP): FORCE $(GRADE100_SRC_MAKER)
 	@$(STAMP) $@ --files $(GRADE100_SRC_INPUTS) grade/grade_src.mk
 
 # Each module of grade/rtl must replace one of rtl/. The copy's design file
@@ -39,7 +42,7 @@ $(GRADE100_SRC_STAMP): FORCE eco1-src
 $(GRADE100_SRC_MARK): $(GRADE100_SRC_STAMP)
 	rm -rf $(GRADE100_SRC)
 	mkdir -p $(GRADE100_SRC)/build $(GRADE100_BENCH_ROOT)
-	cp -r $(addprefix $(ECO1_SRC)/,$(GRADE100_SRC_COPIED)) $(GRADE100_SRC)/
+	cp -r $(addprefix $(GRADE100_SRC_BASE)/,$(GRADE100_SRC_COPIED)) $(GRADE100_SRC)/
 	find $(GRADE100_SRC) -name __pycache__ -prune -exec rm -rf {} +
 	for file in $(GRADE100_SRC_RTL); do \
 	    test -f $(GRADE100_SRC)/rtl/$$(basename $$file) || { echo "grade100-rtl: $$file replaces no module of rtl/"; exit 1; }; \
