@@ -176,6 +176,47 @@ proc is_port_register {iterm} {
 # ----------------------------------------------------------------------------
 
 set die_middle [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2.0 / $dbu}]
+
+# Macro under a point, or an empty string
+proc macro_at {x y} {
+    foreach sram $::srams {
+        set box  [$sram getBBox]
+        set dbu  $::dbu
+        if {$x * $dbu > [$box xMin] && $x * $dbu < [$box xMax] && $y * $dbu > [$box yMin] && $y * $dbu < [$box yMax]} {
+            return $sram
+        }
+    }
+    return ""
+}
+
+# Middle of the channel west or east of a macro, whichever is nearer x.
+# An outer macro's far side counts a channel of 40 um.
+proc channel_beside {sram x} {
+    set dbu  $::dbu
+    set box  [$sram getBBox]
+    set west [expr {[$box xMin] / double($dbu)}]
+    set east [expr {[$box xMax] / double($dbu)}]
+    set west_edge [expr {$west - 40.0}]
+    set east_edge [expr {$east + 40.0}]
+    foreach other $::srams {
+        if {$other eq $sram} {
+            continue
+        }
+        set other_box [$other getBBox]
+        set other_west [expr {[$other_box xMin] / double($dbu)}]
+        set other_east [expr {[$other_box xMax] / double($dbu)}]
+        if {$other_east <= $west && $other_east > $west_edge} {
+            set west_edge $other_east
+        }
+        if {$other_west >= $east && $other_west < $east_edge} {
+            set east_edge $other_west
+        }
+    }
+    set west_middle [expr {($west + $west_edge) / 2.0}]
+    set east_middle [expr {($east + $east_edge) / 2.0}]
+    return [expr {abs($x - $west_middle) <= abs($x - $east_middle) ? $west_middle : $east_middle}]
+}
+
 set srams {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $::env(SRAM_MASTER)} {
@@ -309,11 +350,17 @@ foreach root {u_occ_rx u_occ_l u_cfg_clk_mux} {
             set share [expr {double($k) / ($repeats + 1)}]
             set x     [expr {$trunk_x + $share * ($hub_x - $trunk_x)}]
             set y     [expr {$drive_y + $share * ($hub_y - $drive_y)}]
-            foreach sram $srams {
-                set box [$sram getBBox]
-                if {$x * $dbu > [$box xMin] && $x * $dbu < [$box xMax] && $y * $dbu > [$box yMin] && $y * $dbu < [$box yMax]} {
-                    error "trunk: repeater $k of ${root}_trunk_$hub would lie on [$sram getName]"
-                }
+            # A repeater whose share of the line falls on a macro goes to the
+            # middle of the channel beside it, on the side nearer the line,
+            # where the router takes the trunk past the macro row anyway
+            set cover [macro_at $x $y]
+            if {$cover ne ""} {
+                set x [channel_beside $cover $x]
+                puts "trunk: repeater $k of ${root}_trunk_$hub moved off [$cover getName] to [format {%.1f %.1f} $x $y]"
+            }
+            set cover [macro_at $x $y]
+            if {$cover ne ""} {
+                error "trunk: repeater $k of ${root}_trunk_$hub would lie on [$cover getName]"
             }
             set trunk_net [clock_buffer ${root}_trunk_${hub}_repeat_$k $buffer_16 $x $y $trunk_net]
             lappend trunk_nets $trunk_net
