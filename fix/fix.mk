@@ -153,7 +153,14 @@ $(eval $(call fix_design_check_rule,21,$(R21_DESIGN),$(R21_DESIGN_BASE)))
 # Release 1.3 keeps release 1.1's deskew FIFO, so grade/rtl is not laid
 # over its copy.
 # $(1) folder, $(2) configuration, $(3) design file, $(4) rxclk period
+# The hold registers behind the banks' capture registers join the north
+# strip's cells. Left out, global placement put them south of the macro
+# row, and 512 read data nets crossed the channels twice (release 2.1's
+# first global route ran 70 rounds without clearing its overflow).
+FIX_NORTH_STRIP_CELLS = u_fill/* u_store/g_bank*read_data* u_store/g_bank*held_data* u_store/_*
+
 FIX_SETTINGS = GRADE100_DIR=$(1) GRADE100_CONFIG=$(2) GRADE100_DESIGN=$(3) GRADE100_RXCLK_NS=$(4) \
+               NORTH_STRIP_CELLS="$(FIX_NORTH_STRIP_CELLS)" \
                GRADE100_SRC=$(1)/src GRADE100_SRC_BASE=$(FIX_SRC) \
                GRADE100_BENCH_ROOT=$(1)_bench GRADE100_BENCH_LINK=../../../$(notdir $(1))_bench \
                GRADE100_PROOF_DIR=$(1)/proof GRADE100_MAP_DIR=$(1)_map \
