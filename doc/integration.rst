@@ -114,23 +114,23 @@ the middle of the south edge, and its delay to the pin counts in the front
 end's launch tree budget.
 
 lclk may stop at any time, within the limits on a stall and on the
-average lclk rate that the specification gives for both rxclk rates
-(*IPRX receiver core: specification*, section 11.3). They were derived
-from the line reader and tested just inside and just outside each limit
-at both rates (run record "Testbench at any rxclk and lclk period",
-section 2).
+average lclk rate that the specification gives for each release at both
+rxclk rates (*IPRX receiver core: specification*, section 11.3). The
+testbench measures them at both rates, at the worst phase.
 
-Releases 1.0 to 2.0 have two errata of the line reader under lclk stops,
-E1 and E2 (specification, section 11.4). E1 sets the limit on a stall
-that starts while the reader is idle, which is shorter than the limit in
-mid-line. E2 puts words of a later line, written into the same slot during
-a long stop, into the line read across the stop, and that line can still
-leave with all 57 strobed words. It needs a stop in mid-line of more than
-about 3T - 62 Pl in reverse scan or about 3T in forward scan, with T the
-line time at full rate and Pl the lclk period, so a stop within the
-mid-line limit never meets it. An ended line has fewer than 57 strobed
-words and must be dropped by the channel array, but that rule does not
-catch E2.
+A line of fewer than 57 strobed words is an ended line, and the channel
+array must drop it. In releases 1.3 and 2.1 every line of 57 strobed words
+is one published line, whole, after a stop of any length up to the
+longest stall whose loss is still counted, so this rule is enough (*IPRX
+receiver core: interface*, section 3).
+
+Releases 1.0 to 2.0 have errata E1 and E2 of the line reader under lclk
+stops (specification, section 11.4). E1 makes the limit on a stall that
+starts while the reader is idle shorter than the limit in mid-line. E2
+puts words of a later line, written into the same slot during a long
+stop, into the line read across the stop, and that line can still leave
+with all 57 strobed words, so dropping the short lines does not catch it.
+A stop within the mid-line limit of those releases never meets E2.
 
 3.2 Partners' trees
 -------------------
@@ -250,14 +250,21 @@ lclk_rst_n     fill_strobe and fill_data are 0, and any  the first agreed index 
 cfg_rst_n      the register file returns to its          the defaults reach both other domains
                defaults, ring_data_out and               about 1.5 us after the release, and at
                ring_frame_out are 0, and no packet is    most 2 us. Until then they keep the
-               taken or passed                           programmed configuration. A frame that is
-                                                         high in the first cycle after release
-                                                         starts a packet
+               taken or passed                           programmed configuration. A packet whose
+                                                         frame rises in the first cycle after the
+                                                         release or later is received from bit 0,
+                                                         and a packet already in progress at the
+                                                         release is dropped whole
 =============  ========================================  ===========================================
 
 The configuration transfer after an rxclk or lclk reset crosses from the
 cfg_clk domain, so cfg_clk must run as well. The host must not send a ring
-packet across a cfg reset. In test mode the reset synchronisers are
+packet across a cfg reset. The first cycle after the release of cfg_rst_n
+is the cfg_clk cycle that starts at the first rising edge of cfg_clk after
+the release (interface, section 4.1). Releases 1.0 to 2.0 parse a packet
+that starts in that cycle from bit 1 (erratum E3, specification, section
+11.4), so with those releases the host must start no packet before the
+second cycle after the release. In test mode the reset synchronisers are
 bypassed and each pin clears its domain directly.
 
 7. Test
@@ -589,11 +596,14 @@ place of release 1.1: the outline (3,564.08 x 1,204.96 um), the macro row
 and all 646 signal pins are those of release 1.1, compared pin by pin on
 the grade's databases, and the hand-off abstract is compared with 1.1's in
 make signoff (grade100-signoff-lef). The function is release 1.1's.
-Figures of its layout in this section come from the layout of record of
-run record "Speed grade 2.0" (sections 10 to 13, flow of commit 96ee7a1),
-signed off by the sign-off command. Its abstract keeps 1.1's die and
-every pin in place, but 26 input pins carry other antenna gate areas, so
-the chip's antenna check must read release 2.0's abstract.
+Release 2.1 is the speed grade with the function of release 1.3, on a
+layout of its own that keeps release 1.1's die, pins and pin order.
+Figures of the grade's layout in this section are release 2.0's, from the
+layout of record of run record "Speed grade 2.0" (sections 10 to 13, flow
+of commit 96ee7a1), signed off by the sign-off command. Release 2.0's
+abstract keeps 1.1's die and every pin in place, but 26 input pins carry
+other antenna gate areas, so the chip's antenna check must read release
+2.0's abstract.
 
 13.1 Clocks
 -----------
@@ -608,18 +618,18 @@ base grade. In capture the rxclk OCC passes its two pulses at 10.000 ns.
 
 The grade's line time at full rate and its limits on lclk stalls and on
 the average lclk rate are the 100 MHz column of the specification, section
-11.3.
+11.3, in the rows of release 2.0 or release 2.1.
 
 13.3 Errata
 -----------
 
-Errata E1 and E2 of section 3.1 apply to release 2.0 (specification,
-section 11.4).
+Release 2.0 has errata E1 and E2 of section 3.1 and erratum E3 of
+section 6 (specification, section 11.4). Release 2.1 has none of them.
 
 13.4 Spare cells
 ----------------
 
-The grade carries 41 spare-cell groups for metal-only ECOs (410 cells,
+Release 2.0 carries 41 spare-cell groups for metal-only ECOs (410 cells,
 0.993% of the cell area at placement). Each group holds two inv_2, one
 inv_4, two nand2_2, two nor2_2, one mux2_2, one sdfrtp_1 and a conb_1 tie,
 with inputs tied. Each flop is clocked from the nearest leaf of its

@@ -69,12 +69,28 @@ lclk cycles. In the w-th of them (w = 0 to 56), fill_data carries mapped
 line bits 256w to 256w + 255 (fill_data[k] is bit 256w + k). In word 56
 only bits 63 to 0 carry the line, and bits 255 to 64 are 0. fill_data is
 0 whenever fill_strobe is low. Between two lines fill_strobe is low for at
-least one cycle. A line that is ended by an overrun has fill_strobe low
-from the lclk edge after the one at which the new index is agreed, and
-fewer than 57 strobed words.
+least one cycle.
+
+The reader ends a line whose slot the writer may be overwriting, after an
+lclk stall or a slow average lclk. Each word is checked against the line
+index sampled at the first lclk rise after its read (specification,
+section 4.8). An ended line has fill_strobe low from its first dropped
+word, which is the earlier of the first word that fails this check and the
+word at the lclk edge after the one at which the reader agrees an index
+three or more lines past the line. An ended line has at most 56 strobed
+words and counts one in OVERRUNS. In releases 1.3 and 2.1 every burst of
+57 strobed words is one published line, whole, in either scan order, and
+no strobed word belongs to another line, after an lclk stop of any length
+up to the longest stall whose loss is still counted (specification,
+section 11.3).
 
 Lines leave in the order in which they were published, and each published
 line leaves at most once.
+
+Releases 1.0 to 2.0 differ. They have no word check, so an ended line has
+at most 54 strobed words, and after a long stop a burst of 57 strobed
+words can carry words of a later line (errata E1 to E3, specification,
+section 11.4).
 
 4. Register ring
 ================
@@ -105,13 +121,22 @@ register's value, and a write is written to the register once bit 29 has
 been received. A packet that ends before bit 29 writes nothing. It leaves
 with done = 1 if it was taken (the done bit leaves before bit 29 arrives),
 and unchanged if it ended before its hop field was complete. A read that
-ends early carries the register's bits up to its end. A frame that
-is high in the first cycle after cfg_rst_n is released starts a packet,
-so the host may send in that cycle, but must not send a packet across a
-cfg reset. Data between frames pass with the same delay. A frame that
-stays high for more than 32 bits is one packet: bits after bit 31 pass
-unchanged. Writes to read-only or unused addresses have no effect, and
-reads of unused addresses return 0.
+ends early carries the register's bits up to its end. Data between frames
+pass with the same delay. A frame that stays high for more than 32 bits
+is one packet: bits after bit 31 pass unchanged. Writes to read-only or
+unused addresses have no effect, and reads of unused addresses return 0.
+
+The first cycle after cfg_rst_n is released is the cfg_clk cycle that
+starts at the first rising edge of cfg_clk after the release. The node's
+pin registers capture the bit sent in it at the second rising edge. A
+packet whose frame rises in that cycle or later is received whole from
+bit 0. A frame that is already high at the first rising edge after the
+release belongs to a packet that the host began before the release. The
+node drops that packet whole. It writes nothing, ring_frame_out stays low
+for it, and the node takes the next packet whose frame rises after a low
+cycle. The host must not send a packet across a cfg reset. In releases
+1.0 to 2.0 the host must start no packet before the second cycle after
+the release (erratum E3, specification, section 11.4).
 
 4.2 Register map
 ----------------
@@ -141,7 +166,9 @@ Address  Name           Kind  Reset       Fields
 0x0A     CRC_ERRORS     RO    0x0000      lines with a bad CRC (rxclk)
 0x0B     DESKEW_ERRORS  RO    0x0000      flushes of the lane FIFOs (rxclk)
 0x0C     HEADER_ERRORS  RO    0x0000      headers of another type (rxclk)
-0x0D     OVERRUNS       RO    0x0000      overruns (lclk)
+0x0D     OVERRUNS       RO    0x0000      overruns of the reader, one for each
+                                          ended line and each skip of lost lines
+                                          (lclk, section 3)
 0x0E     LAST_LINE      RO    0x0000      bits 11..0 line number of the last line
                                           started on the fill bus (lclk)
 0x10+l   LANE_PI        RO    0x0000      bits 6..0 fe_pi_code of lane l

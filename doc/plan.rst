@@ -31,6 +31,10 @@ out.
 Port, register and packet formats are given in the interface description
 (*IPRX receiver core: interface*), which is read with this document.
 
+Sections 1 to 10 describe the function of releases 1.3 and 2.1 at the base
+grade's clocks, and section 11 the 100 MHz speed grade. Releases 1.0 to 2.0
+have the errata of section 11.4.
+
 2. Clocks, modes and resets
 ===========================
 
@@ -490,6 +494,13 @@ Bank b holds bits 32b to 32b+31 of each 256-bit word. The ring has four
 slots at addresses 64s to 64s+56, with the descriptor at 64s+63. Addresses
 64s+57 to 64s+62 are not used.
 
+Port 1 takes the reader's next address at the lclk edge that issues the
+read, so a word is read in the cycle of its issue. The data leave the
+macro after lclk's falling edge. A capture register beside the bank's read
+pins takes them at the next rising edge, and a hold register one edge
+later, which drives the reader. The hold stage gives the reader one cycle
+to judge each word against an index sampled after the read (section 4.8).
+
 4.8 Latch fill
 --------------
 
@@ -504,11 +515,14 @@ Reader state and d         Action
 no base                    B = I (after any lclk reset, and after the write
                            side has been in reset)
 idle, d = 0                wait
-idle, d = 1                read line B from slot B mod 4, then B = B + 1
-idle, 2 <= d <= 127        lines were lost: count an overrun, B = I
+idle, d = 1 or d = 2       read line B from slot B mod 4, then B = B + 1
+idle, 3 <= d <= 127        lines were lost: count an overrun, B = I
 idle, d >= 128             resynchronise: B = I
 reading, d >= 3            end the line at once with fill_strobe low, count
                            an overrun, B = I
+reading, a word fails the  drop the word and every read behind it, count an
+word check                 overrun, B = the sampled index, then wait two
+                           lclk cycles
 =========================  ==================================================
 
 A line is read as the descriptor, then its 57 words, one 256-bit read per
@@ -516,20 +530,37 @@ lclk. fill_strobe is high for the 57 consecutive cycles in which the words
 leave, and low for at least one cycle between lines. Word w carries mapped
 line bits 256w to 256w+255 on fill_data, and fill_data bits 255 to 64 of
 word 56 are 0. The line number from the descriptor is kept as LAST_LINE.
-While fill_enable is 0 no line is started, and d = 1 steps move the base
-on without changing LAST_LINE. Pairs 1 to 3 of address 64s+56 are never
-written, so the reader forces fill_data bits 255 to 64 of word 56 to 0.
-
-Read data leave the macros after lclk's falling edge and are captured at
-the next rising edge by registers beside each bank's read pins. fill_data
-leaves from a register in the north strip.
+While fill_enable is 0 no line is started, and d = 1 or d = 2 steps move
+the base on by one line per cycle without changing LAST_LINE and without
+counting. Pairs 1 to 3 of address 64s+56 are never written, so the reader
+forces fill_data bits 255 to 64 of word 56 to 0. fill_data leaves from a
+register in the north strip.
 
 The writer overwrites the slot being read only when the index reaches
-B + 4 (line B+4 being written into slot B mod 4). The reader ends the line
-one line earlier, at d >= 3. A line can be ended until its last read is
-issued, so an ended line has at most 54 strobed words. A line is read in
-58 lclk cycles plus the synchroniser. The limits on lclk stalls and on the
-average lclk rate that follow are given in section 11.3.
+B + 4 (line B+4 being written into slot B mod 4), which happens at about
+the index step that publishes line B+3. The reader ends the line one line
+earlier, at d >= 3.
+
+After an lclk stall the agreed index is older than the reads that follow
+it, because agreement takes four rises. Each word of line L is therefore
+also judged by a word check, against the index that the synchroniser's
+first flop samples at the first lclk rise after the word's read (the
+sample, not the agreed index). When that index is three or more lines past
+L, the writer may have begun to write line L+4 into the slot of line L.
+The word and every read behind it are then dropped, so fill_strobe is low
+from that word on, one overrun is counted, B takes the sampled index, and
+the reader waits two lclk cycles for the agreed index to catch up before
+it starts or skips any line. A dropped word may have been read while the
+writer wrote the same address, and the macro's read data are then
+undefined, but such a word never leaves. The check runs on every word,
+also while lclk runs, and it can end a line up to its last word, so an
+ended line has at most 56 strobed words. Every burst of 57 strobed words
+is one published line, whole, in either scan order, and no strobed word
+belongs to another line, after a stop of any length up to the longest
+stall whose loss is still counted (section 11.3).
+
+A line is read in 58 lclk cycles plus the synchroniser. The limits on lclk
+stalls and on the average lclk rate that follow are given in section 11.3.
 
 4.9 Register ring and bridges
 -----------------------------
@@ -538,6 +569,18 @@ The core is one node of a ring of nodes. Each node passes the ring
 through eight cfg_clk flops, takes the packets addressed to its position,
 and answers reads by replacing the data field as the packet passes. The
 packet format and register map are given in the interface description.
+
+The first of the eight stages are the pin registers of ring_frame_in and
+ring_data_in, which have no reset. The node leaves reset two cfg_clk
+rising edges after cfg_rst_n rises (two-flop reset synchroniser), and the
+pin registers capture the bit sent in the first cycle after the release at
+the second edge. A packet whose frame rises in that cycle is therefore
+received whole from bit 0. A frame that is already high at the first
+rising edge after the release belongs to a packet that the host began
+before it. The node drops that packet whole, writes nothing, keeps
+ring_frame_out low for it, and takes the next packet whose frame rises
+after a low cycle. The interface description defines the first cycle
+after the release.
 
 Configuration reaches the rxclk and lclk domains through ``iprx_cfg_bridge``:
 a toggle request through a two-flop synchroniser, with the data held
@@ -611,12 +654,17 @@ Packet parser           outputs registered one cycle after each aligned word,
 Line writer             mapped word n two cycles after received word n+1,
                         descriptor a few cycles after line_end, index published
                         two cycles after that
-Line store              one write register per write channel, read data captured
-                        at the rising edge after lclk's falling edge
+Line store              one write register per write channel, read address taken
+                        at the edge that issues the read, read data captured at
+                        the rising edge after lclk's falling edge and held one
+                        edge more
 Latch fill              index agreed at the fourth lclk edge after a Gray step,
                         descriptor read at the next edge, word 0 one edge later,
-                        fill_strobe high five edges after the agreed step
-Ring node               eight cfg_clk stages, frame and data alike
+                        fill_strobe high five edges after the agreed step, each
+                        word judged against the first synchroniser flop's sample
+                        at the rise after its read
+Ring node               eight cfg_clk stages, frame and data alike, the first of
+                        them pin registers without reset
 ======================  =========================================================
 
 7. Floorplan
@@ -903,13 +951,15 @@ Core as built                              3,543.84 x 1,183.20 um, 42.2%
 11. Speed grade 100 MHz
 =======================
 
-The speed grade (level iprx-100, release 2.0) has the function of release
-1.1, which is that of sections 1 to 10 with the status counters holding at
-0xFFFF, and runs rxclk at 100 MHz (10.000 ns). Each lane then carries
+The speed grade runs rxclk at 100 MHz (10.000 ns). Each lane then carries
 1.6 Gb/s and the core 6.4 Gb/s. lclk stays at 66 MHz (15.151 ns), and
-cfg_clk and scan_clk are as in section 2.1. The outline, macro row, pins,
-power grid and clock plan are those of release 1.1. Port budgets,
-insertion caps, skew, uncertainty and derates are unchanged in ns.
+cfg_clk and scan_clk are as in section 2.1. Release 2.1 has the function
+of sections 1 to 10, as release 1.3 does, and release 2.0 (level
+iprx-100) has that of release 1.1, with the errata of section 11.4. Both
+carry the deskew FIFO of section 11.1. Release 2.0 has the outline, macro
+row, pins, power grid and clock plan of release 1.1, and release 2.1 keeps
+1.1's die, pins and pin order. Port budgets, insertion caps, skew,
+uncertainty and derates are those of the base grade in ns.
 
 11.1 Deskew FIFO read
 ---------------------
@@ -925,7 +975,7 @@ cycle the register is loaded with the entry at the read pointer that the
 edge produces (0 on a clear, the pointer plus one on a read, else the
 pointer), or with the write data when that cycle's write goes to the same
 entry. read_data is the register, so it equals the entry at the read
-pointer in every cycle, as in release 1.1, and the read multiplexer now
+pointer in every cycle, as in release 1.1, and the read multiplexer
 ends at a flop. The entries, the pointers and the write side are those of
 release 1.1. The head register has no reset. An asynchronous reset clears
 the pointers at once, and the head follows at the first clock edge in
@@ -952,7 +1002,8 @@ own timing report shows a path that needs one.
 -----------------
 
 Every cycle count at the ports and in the publish and flush loops is that
-of release 1.1. The table lists those that the testbench checks.
+of the base grade, in every release. The table lists those that the
+testbench checks.
 
 =====================================  ===========================================
 Count                                  Value
@@ -976,27 +1027,56 @@ packet                                 the failing word is read from them, so a
 ----------------------
 
 With T the line time at full rate (229 rxclk cycles at four lanes) and Pl
-the lclk period, the reader's limits are as in the table, for lclk at
-15.151 ns. They hold in every release. The channel array's longest lclk
-stop and slowest average lclk must be checked against them at integration.
-The 8-bit index aliases after 256 lines, so a stall longer than the last
-row must be followed by lclk_rst_n.
+the lclk period, the reader's limits are given in the table below for lclk
+at 15.151 ns, by release. The 82.5 MHz column holds for the base grade
+(releases 1.0 to 1.3) and the 100 MHz column for the speed grade (releases
+2.0 and 2.1). Stalls are counted in whole lclk periods at the worst phase.
+The channel array's longest lclk stop and slowest average lclk must be
+checked against the rows of its release at integration. The 8-bit index
+aliases after 256 lines, so a stall longer than the last row must be
+followed by lclk_rst_n.
 
-============================================  ==================  ==========  ==========
-Figure                                        Formula             82.5 MHz    100 MHz
-============================================  ==================  ==========  ==========
-Line time at full rate                        T = 229 cycles      2.776 us    2.290 us
-lclk stall in mid-line, no line lost          2T - 59 Pl          4.658 us    3.686 us
-lclk stall from idle, no line lost (E1)       T - 2 Pl            2.745 us    2.260 us
-Lowest average lclk                           58 / T              20.90 MHz   25.33 MHz
-Longest stall whose loss is still counted     127 T - 2 Pl        352.5 us    290.8 us
-============================================  ==================  ==========  ==========
+============================================  ===========  ==============  ==========  ==========
+Figure                                        Releases     Formula         82.5 MHz    100 MHz
+============================================  ===========  ==============  ==========  ==========
+Line time at full rate                        all          T = 229 cycles  2.776 us    2.290 us
+lclk stall in mid-line or from idle, no       1.3, 2.1     2T - 63 Pl      4.597 us    3.625 us
+line lost
+lclk stall in mid-line, no line lost          1.0 to 2.0   2T - 59 Pl      4.658 us    3.686 us
+lclk stall from idle, no line lost (E1)       1.0 to 2.0   T - 2 Pl        2.745 us    2.260 us
+Lowest average lclk                           all          58 / T          20.90 MHz   25.33 MHz
+Longest stall whose loss is still counted     all          127 T - 2 Pl    352.5 us    290.8 us
+============================================  ===========  ==============  ==========  ==========
 
-11.4 Errata that stand
-----------------------
+In releases 1.3 and 2.1 line B is read whole when lclk rises at least 63
+times between the index steps that publish lines B and B+2, in mid-line or
+from idle. A line read from idle issues its last read at the 62nd rise
+after its index step, and the word check judges that read against the
+sample of the 63rd. With 62 rises between those steps, just over the
+limit, line B ends after 56 words with one overrun, lines B+1 and B+2 are
+skipped and line B+3 is read.
 
-Releases 1.0 to 2.0 share the line reader's RTL and have two errata under
-lclk stops.
+11.4 Errata of releases 1.0 to 2.0
+----------------------------------
+
+Releases 1.0 to 2.0 share the ring node's and the line reader's RTL, which
+differs from sections 4.7 to 4.9 in the following points. Every cycle
+count at the ports is that of releases 1.3 and 2.1.
+
+* The ring node has no pin registers, so ring_frame_in and ring_data_in
+  enter its logic directly.
+* The macros take the read address from the reader's address register,
+  one edge after the read is issued, and the capture registers drive the
+  reader with no hold stage.
+* The reader has no word check. It ends a line only at d >= 3 by the
+  agreed index, and a line can be ended until its last read is issued, so
+  an ended line has at most 54 strobed words.
+* The idle reader takes d = 2 as lost lines, counts an overrun and sets
+  B = I. With fill_enable 0 only d = 1 steps move the base on.
+
+These give three errata, two under lclk stops and one after a cfg reset.
+Releases 1.3 and 2.1 have none of them. Section 11.3 gives the stall
+limits of releases 1.0 to 2.0.
 
 * E1. An lclk stall that starts while the reader is idle and covers two
   line index steps loses both lines, although they are still in the
@@ -1026,9 +1106,21 @@ lclk stops.
   down, so a stop late in the line needs only about 3T - 62 Pl (7.39 us at
   82.5 MHz and 5.93 us at 100 MHz, at four lanes). A stop in mid-line
   shorter than about 3T - 62 Pl is therefore free of E2 in either scan
-  order, and so is every stop within the mid-line limit of section 11.3.
-  Dropping every line of fewer than 57 strobed words does not catch E2,
-  since the line can leave complete.
+  order, and so is every stop within the mid-line limit of releases 1.0
+  to 2.0 in section 11.3. Dropping every line of fewer than 57 strobed
+  words does not catch E2, since the line can leave complete.
+* E3. The ring node leaves reset two cfg_clk rising edges after cfg_rst_n
+  rises, so its first active edge is the third rising edge after the
+  release. A packet sent from the first cycle after the release has its
+  bit 0 at the second edge, while the node is still in reset, and is
+  parsed from bit 1. ring_frame_out is then high for 31 cycles, one cycle
+  late. For example, a read of LOOP sent so leaves reading 0x0010c042, a
+  read of CONTROL, where releases 1.3 and 2.1 return 0x00060082 (done,
+  address 0x02, data 0x0018) eight cycles after the input, and a write
+  sent so is not written. A frame that is high when the node leaves reset
+  is taken from its middle. The host must therefore start no packet before
+  the second cycle after the release. A packet whose bit 0 is at the third
+  rising edge is received whole.
 
 11.5 Spare cells
 ----------------
@@ -1041,3 +1133,24 @@ registers may lie (rxclk within 2.0 mm of its pin, lclk in the north
 strip and the read channels, cfg_clk beside the ring). It is clocked from
 the nearest leaf of its tree and counted in the insertion and skew
 figures. The integration notes list every group by domain and location.
+
+12. Releases 1.3 and 2.1
+========================
+
+Release 1.3 is the base grade (rxclk 82.5 MHz, 12.121 ns) with the
+function of release 1.1, and release 2.1 the 100 MHz speed grade (rxclk
+10.000 ns) with the function of release 2.0. Both have the ring node, line
+store and reader of sections 4.7 to 4.9, so neither has errata E1 to E3.
+Each has a layout of its own that keeps release 1.1's die, pins and pin
+order. Nothing differs at the ports. The port list, register map and
+packet format of the interface description and every cycle count of
+section 11.2 are those of releases 1.1 and 2.0. Against those releases,
+the stall limit of section 11.3 is longer from idle and 4 Pl shorter in
+mid-line.
+
+The changes add 448 cells to the synthesised netlist at LANES = 4, 275 of
+them flops (256 hold registers behind the banks' capture registers), and
+6,238 um2 of cell area (34,612 cells and 248,349 um2 against release 1.0's
+34,164 cells and 242,111 um2). The hold registers are placed with the
+north strip's cells, because global placement alone puts them south of
+the macro row, where their read data nets cross the channels twice.

@@ -19,8 +19,15 @@ its database.
 
 Release 2.0 is a 100 MHz speed grade of release 1.1's function, passed
 by the sign-off command with one own check open (section "Release 2.0"
-below), and releases 1.0 to 2.0 have two errata of the line reader under
-lclk stalls (section "Errata of releases 1.0 to 2.0").
+below). Releases 1.0 to 2.0 have three errata, two of the line reader
+under lclk stalls and one of the ring node after a cfg reset (section
+"Errata of releases 1.0 to 2.0").
+
+Releases 1.3 and 2.1 are the fixed releases and have none of these
+errata. Release 1.3 has the function of release 1.1 at 82.5 MHz and
+release 2.1 that of release 2.0 at 100 MHz, each on a layout of its own
+that keeps 1.1's die, pins and pin order (sections "Release 1.3" and
+"Release 2.1").
 
 Release 1.2 adds ECO 2 to release 1.1: a power and area recovery on
 1.1's routed database that takes 4.09 mW and 58,786 um2 with the
@@ -391,20 +398,28 @@ typical-only view.
 
 ## Errata of releases 1.0 to 2.0
 
-The testbench, run at other clock periods, found two behaviours of the
-line reader under lclk stalls (run record "Testbench at any rxclk and lclk
-period", section 3). Releases 1.0 to 2.0 share the reader's RTL, so each
-of them has both. The specification gives them in section 11.4. Below, T
-is the line time at full rate and Pl the lclk period.
+Releases 1.0 to 2.0 share the line reader's and the ring node's RTL, so
+each of them has the three errata below. E1 and E2 are behaviours of the
+line reader under lclk stalls that the testbench shows at other clock
+periods (run record "Testbench at any rxclk and lclk period", section 3),
+and E3 is a behaviour of the ring node after a cfg reset. The
+specification gives them in section 11.4. Below, T is the line time at
+full rate and Pl the lclk period.
 
 | No. | Behaviour | Effect at integration |
 |---|---|---|
 | E1 | An lclk stall that starts while the reader is idle and covers two line index steps loses both lines, although they are still in the store. The reader takes the two steps at once as lost lines and counts one overrun. | The stall from idle with no line lost is shorter than the stall in mid-line (specification, section 11.3). |
 | E2 | After a stop in mid-line of more than about 3T - 62 Pl in reverse scan or about 3T in forward scan, the reader keeps reading the slot of the line it was reading (line B) until it has agreed the new index, and words of line B+4, or of a later line written into that slot during the stop, leave inside line B. The line can leave complete, with all 57 strobed words, or be ended after two or three such words. | Dropping every line of fewer than 57 strobed words does not catch it. A stop within the mid-line limit with no line lost (specification, section 11.3) is free of it. |
+| E3 | A ring packet that starts in the first cycle after cfg_rst_n is released is parsed from bit 1, because the ring node's first active edge is the third rising edge of cfg_clk after the release, one edge after its bit 0. A read of LOOP sent so leaves one cycle late as a read of CONTROL, and a write sent so is not written. A frame that is high when the node leaves reset is taken from its middle. | The host must start no ring packet before the second cycle after the release (interface, section 4.1). |
 
 The bench keeps E2 as a listed miss: `make bench-faults` requires the
 lclkstop run with a stall of 3.54 line times (`+long_stall_lines=3.54`)
 to fail at 12.121 and 10.0 ns.
+
+Releases 1.3 and 2.1 have none of E1 to E3. `make fix-faults` runs the
+bench runs ring_first, stop_tail and idle_stop with rxclk at 82.5 and
+100 MHz and lclk at 66 MHz, and each fails on release 1.1's RTL and passes
+on the fixed RTL.
 
 ## Release 2.0 (100 MHz speed grade)
 
