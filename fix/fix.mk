@@ -11,11 +11,12 @@ FIX_COPIED       =  rtl model tb sim tests design.json
 FIX_INPUTS       =  $(shell find $(ECO1_SRC) -path $(ECO1_SRC)/build -prune -o -type f -not -path '*/__pycache__/*' -print \
                     | LC_ALL=C sort)
 
-# The bench's new tests, each run with these options. Both design files
-# are written from this list by 'make fix-designs'.
+# The bench's new tests, each run on its own by fix-bench and fix-faults.
+# The sign-off bench takes at most twelve runs, so in the design files the
+# ring run ends with ring_first's cases and the lclkstop run begins with
+# those of idle_stop and stop_tail.
 FIX_TESTS        =  ring_first stop_tail idle_stop
 FIX_TEST_OPTIONS =  +verilator+error+limit+1000
-FIX_RUNS         =  $(foreach test,$(FIX_TESTS),"+test=$(test) $(FIX_TEST_OPTIONS)")
 FIX_ADD_RUNS     =  $(foreach test,$(FIX_TESTS),--add-run "+test=$(test) $(FIX_TEST_OPTIONS)")
 
 R13_DIR          =  build/iprx_13
@@ -104,7 +105,7 @@ fix-faults: fix/test_fix_tests.sh fix-unmended fix-src
 # ----------------------------------------------------------------------------
 
 # Each is its base release's file on the release's own sources and
-# constraints, with the new tests after the base runs
+# constraints, with its twelve runs
 FIX_DESIGN_WRITE = $(PYTHON) -c 'import json, sys; \
     base, old, new, folder, period, out = sys.argv[1:7]; runs = sys.argv[7:]; \
     design = json.loads(open(base).read().replace(old, new)); \
@@ -123,16 +124,16 @@ R21_DESIGN_BASE  = grade/design_iprx_100.json build/iprx_100/ $(R21_DIR)/ $(R21_
 FIX_DESIGN_CHECK = $(FIX_DIR)/designs
 
 fix-designs:
-	@$(FIX_DESIGN_WRITE) $(R13_DESIGN_BASE) $(R13_DESIGN) $(FIX_RUNS)
-	@$(FIX_DESIGN_WRITE) $(R21_DESIGN_BASE) $(R21_DESIGN) $(FIX_RUNS)
+	@$(FIX_DESIGN_WRITE) $(R13_DESIGN_BASE) $(R13_DESIGN)
+	@$(FIX_DESIGN_WRITE) $(R21_DESIGN_BASE) $(R21_DESIGN)
 
-# A design file that differs from a fresh one is stale: edit FIX_TESTS or
-# the base file, then 'make fix-designs'
+# A design file that differs from a fresh one is stale: edit the base
+# file, then 'make fix-designs'
 # $(1) release, $(2) design file, $(3) base and settings
 define fix_design_check_rule
 fix-design-check-$(1):
 	@mkdir -p $(FIX_DESIGN_CHECK)
-	@$$(FIX_DESIGN_WRITE) $(3) $(FIX_DESIGN_CHECK)/$$(notdir $(2)) $$(FIX_RUNS)
+	@$$(FIX_DESIGN_WRITE) $(3) $(FIX_DESIGN_CHECK)/$$(notdir $(2))
 	@if cmp -s $(FIX_DESIGN_CHECK)/$$(notdir $(2)) $(2); then \
 	    echo "fix-design-check-$(1): $(2) equals a fresh one"; \
 	else \
