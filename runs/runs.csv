@@ -54,3 +54,6 @@ Speed grade 2.0 global route with decap rows along the macros' north edges (make
 Speed grade 2.0 first routed layout (make grade100-final with the flow of 37f47b3; signoff without --record: FAIL on routing, drc and lvs in one spot of the fill's index logic),7_final,1.189,0.000,0.065,0,11,403153,43083
 Speed grade 2.0 second routed layout (north strip's index cells spread; cfg_clk and lclk reset synchronisers placed beside their domains; make grade100-final with the flow of a4a26ff in a clean clone; signoff FAIL on antenna (one net) and electrical (one SRAM output pin) only),7_final,0.965,0.000,0.002,0,0,402106,42783
 Speed grade 2.0 layout of record (the second layout with the routing fix stage 6_2_fix; flow of 96ee7a1; signoff --record on the development build: SIGNOFF PASS iprx-100),7_final,0.965,0.000,0.002,0,0,402118,42783
+"Release 1.3 first attempt (make r13-final at 7 threads, commit 1986dc9): stopped in the clock tree stage on an lclk trunk repeater that fell on bank 5 (flow fixed in d5aea9f)",5_1_cts,,,,,,,
+Release 1.3 second attempt (5_cts.tcl of d5aea9f): hold registers placed south of the macro row; global route ran 70 rounds with overflow and was stopped,6_1_groute,,,,,,,
+"Release 2.1 first attempt (make r21-final at 7 threads, commit 1986dc9): hold registers placed south of the macro row; global route ran 70 rounds with overflow and was stopped",6_1_groute,,,,,,,

@@ -141,11 +141,19 @@ speed grade, `signoff run signoff/iprx_100.toml --only lock,design,bench`
 on the grade's sources, the FIFO proof and its faulty copies, the tests of
 its constraint generator and spare-cell scripts, its flow through detailed
 placement with the outline compared pin by pin, and `signoff run
-signoff/iprx_100.toml --early` on the placed database.
+signoff/iprx_100.toml --early` on the placed database. For releases 1.3
+and 2.1 (steps ci-r13 and ci-r21) it runs `signoff run --only
+lock,design,bench` on each release's fixed sources, its flow through
+detailed placement with the outline compared, and `signoff run --early` on
+the placed database.
 Its last line counts the steps that passed and failed. The bench's
 faulty copies (`make bench-faults`, about six minutes) run outside CI. The saturation run of release 1.1
 takes about ten minutes and runs only in `make eco1-saturate` and in
-sign-off's faults.
+sign-off's faults. The checks of the fixed releases' new bench runs also
+run outside CI: `make fix-faults` (about four minutes) requires ring_first,
+stop_tail and idle_stop to fail on release 1.1's RTL and pass on the fixed
+RTL at 82.5/66 and 100/66 MHz, and `make fix-bench` and `make
+fix-bench-periods` run the fixed bench.
 
 ## Flow
 
@@ -584,5 +592,6 @@ specification, section 11.3.
 | sim/ | OCC, four-state reset and scan shift simulations |
 | eco/ | patches, stages and checks of ECO 1 (release 1.1) and ECO 2 (release 1.2) |
 | grade/ | the 100 MHz speed grade: make fragment, SDC generator, design file, spare-cell groups and their checks |
+| fix/ | releases 1.3 and 2.1: RTL and bench patches on release 1.1's sources, make fragment, design files, the check of the new bench runs |
 | signoff/ | sign-off configuration, locked limits, open items |
 | runs/ | run table (runs.csv), the sign-off record (signoff.csv), run records, slack and path excerpts, the layout and placement pictures |
