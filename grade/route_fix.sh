@@ -21,7 +21,8 @@ mkdir -p "$work" "$reports"
 # Antenna report and slow-corner SPEF of the database as it stands
 ECO_IN=$FIX_IN_ODB ECO_ROUND=fix_before ECO_COUNT=$work/counts_before.txt ECO_SPEF=$work/before.spef \
     $OPENROAD_RUN flow/6_2_check.tcl
-FIX_REPORT=$reports/6_2_antenna_fix_before.rpt FIX_SPEF=$work/before.spef FIX_OUT_ODB=$work/edited.odb \
+FIX_REPORT=$reports/6_2_antenna_fix_before.rpt FIX_SLEW_REPORT=$reports/6_2_slew_fix_before.rpt \
+    FIX_SPEF=$work/before.spef FIX_OUT_ODB=$work/edited.odb \
     FIX_SCAN_BUFFER=sky130_fd_sc_hd__buf_8 FIX_CAP_MARGIN=0.03 $OPENROAD_RUN grade/route_fix.tcl
 
 status=0

@@ -18,6 +18,13 @@
 #   116 um of wire, 90 um of it met4 along the macro's edge, to the net's
 #   buffer 110 um north of the pin. Such a net's buffer moves beside the
 #   pin and its diodes go.
+# * Slew: in release 2.1 a buffer that the repair put in the channel west
+#   of bank 1 (gain1576, buf_16 after the rounds) drove three gates in the
+#   north strip 100 um away and a bridge gate 550 um south, and the three
+#   gates saw 1.02 ns at ss against 0.75 ns. Their pins sit beside the flop
+#   that drives the buffer's input. A gate with a slew miss on a buffered
+#   net that lies nearer the input's driver than the buffer moves to the
+#   input net, which carries the same value.
 # The touched nets lose their wires and are routed again by the next step.
 # FIX_IN_ODB and FIX_OUT_ODB name the databases; FIX_REPORT and FIX_SPEF
 # are the antenna report and the slow-corner SPEF of the check before it.
@@ -111,6 +118,54 @@ if {$checked == 0} {
     error "route_fix: no SRAM output net checked"
 }
 puts "route_fix: $checked SRAM output nets checked, $moved buffers moved, $removed diodes taken off"
+
+# Gates with a slew miss on a buffered net, nearer the input's driver
+set file [open $::env(FIX_SLEW_REPORT)]
+set text [read $file]
+close $file
+set rehung 0
+foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+        continue
+    }
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || ![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+    }
+    set driver ""
+    foreach term [[$iterm getNet] getITerms] {
+        if {[$term isOutputSignal]} {
+            set driver [$term getInst]
+        }
+    }
+    if {$driver eq "" || ![regexp {^sky130_fd_sc_hd__(buf|clkbuf)_\d+$} [[$driver getMaster] getName]]} {
+        puts "route_fix: slew miss at $pin, not on a buffered net, is left to sign-off"
+        continue
+    }
+    set input [[$driver findITerm A] getNet]
+    set source ""
+    foreach term [$input getITerms] {
+        if {[$term isOutputSignal]} {
+            set source [$term getInst]
+        }
+    }
+    if {$source eq ""} {
+        puts "route_fix: slew miss at $pin, its buffer's input has no cell driver, is left to sign-off"
+        continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    lassign [$driver getLocation] buffer_x buffer_y
+    lassign [$source getLocation] source_x source_y
+    if {abs($x - $source_x) + abs($y - $source_y) >= abs($x - $buffer_x) + abs($y - $buffer_y)} {
+        puts "route_fix: slew miss at $pin is nearer its buffer [$driver getName] and is left to sign-off"
+        continue
+    }
+    $iterm disconnect
+    $iterm connect $input
+    puts "route_fix: $pin moved from the output of [$driver getName] to [$input getName]"
+    incr rehung
+}
+puts "route_fix: $rehung gates with a slew miss moved to their buffer's input net"
 
 # Antenna gates that are scan inputs
 set buffered 0
