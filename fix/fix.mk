@@ -174,7 +174,14 @@ FIX_SETTINGS = GRADE100_DIR=$(1) GRADE100_CONFIG=$(2) GRADE100_DESIGN=$(3) GRADE
 R13_SETTINGS = $(call FIX_SETTINGS,$(R13_DIR),$(R13_CONFIG),$(R13_DESIGN),$(R13_RXCLK_NS)) \
                GRADE100_THREADS=$(R13_THREADS) GRADE100_SRC_MAKER=fix-src GRADE100_SRC_RTL= \
                GRADE100_TEST_RXCLK_NS=10.0
+# Sign-off of release 2.1's layout found shift hold misses at tt and ff on
+# these index synchroniser inputs (scan_clk reaching the lclk flop through
+# the lclk OCC's test branch later than the rxclk flop); the routing fix
+# stage delays them
+R21_HOLD_PINS = u_fill/u_index_sync/stage1[2]_reg/D u_fill/u_index_sync/stage1[6]_reg/D
+
 R21_SETTINGS = $(call FIX_SETTINGS,$(R21_DIR),$(R21_CONFIG),$(R21_DESIGN),$(R21_RXCLK_NS)) \
+               FIX_HOLD_PINS="$(R21_HOLD_PINS)" \
                GRADE100_THREADS=$(R21_THREADS) GRADE100_SRC_MAKER=fix-overlay-check
 
 r13-%:

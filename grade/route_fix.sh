@@ -23,7 +23,9 @@ ECO_IN=$FIX_IN_ODB ECO_ROUND=fix_before ECO_COUNT=$work/counts_before.txt ECO_SP
     $OPENROAD_RUN flow/6_2_check.tcl
 FIX_REPORT=$reports/6_2_antenna_fix_before.rpt FIX_SLEW_REPORT=$reports/6_2_slew_fix_before.rpt \
     FIX_SPEF=$work/before.spef FIX_OUT_ODB=$work/edited.odb \
-    FIX_SCAN_BUFFER=sky130_fd_sc_hd__buf_8 FIX_CAP_MARGIN=0.03 $OPENROAD_RUN grade/route_fix.tcl
+    FIX_SCAN_BUFFER=sky130_fd_sc_hd__buf_8 FIX_CAP_MARGIN=0.03 \
+    FIX_HOLD_PINS="${FIX_HOLD_PINS:-}" FIX_HOLD_BUFFER=sky130_fd_sc_hd__clkbuf_1 FIX_HOLD_STAGES=2 \
+    $OPENROAD_RUN grade/route_fix.tcl
 
 status=0
 $OPENROAD_PYTHON flow/6_2_access.py --odb "$work/edited.odb" --threads "$THREADS" \

@@ -25,6 +25,9 @@
 #   that drives the buffer's input. A gate with a slew miss on a buffered
 #   net that lies nearer the input's driver than the buffer moves to the
 #   input net, which carries the same value.
+# * Hold: a release may list data pins with a hold miss that sign-off found
+#   on its routed layout (FIX_HOLD_PINS). Each gets FIX_HOLD_STAGES buffers
+#   of FIX_HOLD_BUFFER in series beside its cell.
 # The touched nets lose their wires and are routed again by the next step.
 # FIX_IN_ODB and FIX_OUT_ODB name the databases; FIX_REPORT and FIX_SPEF
 # are the antenna report and the slow-corner SPEF of the check before it.
@@ -166,6 +169,42 @@ foreach line [split $text "\n"] {
     incr rehung
 }
 puts "route_fix: $rehung gates with a slew miss moved to their buffer's input net"
+
+# Named data pins with a hold miss
+set hold_master [[ord::get_db] findMaster $::env(FIX_HOLD_BUFFER)]
+if {$hold_master eq "NULL"} {
+    error "route_fix: no master $::env(FIX_HOLD_BUFFER)"
+}
+set delayed 0
+foreach pin $::env(FIX_HOLD_PINS) {
+    set cell [$block findInst [file dirname $pin]]
+    if {$cell eq "NULL"} {
+        set cell [$block findInst [string map [list "\[" "\\\[" "\]" "\\\]"] [file dirname $pin]]]
+    }
+    if {$cell eq "NULL"} {
+        error "route_fix: no instance for hold pin $pin"
+    }
+    set iterm [$cell findITerm [file tail $pin]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "route_fix: hold pin $pin is not connected"
+    }
+    lassign [$cell getLocation] x y
+    set net [$iterm getNet]
+    for {set stage 0} {$stage < $::env(FIX_HOLD_STAGES)} {incr stage} {
+        set buffer [odb::dbInst_create $block $hold_master route_fix_hold_${delayed}_$stage]
+        set output [odb::dbNet_create $block route_fix_hold_${delayed}_$stage]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $output
+        set net $output
+    }
+    $iterm disconnect
+    $iterm connect $net
+    puts "route_fix: hold pin $pin delayed by $::env(FIX_HOLD_STAGES) $::env(FIX_HOLD_BUFFER)"
+    incr delayed
+}
+puts "route_fix: $delayed hold pins delayed"
 
 # Antenna gates that are scan inputs
 set buffered 0
