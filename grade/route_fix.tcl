@@ -192,7 +192,7 @@ foreach pin $::env(FIX_HOLD_PINS) {
     set net [$iterm getNet]
     for {set stage 0} {$stage < $::env(FIX_HOLD_STAGES)} {incr stage} {
         set buffer [odb::dbInst_create $block $hold_master route_fix_hold_${delayed}_$stage]
-        set output [odb::dbNet_create $block route_fix_hold_${delayed}_$stage]
+        set output [odb::dbNet_create $block route_fix_hold_net_${delayed}_$stage]
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
         [$buffer findITerm A] connect $net

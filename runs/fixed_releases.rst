@@ -125,3 +125,116 @@ Weaknesses found and left open:
 * stop_tail's stops are set in line times, so at 100 MHz the stop of 4.6
   line times lasts 10.5 us. The rxclk and lclk phase is the bench's and is
   not swept.
+
+4. Layout runs
+==============
+
+Both releases run the speed grade's stages (README, section "Flow") at
+their own period, release 1.3 with release 1.1's deskew FIFO. Three runs
+stopped before the layouts of record:
+
+* Release 1.3's first clock tree stopped: an lclk trunk of 2,218 um to a
+  hub at 3404,593 got one repeater, whose even share of the line fell on
+  bank 5 (``trunk: repeater 1 of u_occ_l_trunk_5 would lie on
+  u_store/g_bank[5].u_sram/u_macro``). The clock tree stage now moves
+  such a repeater to the middle of the channel beside the macro (commit
+  d5aea9f); it went to 2657.2,880.3. Layouts without the case are
+  unchanged.
+* Both first global routes ran 70 rounds without clearing their overflow
+  and were stopped. The 256 hold registers were not among the north
+  strip's cells, so global placement left them south of the macro row
+  (median y 609 um, against 1,148 um for the capture registers and 1,189
+  um for the fill registers), and 512 read data nets crossed the channels
+  twice. The releases' NORTH_STRIP_CELLS take them in (commit 1e733f7).
+  The next global routes cleared their overflow in 9 (1.3) and 7 (2.1)
+  extra rounds.
+* Release 2.1's repair rounds left three gates at 1.02 ns slew at ss
+  (limit 0.75 ns), all on net1559, driven by buf_16 gain1576 in the channel
+  west of bank 1. The buffer fed three north-strip gates beside the flop
+  that drives it (u_fill/overruns[10]_reg) and a bridge gate 550 um south.
+  The routing fix stage now moves such gates to the buffer's input net
+  (commit 52e80c9), and release 2.1's fix stage ran again from its repair
+  rounds: ``route_fix: antenna nets, slew and capacitance misses after the
+  fix: 0 0 0``. Release 1.3's fix stage found no slew miss before the fix
+  and edited nothing (0 nets routed again), so the rule leaves it as it
+  was built with the flow of commit 1e733f7.
+* The sign-off of release 2.1's layout after that (``signoff run
+  signoff/iprx_100_21.toml --record``) failed on slack alone: shift hold
+  at ff on two index synchroniser inputs, -0.060 ns at
+  u_fill/u_index_sync/stage1[2]_reg/D and -0.039 ns at stage1[6] (-0.005
+  ns at tt), where scan_clk reaches the lclk flop through the lclk OCC's
+  test branch 0.63 ns after the rxclk flop. The routing fix stage takes a
+  list of such pins per release (FIX_HOLD_PINS, release 2.1's in
+  fix/fix.mk) and puts two clkbuf_1 in series before each (commit
+  c860e73); the functional path is a crossing with a bound of one
+  lclk period and its hold is not timed in func.
+
+5. Sign-off and own checks
+==========================
+
+Release 1.3 (layout of the flow of commit 1e733f7)::
+
+    signoff run signoff/iprx_13.toml --record -j 4:
+    SIGNOFF PASS iprx-13: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    signoff run signoff/iprx_13.toml --release -j 3 (same build):
+    SIGNOFF PASS iprx-13: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its own steps (``make r13-signoff-*``) passed but the scan hop check: clocks
+(rxclk 2.866 ns insertion and 0.423 ns skew, lclk 3.216 and 0.392 ns,
+cfg_clk 0.245 ns skew), port hold against the partners' trees (fe outputs
++0.116 ns, fill outputs +0.188 ns), scan shift 16 of 16 chains, OCC 402
+passed, four-state reset 32 passed, utilisation 42.31%, SRAM pin nets 0
+over, clock drift, the hand-off views and their checks (20 passed), and
+the LEF compared with release 1.1's (die and every pin equal, antenna
+areas of input pins differ). runs/release_1_3_summary.txt holds the
+sign-off lines, the worst path of each mode and corner and the own
+checks' lines; runs/release_1_3_layout.png is the routed layout.
+
+Release 2.1, layout of the flow of commit c860e73 (the fix stage with
+the slew rule and the two hold pins)::
+
+    signoff run signoff/iprx_100_21.toml --record -j 10:
+    SIGNOFF FAIL iprx-100-21 (not signed off): 21 passed; failed: gatesim, equiv, rtl,
+    structure, crossings, power, ir, parasitics; not applicable: frozen, rebuilt, levels,
+    faults, record
+    error run: yosys exited with 1: .../layout/final.v:99139: ERROR: Cannot add cell
+    `\route_fix_hold_0_0' because a signal with the same name was already created
+    fail ss_100C_1v60: 2 of 42411 loaded nets have no or partial parasitics
+    (unrouted or open?): route_fix_hold_0_0, route_fix_hold_0_1
+
+The fix stage named each hold buffer and its output net alike, which
+Yosys refuses on the written netlist and which cost two nets their
+parasitics; LVS passed, so the nets are connected. Routing, DRC, LVS,
+antenna, electrical, slack (setup +1.085 ns, hold at ff +0.087 / +0.087
+/ +0.001 ns in func / capture / shift), clocks, bench, coverage and
+mutants (29 of 30, 18 of 20) passed. The stage now names the nets
+route_fix_hold_net_*; release 2.1 was not built again with it, and its
+record row was taken out of runs/signoff.csv. The run before it (flow of
+52e80c9) failed on slack alone, the shift hold of section 4.
+
+Its own steps (``make r21-signoff-*``) on that layout passed but the scan hop
+check: clocks (rxclk 2.916 / 0.420 ns, lclk 3.254 / 0.433 ns, cfg_clk
+skew 0.244 ns), port hold (fe outputs +0.094 ns, fill outputs +0.147
+ns), scan shift 16 of 16, OCC 402 passed, reset 32 passed, utilisation
+42.37%, SRAM pin nets 0 over, clock drift, hand-off views and their
+checks, and the LEF compared with release 1.1's (die and every pin
+equal). runs/release_2_1_layout.png is the routed layout.
+
+6. Open items
+=============
+
+* Scan hops (own bounds 300 um, lclk 900 um). 1.3: three over, 2.1: one
+  over. In chain 2 the lclk hop between the bridge flops south of the
+  macro row and the hold registers in the north strip goes through a
+  functional buffer placed away from the line (1.3: 1,241.5 um, direct
+  622.7 um; 2.1: 1,249.5 um, direct 620.9 um), and in 1.3 a second hop of
+  that chain measures 1,050.6 um (direct 795.5 um). In 1.3 the hop from
+  the cfg_clk reset synchroniser to the first bridge flop is 305.3 um.
+  The routing fix stage's rule for slew misses would serve the first kind
+  if applied to scan inputs; the last needs the stitch. Neither was run.
+* Release 2.1 is not signed off: its layout must be built again from the
+  fix stage with the renamed hold nets and signed off (section 5).
+* No clean-clone ``make signoff`` was run for the fixed releases.
+* Shift hold at ff is +0.027 ns in 1.3 and +0.001 ns in 2.1 (a bridge's
+  held data into its destination register).
+* The weaknesses of section 3.

@@ -57,3 +57,6 @@ Speed grade 2.0 layout of record (the second layout with the routing fix stage 6
 "Release 1.3 first attempt (make r13-final at 7 threads, commit 1986dc9): stopped in the clock tree stage on an lclk trunk repeater that fell on bank 5 (flow fixed in d5aea9f)",5_1_cts,,,,,,,
 Release 1.3 second attempt (5_cts.tcl of d5aea9f): hold registers placed south of the macro row; global route ran 70 rounds with overflow and was stopped,6_1_groute,,,,,,,
 "Release 2.1 first attempt (make r21-final at 7 threads, commit 1986dc9): hold registers placed south of the macro row; global route ran 70 rounds with overflow and was stopped",6_1_groute,,,,,,,
+"Release 1.3 layout of record (make r13-final at 7 threads, flow of 1e733f7; signoff --record and --release: SIGNOFF PASS iprx-13; scan hops 3 over)",7_final,1.146,0.000,0.027,0,0,409365,43261
+Release 2.1 routed layout (flow of 52e80c9; signoff FAIL on shift hold at ff at two index synchroniser inputs),7_final,,,-0.060,0,0,,
+Release 2.1 routed layout with the hold pins delayed (flow of c860e73; signoff FAIL: hold buffers named like their nets stop the netlist checks and cost two nets their parasitics),7_final,1.085,0.000,0.001,0,0,412100,

@@ -32,6 +32,22 @@ iprx-100,setup_slack_ns,0.965155
 iprx-100,synth_cells,34354
 iprx-100,timed_endpoints,34942
 iprx-100,wire_length_um,1.88713e+06
+iprx-13,bench_fill_cycles_per_line,57
+iprx-13,bench_payload_bits_per_rxclk,64
+iprx-13,bench_pi_latency_cycles,5
+iprx-13,cell_area_um2,409365
+iprx-13,core_area_um2,4.19307e+06
+iprx-13,die_area_um2,4.29457e+06
+iprx-13,excepted_endpoints,7904
+iprx-13,exceptions,47
+iprx-13,hold_slack_ns,0.026712
+iprx-13,max_delays_ns,179.393
+iprx-13,period_ns,12.121
+iprx-13,power_mw,98.7784
+iprx-13,setup_slack_ns,1.14565
+iprx-13,synth_cells,34612
+iprx-13,timed_endpoints,36281
+iprx-13,wire_length_um,1.93202e+06
 iprx-eco1,bench_fill_cycles_per_line,57
 iprx-eco1,bench_payload_bits_per_rxclk,64
 iprx-eco1,bench_pi_latency_cycles,5
