@@ -171,7 +171,29 @@ FIX_SETTINGS = GRADE100_DIR=$(1) GRADE100_CONFIG=$(2) GRADE100_DESIGN=$(3) GRADE
                GRADE100_EXCERPT_IMAGE=runs/$(notdir $(1))_placement.png \
                GRADE100_RELEASE_EXCERPT=runs/$(notdir $(1))_paths.txt
 
+# Scan hops of release 1.3's layout over their bounds, which the routing
+# fix stage mends (grade/route_fix.tcl, 'Scan chains'):
+# * chain 2 (lclk, 900 um) crossed the macro row from the bridge's
+#   synchroniser u_bridge_cfg_l/u_up_sync/stage2 (595, 492 um) to
+#   u_fill/fill_data[41] (702, 1,189 um); the shortest path through a
+#   channel is about 1,050 um. u_fill/fill_data[32] (494, 1,189 um), three
+#   flops on, follows the synchroniser instead, over the repair's buffer in
+#   the east face strip of the channel between banks 0 and 1, about 830 um.
+# * chain 5 (cfg_clk, 300 um) went from the reset synchroniser
+#   u_reset_cfg/stage2 to a bridge flop 305.3 um away;
+#   u_bridge_cfg_rx/bring_up_step[0], 237 um from it and 61 um from that
+#   flop, follows it instead (its old neighbours are 28.5 um apart).
+# * chain 2's crossing from u_store/g_bank[0].held_data[30] (354, 1,113 um)
+#   to u_bridge_l_cfg/held[23] (344, 506 um) ran through three repair
+#   buffers in the channel west of bank 0, 1,241.5 um; they move into the
+#   channel between banks 0 and 1, about 810 um.
+R13_SCAN_MOVES   = u_fill/fill_data[32]_reg>u_bridge_cfg_l/u_up_sync/stage2_reg \
+                   u_bridge_cfg_rx/bring_up_step[0]_reg>u_reset_cfg/stage2_reg
+R13_SCAN_DETOURS = u_bridge_l_cfg/held[23]_reg/SCD
+
 R13_SETTINGS = $(call FIX_SETTINGS,$(R13_DIR),$(R13_CONFIG),$(R13_DESIGN),$(R13_RXCLK_NS)) \
+               FIX_SCAN_MOVES="$(R13_SCAN_MOVES)" FIX_SCAN_DETOURS="$(R13_SCAN_DETOURS)" \
+               GRADE100_FINAL_ORDER=$(R13_DIR)/scan_chains_final.order GRADE100_PLACE_HOPS=report \
                GRADE100_THREADS=$(R13_THREADS) GRADE100_SRC_MAKER=fix-src GRADE100_SRC_RTL= \
                GRADE100_TEST_RXCLK_NS=10.0
 # Sign-off of release 2.1's layout found shift hold misses at tt and ff on
@@ -180,8 +202,15 @@ R13_SETTINGS = $(call FIX_SETTINGS,$(R13_DIR),$(R13_CONFIG),$(R13_DESIGN),$(R13_
 # stage delays them
 R21_HOLD_PINS = u_fill/u_index_sync/stage1[2]_reg/D u_fill/u_index_sync/stage1[6]_reg/D
 
+# Chain 2's crossing from u_bridge_l_cfg/held[26] (348, 498 um) to
+# u_store/g_bank[0].held_data[30] (348, 1,113 um) ran through three repair
+# buffers in the channel west of bank 0, 1,249.5 um against 900 um; the
+# routing fix stage moves them into the channel between banks 0 and 1
+R21_SCAN_DETOURS = u_store/g_bank[0].held_data[30]_reg/SCD
+
 R21_SETTINGS = $(call FIX_SETTINGS,$(R21_DIR),$(R21_CONFIG),$(R21_DESIGN),$(R21_RXCLK_NS)) \
-               FIX_HOLD_PINS="$(R21_HOLD_PINS)" \
+               FIX_HOLD_PINS="$(R21_HOLD_PINS)" FIX_SCAN_DETOURS="$(R21_SCAN_DETOURS)" \
+               GRADE100_FINAL_ORDER=$(R21_DIR)/scan_chains_final.order \
                GRADE100_THREADS=$(R21_THREADS) GRADE100_SRC_MAKER=fix-overlay-check
 
 r13-%:

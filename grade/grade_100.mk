@@ -249,12 +249,19 @@ $(CTS_ODB): private CTS_TREE_ODB = $(GRADE100_TRIM_ODB)
 # (grade/route_fix.sh)
 GRADE100_FIX_ODB = $(GRADE100_DIR)/6_2_fix.odb
 
+# The stage's lists of hold pins, scan moves and scan detours, empty unless
+# a release sets them
+export FIX_HOLD_PINS    ?=
+export FIX_SCAN_MOVES   ?=
+export FIX_SCAN_DETOURS ?=
+
 $(GRADE100_DIR)/6_2_fix.inputs.sha: FORCE
 	@$(STAMP) $@ --files grade/route_fix.sh grade/route_fix.tcl flow/6_2_check.tcl flow/6_2_droute.tcl flow/6_2_unblock.tcl \
 	    flow/6_2_access.py flow/eco_procs.tcl $(COMMON_TCL) $(SDC_FILES) \
 	    --settings PARTNER_FE_TREE_NS PARTNER_LATCH_TREE_NS PARTNER_FAST_SHARE PORT_HOLD_MARGIN_NS MIN_ROUTING_LAYER \
 	    MAX_ROUTING_LAYER MIN_CLOCK_LAYER DROUTE_END_ITER RC_RULES_MAX DIODE_CELL SRAM_MASTER CHANNEL_FACE_UM \
-	    CHANNEL_MOUTH_UM PADDED_CELLS NORTH_STRIP_CELLS FILL_CELLS DECAP_CELLS FIX_HOLD_PINS TOOL_VERSIONS
+	    CHANNEL_MOUTH_UM PADDED_CELLS NORTH_STRIP_CELLS FILL_CELLS DECAP_CELLS FIX_HOLD_PINS FIX_SCAN_MOVES \
+	    FIX_SCAN_DETOURS TOOL_VERSIONS
 
 $(GRADE100_FIX_ODB): $(GRADE100_DIR)/6_2_fix.inputs.sha $(ECO_ODB)
 	FIX_IN_ODB=$(ECO_ODB) FIX_OUT_ODB=$@ OPENROAD_RUN="$(OPENROAD_RUN)" \

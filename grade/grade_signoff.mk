@@ -13,6 +13,9 @@ GRADE100_FINAL_NETLIST = $(GRADE100_DIR)/7_final.v
 GRADE100_EXTRACT_DIR   = $(GRADE100_DIR)/spef
 GRADE100_SPEF          = $(foreach corner,$(HANDOFF_CORNERS),$(GRADE100_EXTRACT_DIR)/$(corner).spef)
 GRADE100_CHAINS        = $(GRADE100_DIR)/scan_chains.txt
+# The chains' order on the final layout: the stitch's, or the one that the
+# routing fix stage writes where a release moves scan flops (GRADE100_FINAL_ORDER)
+GRADE100_FINAL_ORDER  ?= $(GRADE100_DIR)/scan_chains.order
 GRADE100_FUNC_SDC      = $(GRADE100_SDC_DIR)/iprx_func.sdc
 GRADE100_VIEW_FILES    = $(GRADE100_DIR)/views/$(SRAM_MASTER).lef $(GRADE100_DIR)/views/$(SRAM_MASTER).lib \
                          $(GRADE100_DIR)/views/layer_rc.tcl
@@ -116,18 +119,31 @@ grade100-signoff-sram-nets: $(GRADE100_FINAL_ODB)
 	$(GRADE100_VIEWS) $(GRADE100_PYTHON) flow/sram_nets.py --odb $(GRADE100_FINAL_ODB) --master $(SRAM_MASTER) \
 	    --csv $(GRADE100_REPORTS)/7_final_sram_nets.csv 2>&1 | tee $(GRADE100_REPORTS)/7_final_sram_nets.txt
 
-# The grade's placement and final layout, both on the grade's own chains
-GRADE100_SCAN_HOP_OPTIONS = --order $(GRADE100_DIR)/scan_chains.order --chains $(GRADE100_CHAINS) \
+# The grade's placement on the stitch's order and the final layout on its
+# own, both on the grade's own chains. Where the routing fix stage moves
+# scan flops (GRADE100_PLACE_HOPS = report), a hop that the move mends on
+# the final layout is still over its bound on the placement, whose check
+# is then reported and does not decide; the final layout's always does.
+GRADE100_PLACE_HOPS      ?= check
+GRADE100_SCAN_HOP_BOUNDS  = --chains $(GRADE100_CHAINS) \
                             --bound $(SCAN_HOP_BOUND_UM) --port-bound $(SCAN_PORT_HOP_BOUND_UM) \
                             $(addprefix --domain-bound ,$(SCAN_HOP_DOMAIN_BOUNDS))
 
 grade100-signoff-scan-hops: $(GRADE100_FINAL_ODB)
 	@mkdir -p $(GRADE100_REPORTS); \
 	status=0; \
-	for odb in $(GRADE100_DIR)/4_place.odb $(GRADE100_FINAL_ODB); do \
-	    $(GRADE100_VIEWS) $(GRADE100_PYTHON) flow/scan_hops.py --odb $$odb $(GRADE100_SCAN_HOP_OPTIONS) \
-	        2>&1 | tee $(GRADE100_REPORTS)/$$(basename $$odb .odb)_scan_hops.txt || status=1; \
-	done; \
+	case "$(GRADE100_PLACE_HOPS)" in check|report) ;; \
+	    *) echo "grade100-signoff-scan-hops: FAIL, GRADE100_PLACE_HOPS is '$(GRADE100_PLACE_HOPS)', not check or report"; exit 1;; \
+	esac; \
+	$(GRADE100_VIEWS) $(GRADE100_PYTHON) flow/scan_hops.py --odb $(GRADE100_DIR)/4_place.odb \
+	    --order $(GRADE100_DIR)/scan_chains.order $(GRADE100_SCAN_HOP_BOUNDS) \
+	    2>&1 | tee $(GRADE100_REPORTS)/4_place_scan_hops.txt || status=1; \
+	if [ $$status -ne 0 ] && [ "$(GRADE100_PLACE_HOPS)" = report ]; then \
+	    echo "grade100-signoff-scan-hops: the placement's hops on the stitch's order are reported only"; status=0; \
+	fi; \
+	$(GRADE100_VIEWS) $(GRADE100_PYTHON) flow/scan_hops.py --odb $(GRADE100_FINAL_ODB) \
+	    --order $(GRADE100_FINAL_ORDER) $(GRADE100_SCAN_HOP_BOUNDS) \
+	    2>&1 | tee $(GRADE100_REPORTS)/7_final_scan_hops.txt || status=1; \
 	exit $$status
 
 # Die and every pin of the abstract against release 1.1's, whose abstract
@@ -175,7 +191,7 @@ grade100-signoff-scan: $(GRADE100_FINAL_ODB)
 	$(PYTHON) grade/scan_spares.py --netlist $(GRADE100_SCAN_DIR)/7_final.v --spares $(GRADE100_SPARES_REPORT) \
 	    --out $(GRADE100_SCAN_DIR)/7_final_chained.v
 	$(GRADE100_VIEWS) $(PYTHON) sim/scan_shift_sim.py --netlist $(GRADE100_SCAN_DIR)/7_final_chained.v \
-	    --chains $(GRADE100_CHAINS) --out $(GRADE100_SCAN_OUT)
+	    --chains $(GRADE100_CHAINS) --order $(GRADE100_FINAL_ORDER) --out $(GRADE100_SCAN_OUT)
 
 # The simulations take their root from their own location and their clock
 # periods from that root's design.json, so the grade's copy must carry the
