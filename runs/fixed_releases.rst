@@ -168,9 +168,122 @@ stopped before the layouts of record:
   fix/fix.mk) and puts two clkbuf_1 in series before each (commit
   c860e73); the functional path is a crossing with a bound of one
   lclk period and its hold is not timed in func.
+* The sign-off of release 2.1's layout with those buffers failed on its
+  netlist (section 5): the stage gave each buffer and its output net one
+  name. The stage names the nets route_fix_hold_net_* (commit 568c133).
+  Its first rebuild was stopped in the fix stage's detailed route, as the
+  scan rules below were written into the same stage.
+* Scan hops (own bounds 300 um, lclk 900 um; measured pin to pin along
+  the nets, buffers passed counting zero). The stitch orders each chain on
+  straight distances, which cross the macro row as if it were not there.
+  Over their bounds were, in 1.3, chain 2's hop from
+  u_store/g_bank[0].held_data[30] (354, 1,113 um) to
+  u_bridge_l_cfg/held[23] (344, 506 um), 1,241.5 um through three repair
+  buffers (buf_12) that legalisation had put in the channel west of bank 0
+  and that drive the hop alone; chain 2's hop from the bridge synchroniser
+  u_bridge_cfg_l/u_up_sync/stage2 (595, 492 um) to u_fill/fill_data[41]
+  (702, 1,189 um), 1,050.6 um, where no path through a channel is shorter
+  than about 1,050 um; and chain 5's hop from the reset synchroniser
+  u_reset_cfg/stage2 to a bridge flop 305.3 um away. In 2.1 chain 2's hop
+  from u_bridge_l_cfg/held[26] to held_data[30] took 1,249.5 um through
+  three such buffers. The routing fix stage now takes, per release, scan
+  flops to move in their chain (FIX_SCAN_MOVES: three scan inputs are
+  reconnected among existing flops) and crossing hops to detour
+  (FIX_SCAN_DETOURS: the hop's buffers go into the face strip of the
+  channel with the shortest path). It traces every chain on the database
+  before and after its edits and writes the order that it finds to
+  scan_chains_final.order, which the scan shift simulation and the final
+  layout's hop check read. Release 1.3 moves u_fill/fill_data[32] behind
+  the synchroniser (its hop then runs over the repair buffer already in
+  the channel between banks 0 and 1) and u_bridge_cfg_rx/bring_up_step[0]
+  behind the reset synchroniser (237 um from it by cell origin), and
+  detours the first hop; release 2.1 detours its hop. Four attempts, each
+  from the fix stage (6_2_fix) on, the counts being those that the stage
+  prints for antenna nets, slew and capacitance misses after its route:
+
+  =====================================================  ==========  ==========
+  Attempt                                                1.3         2.1
+  =====================================================  ==========  ==========
+  1. buffers spread over the face strip, routed with     1 0 0       0 7 0
+     the functional edits
+  2. buffer nearest each end beside the channel's        1 24 1      1 18 1
+     mouths, the middle one removed; a moved scan input
+     over 300 um from its driver gets a buf_8
+  3. as 1, each buffer in the free row nearest its       0 0 0       0 7 0
+     share of the strip, and the buf_8 of attempt 2
+  4. as 3, the scan edits globally routed after the      0 0 0       0 0 0
+     functional ones (layout of record, commit b6aa9e2)
+  =====================================================  ==========  ==========
+
+  In attempt 1 the antenna net of 1.3 was the moved hop, 417 um from the
+  repair buffer to u_fill/fill_data[32]/SCD (met1 side-area ratio 489
+  against 400), which the buf_8 of attempt 2 ends. The slew misses of 2.1
+  were the crossing net l_overruns[10], whose wire went from 229 um to
+  468 um (0.85 ns at ss against 0.75 ns), and the input of an index
+  synchroniser's hold buffer (1.01 ns): the detour's net took tracks in
+  the channel between banks 0 and 1, through which both cross, as the
+  incremental global route routed every touched net at once. In attempt 2
+  the buffers beside the north mouth pushed the fill's index logic aside
+  (73 nets routed again in 2.1, 45 in 1.3), and its nets missed slew by up
+  to 4.7 ns. Attempt 3 found the face strip's rows closed by the row end
+  caps at first (``no free row``); the search now moves a cell clear of a
+  fixed cell in its row. The hops on the final layouts of attempt 4: 1.3
+  chain 2, 839.5 um (stage2 to fill_data[32], through the channel buffer
+  and the buf_8) and 810.3 um (the detour); chain 5's longest flop hop
+  294.7 um; 2.1 chain 2, 820.6 um. 0 hops over their bound in either.
+* The stamp of the fix stage named FIX_HOLD_PINS as a setting, which only
+  release 2.1 set, so the stage stopped for 1.3 (and would have for 2.0):
+  ``stamp: setting FIX_HOLD_PINS is not set``. The stage's three lists now
+  default to empty.
 
 5. Sign-off and own checks
 ==========================
+
+Layouts of record: both releases built with the flow of commit b6aa9e2
+(attempt 4 of section 4), signed off on the development build::
+
+    signoff run signoff/iprx_13.toml --record -j 6:
+    SIGNOFF PASS iprx-13: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    signoff run signoff/iprx_100_21.toml --record -j 7:
+    SIGNOFF PASS iprx-100-21: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    signoff run signoff/iprx_100_21.toml --release -j 6 (same build):
+    SIGNOFF PASS iprx-100-21: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    signoff run signoff/iprx_13.toml --release -j 7 (same build):
+    SIGNOFF PASS iprx-13: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Setup at ss (func / capture / shift): 1.3 +1.151 / +1.818 / +9.953 ns,
+2.1 +1.085 / +1.290 / +7.830 ns. Hold at ff: 1.3 +0.085 / +0.085 /
++0.027 ns, 2.1 +0.087 / +0.087 / +0.0008 ns; the shift hold of 2.1 is
+u_bridge_cfg_l/held into dst_data, +0.001 ns before the scan edits. TNS 0
+in every mode and corner. Power 98.78 mW (1.3) and 108.20 mW (2.1) on the
+bench workload, estimates. runs/release_1_3_summary.txt and
+runs/release_2_1_summary.txt (flow/run_excerpts.py) hold every check's
+verdict and the worst setup and hold per mode and corner, and
+runs/release_1_3_paths.txt and runs/release_2_1_paths.txt those paths.
+
+Every own step passed on both builds (``make -k r13-signoff-*`` and ``make
+-k r21-signoff-*`` at 4 threads each, both exiting 0;
+runs/release_1_3_own_checks.txt and runs/release_2_1_own_checks.txt hold
+their lines): clocks (1.3: rxclk 2.866 ns insertion and 0.423 ns skew,
+lclk 3.216 and 0.391 ns, cfg_clk 0.245 ns skew; 2.1: 2.916 / 0.420,
+3.254 / 0.433, 0.244 ns), port timing against the partners' trees (fe
+outputs hold +0.116 and +0.094 ns, fill outputs +0.189 and +0.147 ns),
+scan shift 16 of 16 chains on the final order, OCC 402 passed, four-state
+reset 32 passed, utilisation 42.31% and 42.37%, SRAM pin nets 0 over,
+scan hops 0 over on the final layouts, clock drift, the hand-off views
+and their checks (20 passed) and the LEF compared with release 1.1's (die
+and every pin equal; antenna areas of 22 and 23 input pins differ).
+Release 1.3's placement check on the stitch's order still reports the
+305.3 um hop that its move mends, and is reported only (README, section
+"Releases 1.3 and 2.1"). The hop check was seen to fail on a bad input:
+run on 1.3's final layout with the stitch's order in place of the final
+one, it stops with ``scan_hops: FAIL u_fill/fill_data\[41\]_reg/SCD is fed
+from u_fill/fill_data\[32\]_reg, chain order gives
+u_bridge_cfg_l/u_up_sync/stage2_reg``. runs/release_1_3_layout.png and
+runs/release_2_1_layout.png are the routed layouts.
+
+Earlier layouts
+---------------
 
 Release 1.3 (layout of the flow of commit 1e733f7)::
 
@@ -186,9 +299,9 @@ cfg_clk 0.245 ns skew), port hold against the partners' trees (fe outputs
 passed, four-state reset 32 passed, utilisation 42.31%, SRAM pin nets 0
 over, clock drift, the hand-off views and their checks (20 passed), and
 the LEF compared with release 1.1's (die and every pin equal, antenna
-areas of input pins differ). runs/release_1_3_summary.txt holds the
-sign-off lines, the worst path of each mode and corner and the own
-checks' lines; runs/release_1_3_layout.png is the routed layout.
+areas of input pins differ). The layout of record above replaces it; its
+scan hops are those of section 4 (three over), and its summary and
+picture were those files' contents at commit 568c133.
 
 Release 2.1, layout of the flow of commit c860e73 (the fix stage with
 the slew rule and the two hold pins)::
@@ -208,9 +321,10 @@ parasitics; LVS passed, so the nets are connected. Routing, DRC, LVS,
 antenna, electrical, slack (setup +1.085 ns, hold at ff +0.087 / +0.087
 / +0.001 ns in func / capture / shift), clocks, bench, coverage and
 mutants (29 of 30, 18 of 20) passed. The stage now names the nets
-route_fix_hold_net_*; release 2.1 was not built again with it, and its
-record row was taken out of runs/signoff.csv. The run before it (flow of
-52e80c9) failed on slack alone, the shift hold of section 4.
+route_fix_hold_net_*, and its record row was taken out of
+runs/signoff.csv; the layout of record above is the rebuild. The run
+before it (flow of 52e80c9) failed on slack alone, the shift hold of
+section 4.
 
 Its own steps (``make r21-signoff-*``) on that layout passed but the scan hop
 check: clocks (rxclk 2.916 / 0.420 ns, lclk 3.254 / 0.433 ns, cfg_clk
@@ -218,23 +332,16 @@ skew 0.244 ns), port hold (fe outputs +0.094 ns, fill outputs +0.147
 ns), scan shift 16 of 16, OCC 402 passed, reset 32 passed, utilisation
 42.37%, SRAM pin nets 0 over, clock drift, hand-off views and their
 checks, and the LEF compared with release 1.1's (die and every pin
-equal). runs/release_2_1_layout.png is the routed layout.
+equal). Its one scan hop over the bound is that of section 4.
 
 6. Open items
 =============
 
-* Scan hops (own bounds 300 um, lclk 900 um). 1.3: three over, 2.1: one
-  over. In chain 2 the lclk hop between the bridge flops south of the
-  macro row and the hold registers in the north strip goes through a
-  functional buffer placed away from the line (1.3: 1,241.5 um, direct
-  622.7 um; 2.1: 1,249.5 um, direct 620.9 um), and in 1.3 a second hop of
-  that chain measures 1,050.6 um (direct 795.5 um). In 1.3 the hop from
-  the cfg_clk reset synchroniser to the first bridge flop is 305.3 um.
-  The routing fix stage's rule for slew misses would serve the first kind
-  if applied to scan inputs; the last needs the stitch. Neither was run.
-* Release 2.1 is not signed off: its layout must be built again from the
-  fix stage with the renamed hold nets and signed off (section 5).
-* No clean-clone ``make signoff`` was run for the fixed releases.
-* Shift hold at ff is +0.027 ns in 1.3 and +0.001 ns in 2.1 (a bridge's
-  held data into its destination register).
+* Shift hold at ff is +0.027 ns in 1.3 and +0.0008 ns in 2.1 (a bridge's
+  held data into its destination register, and dst_armed into its
+  synchroniser): positive, with almost no margin.
+* No clean-clone ``make signoff`` was run for the fixed releases; the
+  clean-clone CI run builds each through placement. Release 2.0 was not
+  built again with the present routing fix stage, which lists nothing
+  for it.
 * The weaknesses of section 3.

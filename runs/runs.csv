@@ -44,19 +44,26 @@ closure run 4 (make signoff in a clean clone of 62462a5),7_final,0.859,0.000,0.0
 make signoff in a clean clone of 0882372 (stopped in the first ECO round: a short net taken round bank 0 by the antenna repair and an unescaped pin name),6_2_eco,,,,0,,,
 closure run 5 (make signoff in a clean clone of e6f5869),7_final,1.084,0.000,0.041,0,0,397371,42445
 ECO 1 on the routed 1.0 database (make signoff in a clean clone of 54c5197; 99 cells added; release 1.1),7_final,1.084,0.000,0.040,0,0,398367,42545
-ECO 2 power and area recovery on the routed 1.1 database (third plan, best database after four repair rounds; not signed off: one moved cell, one slew miss, SRAM met4 markers),7_final,0.243,0.000,0.064,0,15,339975,42689
+"ECO 2 power and area recovery on the routed 1.1 database (third plan, best database after four repair rounds; not signed off: one moved cell, one slew miss, SRAM met4 markers)",7_final,0.243,0.000,0.064,0,15,339975,42689
 ECO 2 power and area recovery on the routed 1.1 database (fifth routed run; make signoff in a clean clone of dcbfe5b; release 1.2),7_final,0.114,0.000,0.073,0,0,339581,42936
 100 MHz speed grade trial at 10.000 ns (make grade100 on commit 8dd7ebf; placement and trial tree; not routed; hold is the fill outputs at ff before their repair at global route),5_cts,0.546,0.000,-0.262,,,,40253
-100 MHz speed grade mapping trial with ABC's delay target (make grade100-map-trial; not routed; slack after the trial tree, area and cells at synthesis),5_cts,-0.303,-0.566,,,,211233,26300
+"100 MHz speed grade mapping trial with ABC's delay target (make grade100-map-trial; not routed; slack after the trial tree, area and cells at synthesis)",5_cts,-0.303,-0.566,,,,211233,26300
 Speed grade 2.0 first global route (retimed FIFO; channels cleared over their whole mouths; stopped by GRT-0116 at the macros' north edges),6_1_groute,,,,26,,,
 Speed grade 2.0 second global route (channels cleared within 8.16 um of their ends; stopped by GRT-0116 at the macros' north edges),6_1_groute,,,,35,,,
 Speed grade 2.0 global route with decap rows along the macros' north edges (make grade100-final with the flow of 37f47b3; slack at ss on the global routes; hold at ff),6_1_groute,0.057,0.000,0.112,0,,,
-Speed grade 2.0 first routed layout (make grade100-final with the flow of 37f47b3; signoff without --record: FAIL on routing, drc and lvs in one spot of the fill's index logic),7_final,1.189,0.000,0.065,0,11,403153,43083
+"Speed grade 2.0 first routed layout (make grade100-final with the flow of 37f47b3; signoff without --record: FAIL on routing, drc and lvs in one spot of the fill's index logic)",7_final,1.189,0.000,0.065,0,11,403153,43083
 Speed grade 2.0 second routed layout (north strip's index cells spread; cfg_clk and lclk reset synchronisers placed beside their domains; make grade100-final with the flow of a4a26ff in a clean clone; signoff FAIL on antenna (one net) and electrical (one SRAM output pin) only),7_final,0.965,0.000,0.002,0,0,402106,42783
 Speed grade 2.0 layout of record (the second layout with the routing fix stage 6_2_fix; flow of 96ee7a1; signoff --record on the development build: SIGNOFF PASS iprx-100),7_final,0.965,0.000,0.002,0,0,402118,42783
 "Release 1.3 first attempt (make r13-final at 7 threads, commit 1986dc9): stopped in the clock tree stage on an lclk trunk repeater that fell on bank 5 (flow fixed in d5aea9f)",5_1_cts,,,,,,,
 Release 1.3 second attempt (5_cts.tcl of d5aea9f): hold registers placed south of the macro row; global route ran 70 rounds with overflow and was stopped,6_1_groute,,,,,,,
 "Release 2.1 first attempt (make r21-final at 7 threads, commit 1986dc9): hold registers placed south of the macro row; global route ran 70 rounds with overflow and was stopped",6_1_groute,,,,,,,
-"Release 1.3 layout of record (make r13-final at 7 threads, flow of 1e733f7; signoff --record and --release: SIGNOFF PASS iprx-13; scan hops 3 over)",7_final,1.146,0.000,0.027,0,0,409365,43261
+"Release 1.3 first signed-off layout (make r13-final at 7 threads, flow of 1e733f7; signoff --record and --release: SIGNOFF PASS iprx-13; scan hops 3 over; replaced by the layout of b6aa9e2)",7_final,1.146,0.000,0.027,0,0,409365,43261
 Release 2.1 routed layout (flow of 52e80c9; signoff FAIL on shift hold at ff at two index synchroniser inputs),7_final,,,-0.060,0,0,,
 Release 2.1 routed layout with the hold pins delayed (flow of c860e73; signoff FAIL: hold buffers named like their nets stop the netlist checks and cost two nets their parasitics),7_final,1.085,0.000,0.001,0,0,412100,
+"Release 2.1 rebuilt from the fix stage with the hold nets renamed (flow of 568c133): stopped by hand in the fix stage's detailed route",6_2_fix,,,,,,,
+"Scan attempt 1, release 1.3 (two moves and a detour, buffers spread over the face strip, routed with the functional edits): fix stage counts 1 antenna net (the moved hop, 417 um into u_fill/fill_data[32]/SCD), 0 slew, 0 capacitance",6_2_fix,,,,,,,
+"Scan attempt 1, release 2.1 (one detour, as above): 0 antenna nets, 7 slew misses (l_overruns[10] 229 to 468 um; a hold buffer input 1.01 ns at ss), 0 capacitance",6_2_fix,,,,,,,
+"Scan attempt 2 (buffers beside the channel mouths): release 1.3 1 antenna, 24 slew, 1 capacitance; release 2.1 1 antenna, 18 slew, 1 capacitance (the fill's index logic pushed aside)",6_2_fix,,,,,,,
+"Scan attempt 3 (free rows of the face strip): release 1.3 0 0 0; release 2.1 7 slew misses as in attempt 1",6_2_fix,,,,,,,
+"Release 1.3 layout of record (make r13-final at 7 threads, flow of b6aa9e2, scan edits routed after the functional ones; signoff --record: SIGNOFF PASS iprx-13; every own check passes, scan hops 0 over)",7_final,1.151,0.000,0.027,0,0,409380,
+"Release 2.1 layout of record (make r21-final at 7 threads, flow of b6aa9e2; signoff --record: SIGNOFF PASS iprx-100-21; every own check passes, scan hops 0 over)",7_final,1.085,0.000,0.001,0,0,412103,

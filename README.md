@@ -26,8 +26,9 @@ under lclk stalls and one of the ring node after a cfg reset (section
 Releases 1.3 and 2.1 are the fixed releases and have none of these
 errata. Release 1.3 has the function of release 1.1 at 82.5 MHz and
 release 2.1 that of release 2.0 at 100 MHz, each on a layout of its own
-that keeps 1.1's die, pins and pin order (sections "Release 1.3" and
-"Release 2.1").
+that keeps 1.1's die, pins and pin order. Both are signed off by the
+project's rule: SIGNOFF PASS and every own script (section "Releases 1.3
+and 2.1 (fixed releases)").
 
 Release 1.2 adds ECO 2 to release 1.1: a power and area recovery on
 1.1's routed database that takes 4.09 mW and 58,786 um2 with the
@@ -595,14 +596,23 @@ equal); the antenna areas of input pins differ, so the chip's antenna check
 must read the release's own abstract. The run record is "Releases 1.3 and
 2.1" (runs/fixed_releases.rst).
 
-The grade's flow gained three rules on the way, each a general one: a
+The grade's flow gained these rules on the way, each a general one: a
 clock trunk repeater that would fall on a macro goes to the channel beside
-it, the releases' hold registers are north-strip cells, and the routing
-fix stage moves a gate with a slew miss on a buffered net to the buffer's
-input net and delays the data pins a release lists with a hold miss
-(release 2.1: two index synchroniser inputs). None of them edits the
-layouts of releases 2.0 or 1.3, whose runs never met the cases (run
-record "Releases 1.3 and 2.1", section 4).
+it; the releases' hold registers are north-strip cells; and the routing fix
+stage moves a gate with a slew miss on a buffered net to the buffer's input
+net, delays the data pins a release lists with a hold miss (release 2.1:
+two index synchroniser inputs), and mends the scan hops a release lists:
+a scan flop moved to follow another in its chain (three scan inputs
+reconnected among existing flops, and a buf_8 before a moved scan input
+that hangs on a net from over 300 um away), or a crossing hop's buffers put
+into free rows of the face strip of the channel with the shortest path. It
+routes the scan edits after the functional ones, and writes the chains'
+order on the final layout to scan_chains_final.order, which the scan shift
+simulation and the final hop check read. Release 1.3 lists two moves and
+one detour, release 2.1 one detour (fix/fix.mk, with the reasons). Release
+2.0's stage lists nothing, so its edits are those it was signed off with;
+its layout was not built again with this stage (run record "Releases 1.3
+and 2.1", section 4).
 
 The fixes: the ring node registers its pins as the first of its eight
 stages, so a packet whose frame rises in the first cycle after cfg_rst_n's
@@ -614,70 +624,58 @@ address one cycle earlier; an idle reader two lines behind reads both
 lines. Every cycle count is kept. The no-loss lclk stall becomes 2T - 63
 Pl in mid-line and from idle (specification, section 11.3).
 
-Sign-off status. `signoff run --record` on the development build gave
-`SIGNOFF PASS iprx-13: 29 passed` (layout of the flow of commit 1e733f7),
-and `signoff run signoff/iprx_13.toml --release` on the same build gave
-`SIGNOFF PASS iprx-13: 30 passed; not applicable: frozen, rebuilt, levels,
-faults`. Every own script of release 1.3 passes but the scan hop check
-(below), so by the project's rule, which needs SIGNOFF PASS and every own
-script, release 1.3 is not fully signed off; it is handed off from this
-layout with that item open, as release 2.0 was.
+Sign-off status. Both layouts of record come from the flow of commit
+b6aa9e2 (`make r13-final`, `make r21-final`, 7 threads each). On the
+development build, `signoff run --record` gave `SIGNOFF PASS iprx-13: 29
+passed; not applicable: frozen, rebuilt, levels, faults, record` and
+`SIGNOFF PASS iprx-100-21: 29 passed; not applicable: frozen, rebuilt,
+levels, faults, record`; `signoff run --release` on the same builds gave
+`SIGNOFF PASS iprx-13: 30 passed` and `SIGNOFF PASS iprx-100-21: 30
+passed` (not applicable: frozen, rebuilt, levels, faults). Every own
+script of both releases passes on the same builds (`make -k r13-signoff-*`
+and `make -k r21-signoff-*`, runs/release_1_3_own_checks.txt and
+runs/release_2_1_own_checks.txt), the scan hop check included, so both
+releases are signed off by the project's rule. In release 1.3 the
+placement's hop check on the stitch's order still finds the 305.3 um hop
+that a move mends on the final layout; for a release that moves scan flops
+that check is reported and does not decide (`GRADE100_PLACE_HOPS=report`),
+and the final layout's check does. No clean-clone run of `make signoff`
+was made for either release; the clean-clone CI run builds each through
+placement only.
 
-Release 2.1 is not signed off. Its last layout (flow of commit c860e73)
-gave `SIGNOFF FAIL iprx-100-21 (not signed off): 21 passed; failed:
-gatesim, equiv, rtl, structure, crossings, power, ir, parasitics`. The
-routing fix stage of that commit gave the hold buffers it adds the same
-names as their output nets, so Yosys stopped on the final netlist (`Cannot
-add cell \route_fix_hold_0_0 because a signal with the same name was
-already created`) and the extraction missed two nets. The layout itself
-passes routing, DRC, LVS, antenna, electrical and slack in every mode and
-corner. The stage now names the nets apart (route_fix_hold_net_*); the
-layout was not built again with it. Before that stage, the layout of the
-flow of commit 52e80c9 failed on slack alone (shift hold at ff, -0.060 ns
-on two index synchroniser inputs). No clean-clone run of `make signoff`
-was made for either release.
-
-Figures from those runs (sign-off figures from the record run of 1.3 and
-the last run of 2.1, own
-figures from the make r13-signoff-* and r21-signoff-* steps on the same
-builds). Power, IR drop and every SRAM timing figure rest on the SRAM's
-typical-only view and are estimates.
+Figures from those runs (sign-off figures from the record runs, own
+figures from the own steps on the same builds; runs/release_1_3_summary.txt
+and runs/release_2_1_summary.txt hold every check's verdict and the worst
+path per mode and corner). Power, IR drop and every SRAM timing figure rest
+on the SRAM's typical-only view and are estimates.
 
 | Target | Limit | 1.3 | 2.1 |
 |---|---|---|---|
-| Setup func / capture / shift at ss | at least 0 | +1.146 / +1.821 / +9.953 ns | +1.085 / +1.290 / +7.830 ns |
+| Setup func / capture / shift at ss | at least 0 | +1.151 / +1.818 / +9.953 ns | +1.085 / +1.290 / +7.830 ns |
 | Hold func / capture / shift at ff | at least 0 | +0.085 / +0.085 / +0.027 ns | +0.087 / +0.087 / +0.001 ns |
 | TNS, every mode and corner | 0 | 0 | 0 |
 | rxclk insertion / skew at ss (own) | at most 3.0 / 0.6 ns | 2.866 / 0.423 ns | 2.916 / 0.420 ns |
-| lclk insertion / skew at ss (own) | at most 3.5 / 0.6 ns | 3.216 / 0.392 ns | 3.254 / 0.433 ns |
+| lclk insertion / skew at ss (own) | at most 3.5 / 0.6 ns | 3.216 / 0.391 ns | 3.254 / 0.433 ns |
 | cfg_clk skew at ss (own) | at most 0.6 ns | 0.245 ns | 0.244 ns |
-| Port hold at ff, fe / fill outputs (own) | at least 0 | +0.116 / +0.188 ns | +0.094 / +0.147 ns |
-| Power, bench workload | | 98.78 mW, estimate | not measured (the power check stopped on the netlist) |
+| Port hold at ff, fe / fill outputs (own) | at least 0 | +0.116 / +0.189 ns | +0.094 / +0.147 ns |
+| Power, bench workload | | 98.78 mW, estimate | 108.20 mW, estimate |
 | Synthesised cells | | 34,612 | 34,847 |
+| Cell area (sign-off) | | 409,380 um2 | 412,103 um2 |
 | Utilisation (own) | 45% | 42.31%, the macro row sets the width | 42.37%, the macro row sets the width |
 | Routing, DRC, LVS, antenna, electrical | none | clean | clean |
-| Sign-off command | SIGNOFF PASS | PASS (29, and 30 with --release) | FAIL (netlist names, see above) |
+| Sign-off command | SIGNOFF PASS | PASS (29 with --record, 30 with --release) | PASS (29 with --record, 30 with --release) |
 | Scan shift, every chain of the final netlist (own) | every bit | 16 of 16 | 16 of 16 |
 | OCC, 200 phases per OCC (own) | two full pulses, no runt | 402 passed | 402 passed |
 | Outputs after each domain's reset, four-state (own) | no X | 32 passed | 32 passed |
 | SRAM pin net lengths (own) | own bound | 0 over | 0 over |
-| Scan hops (own bounds: 300 um, lclk 900 um) | none over | 3 over | 1 over |
+| Scan hops on the final layout (own bounds: 300 um, lclk 900 um) | none over | 0 over (chain 2's crossings 839.5 and 810.3 um) | 0 over (chain 2's crossing 820.6 um) |
 | Bench runs that fail on 1.1's RTL and pass fixed (`make fix-faults`) | | 6 of 6 | 6 of 6 |
 
 What is open in releases 1.3 and 2.1:
 
-* Scan hops. In chain 2 the lclk hop from the bridge flops south of the
-  macro row to the hold registers in the north strip runs through a
-  functional buffer placed away from the line (1.3: 1,241.5 um, direct
-  622.7 um; 2.1: 1,249.5 um, direct 620.9 um; bound 900 um), and in 1.3 a
-  second such hop measures 1,050.6 um (direct 795.5 um). In 1.3 the hop
-  from the cfg_clk reset synchroniser to the first bridge flop is 305.3 um
-  against 300 um. The routing fix stage's rule for slew misses (move a
-  gate on a buffered net to the buffer's input) would serve the first
-  kind for a scan input, and the last needs the stitch; neither was run.
-  Scan shift of every chain passes in simulation and shift timing is met.
 * Shift hold at ff is +0.027 ns in 1.3 (u_bridge_l_cfg/dst_armed into its
-  synchroniser).
+  synchroniser) and +0.0008 ns in 2.1 (u_bridge_cfg_l/held into
+  dst_data): positive, with almost no margin.
 * Under the bench's synchroniser jitter model (`--sync-jitter`), stop_tail
   fails on the fixed RTL: one word of line B+4 leaves after a stop, as the
   model delays by a cycle an index change that settled during the stop
@@ -685,6 +683,8 @@ What is open in releases 1.3 and 2.1:
 * Test patterns: each release's netlist differs from 1.1's (the hold
   registers, and in 2.1 the FIFO heads), so release 1.1's patterns do not
   apply and none are part of the hand-off, as for release 2.0.
+* No clean-clone `make signoff` was run for the fixed releases, and release
+  2.0 was not rebuilt with the present routing fix stage.
 
 Releases 1.0 to 2.0 are not withdrawn. They build and sign off as before
 and keep errata E1 to E3; a new design should take release 1.3 or 2.1. The
