@@ -581,7 +581,11 @@ check-views-model: $(MODEL_CHECKS) flow/check_views_model.py
 
 SIGNOFF   ?= signoff
 CI_DIR     = build/ci
-CI_STEPS   = ci-model ci-function ci-periods ci-sims ci-flow ci-early ci-scan ci-eco1 ci-eco2 ci-grade ci-r13 ci-r21
+# The ECO stages of releases 1.1 and 1.2 (eco/), which the fixed releases
+# 1.3 and 2.1 do not need, are outside CI; ci-eco1 and ci-eco2 stay
+# defined and ran in CI up to commit f11b994. The fixed releases still read
+# release 1.1's patched sources (make eco1-src).
+CI_STEPS   = ci-model ci-function ci-periods ci-sims ci-flow ci-early ci-scan ci-grade ci-r13 ci-r21
 
 .PHONY: ci ci-model ci-function ci-sims ci-early ci-scan ci-eco1 ci-eco2 ci-grade
 
@@ -646,6 +650,8 @@ ci-eco2:
 SIGNOFF_DIR        = build/signoff-steps
 SIGNOFF_STEPS      = signoff-command signoff-clocks signoff-ports signoff-scan signoff-occ signoff-reset signoff-utilisation \
                      signoff-sram-nets signoff-scan-hops signoff-clock-drift handoff
+# The groups of releases 1.1 and 1.2, outside make signoff (see CI above);
+# up to commit f11b994 make signoff ran them
 ECO1_SIGNOFF_STEPS = eco1-signoff-command eco1-check eco1-signoff-clocks eco1-signoff-ports eco1-signoff-scan \
                      eco1-signoff-occ eco1-signoff-reset eco1-signoff-utilisation eco1-signoff-sram-nets \
                      eco1-signoff-scan-hops eco1-signoff-clock-drift eco1-handoff
@@ -656,38 +662,31 @@ ECO2_SIGNOFF_STEPS = eco2-build eco2-signoff-command eco2-check eco2-signoff-clo
 .PHONY: signoff signoff-command signoff-clocks signoff-ports signoff-scan signoff-occ signoff-reset signoff-utilisation \
         signoff-sram-nets signoff-scan-hops signoff-clock-drift
 
-# Builds 1.0 to GDS and the ECO 1 layout on it, then runs the sign-off
-# command and the own checks on each release, the steps of release 1.1
-# named eco1-* and those of 1.2 eco2-*, on the 100 MHz grade (release
-# 2.0), named grade100-*, and on releases 1.3 and 2.1, the grade's steps
-# named r13-* and r21-*. Every step runs even when another
-# fails, and the last line counts them. The ECO makefiles are read at the
-# end of this file, so the ECO layouts are made in the recipe rather than
-# named as prerequisites. The releases' steps run side by side, each group
-# in order, after the 1.0 and 1.1 parasitics that the later ECOs read; the
-# ECO 2 layout and those of the grade, 1.3 and 2.1 are built at the head
-# of their groups. The sources of 1.3 and 2.1 share one fixed copy, which
-# is made ahead of the groups; when it cannot be made, only those two
-# groups fail. The sign-off command takes SIGNOFF_THREADS, so that six
-# runs and a stage share the machine.
+# Builds 1.0 to GDS and its abstract, then runs the sign-off command and
+# the own checks on release 1.0, on the 100 MHz grade (release 2.0), named
+# grade100-*, and on releases 1.3 and 2.1, the grade's steps named r13-*
+# and r21-*. Every step runs even when another fails, and the last line
+# counts them. The releases' groups run side by side, each in order; the
+# layouts of the grade, 1.3 and 2.1 are built at the head of their groups.
+# The sources of 1.3 and 2.1 share one fixed copy, which is made ahead of
+# the groups; when it cannot be made, only those two groups fail. The
+# grades' LEF comparisons read 1.0's abstract, made ahead of the groups.
+# The sign-off command takes SIGNOFF_THREADS, so that four runs and a
+# stage share the machine.
 SIGNOFF_THREADS   ?= $(THREADS)
 
 signoff: $(FINAL_GDS)
-	$(MAKE) --no-print-directory $(EXTRACT_DIR)/ss.spef $(ECO1_FINAL_GDS) $(ECO1_SPEF) eco1-src \
-	    $(ECO1_HANDOFF_DIR)/iprx.lef grade100-rtl
+	$(MAKE) --no-print-directory $(EXTRACT_DIR)/ss.spef $(HANDOFF_DIR)/iprx.lef eco1-src grade100-rtl
 	-$(MAKE) -k --no-print-directory r13-rtl r21-rtl
 	rm -rf $(SIGNOFF_DIR)
 	mkdir -p $(SIGNOFF_DIR)
 	-$(MAKE) -k --no-print-directory $(addsuffix -mark,$(SIGNOFF_STEPS)) > $(SIGNOFF_DIR)/release_1.0.log 2>&1 & \
-	$(MAKE) -k --no-print-directory $(addsuffix -mark,$(ECO1_SIGNOFF_STEPS)) > $(SIGNOFF_DIR)/release_1.1.log 2>&1 & \
-	$(MAKE) -k --no-print-directory $(addsuffix -mark,$(ECO2_SIGNOFF_STEPS)) > $(SIGNOFF_DIR)/release_1.2.log 2>&1 & \
 	$(MAKE) -k --no-print-directory $(addsuffix -mark,$(GRADE100_SIGNOFF_STEPS)) > $(SIGNOFF_DIR)/release_2.0.log 2>&1 & \
 	$(MAKE) -k --no-print-directory $(addsuffix -mark,$(R13_SIGNOFF_STEPS)) > $(SIGNOFF_DIR)/release_1.3.log 2>&1 & \
 	$(MAKE) -k --no-print-directory $(addsuffix -mark,$(R21_SIGNOFF_STEPS)) > $(SIGNOFF_DIR)/release_2.1.log 2>&1 & \
 	wait
 	@passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS) $(ECO1_SIGNOFF_STEPS) $(ECO2_SIGNOFF_STEPS) $(GRADE100_SIGNOFF_STEPS) \
-	        $(R13_SIGNOFF_STEPS) $(R21_SIGNOFF_STEPS); do \
+	for step in $(SIGNOFF_STEPS) $(GRADE100_SIGNOFF_STEPS) $(R13_SIGNOFF_STEPS) $(R21_SIGNOFF_STEPS); do \
 	    if [ -f $(SIGNOFF_DIR)/$$step.pass ]; then passed=$$((passed + 1)); echo "signoff: $$step passed"; \
 	    else failed=$$((failed + 1)); echo "signoff: $$step FAILED"; fi; \
 	done; \

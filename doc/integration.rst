@@ -594,8 +594,9 @@ row. The following points remain for the chip team.
 Release 2.0 is the 100 MHz speed grade of the block. It drops into the
 place of release 1.1: the outline (3,564.08 x 1,204.96 um), the macro row
 and all 646 signal pins are those of release 1.1, compared pin by pin on
-the grade's databases, and the hand-off abstract is compared with 1.1's in
-make signoff (grade100-signoff-lef). The function is release 1.1's.
+the grade's databases, and the hand-off abstract is compared with that of
+release 1.0, whose die and pins 1.1 keeps, in make signoff
+(grade100-signoff-lef). The function is release 1.1's.
 Release 2.1 is the speed grade with the function of release 1.3, on a
 layout of its own that keeps release 1.1's die, pins and pin order.
 Figures of the grade's layout in this section are release 2.0's, from the

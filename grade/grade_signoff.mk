@@ -20,7 +20,9 @@ GRADE100_FUNC_SDC      = $(GRADE100_SDC_DIR)/iprx_func.sdc
 GRADE100_VIEW_FILES    = $(GRADE100_DIR)/views/$(SRAM_MASTER).lef $(GRADE100_DIR)/views/$(SRAM_MASTER).lib \
                          $(GRADE100_DIR)/views/layer_rc.tcl
 GRADE100_VIEWS_STAMP   = $(GRADE100_DIR)/views.inputs.sha
-GRADE100_LEF_11        = $(ECO1_HANDOFF_DIR)/iprx.lef
+# Release 1.0's abstract (make build/iprx/handoff/iprx.lef), whose die and
+# pins releases 1.1 to 2.1 keep
+GRADE100_LEF_REF       = build/iprx/handoff/iprx.lef
 GRADE100_HANDOFF_DIR   = $(GRADE100_DIR)/handoff
 GRADE100_HANDOFF_WORK  = $(GRADE100_DIR)/handoff_work
 GRADE100_CHECK_DIR     = $(GRADE100_HANDOFF_WORK)/checks
@@ -146,27 +148,27 @@ grade100-signoff-scan-hops: $(GRADE100_FINAL_ODB)
 	    2>&1 | tee $(GRADE100_REPORTS)/7_final_scan_hops.txt || status=1; \
 	exit $$status
 
-# Die and every pin of the abstract against release 1.1's, whose abstract
-# 'make eco1-handoff-views' writes. It is read in the recipe only, so that
-# this step never starts a 1.1 rule beside the 1.1 group of the sign-off.
+# Die and every pin of the abstract against release 1.0's. It is read in
+# the recipe only, so that this step never starts a 1.0 rule beside the
+# 1.0 group of the sign-off, which makes it ahead of the groups.
 grade100-signoff-lef: $(GRADE100_HANDOFF_DIR)/iprx.lef
 	mkdir -p $(GRADE100_CHECK_DIR)
-	$(PYTHON) grade/lef_compare.py --lef $(GRADE100_HANDOFF_DIR)/iprx.lef --reference $(GRADE100_LEF_11) \
+	$(PYTHON) grade/lef_compare.py --lef $(GRADE100_HANDOFF_DIR)/iprx.lef --reference $(GRADE100_LEF_REF) \
 	    --csv $(GRADE100_CHECK_DIR)/lef_pins.csv 2>&1 | tee $(GRADE100_CHECK_DIR)/lef_compare.txt
 
-# 1.1's abstract against itself, once as it stands and once with a pin
+# 1.0's abstract against itself, once as it stands and once with a pin
 # moved by a track, which must fail
 GRADE100_LEF_TEST_DIR = $(GRADE100_DIR)/lef_test
 
 grade100-lef-test:
 	@mkdir -p $(GRADE100_LEF_TEST_DIR); \
 	status=0; \
-	if ! $(PYTHON) grade/lef_compare.py --lef $(GRADE100_LEF_11) --reference $(GRADE100_LEF_11) \
+	if ! $(PYTHON) grade/lef_compare.py --lef $(GRADE100_LEF_REF) --reference $(GRADE100_LEF_REF) \
 	        > $(GRADE100_LEF_TEST_DIR)/same.txt 2>&1; then \
 	    cat $(GRADE100_LEF_TEST_DIR)/same.txt; \
 	    echo "grade100-lef-test: FAIL, the abstract did not match itself"; status=1; \
 	fi; \
-	if $(PYTHON) grade/lef_compare.py --lef $(GRADE100_LEF_11) --reference $(GRADE100_LEF_11) \
+	if $(PYTHON) grade/lef_compare.py --lef $(GRADE100_LEF_REF) --reference $(GRADE100_LEF_REF) \
 	        --move-pin 'fe_data[0]' > $(GRADE100_LEF_TEST_DIR)/moved.txt 2>&1; then \
 	    echo "grade100-lef-test: FAIL, a moved pin passed"; status=1; \
 	fi; \

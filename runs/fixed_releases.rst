@@ -272,7 +272,11 @@ scan shift 16 of 16 chains on the final order, OCC 402 passed, four-state
 reset 32 passed, utilisation 42.31% and 42.37%, SRAM pin nets 0 over,
 scan hops 0 over on the final layouts, clock drift, the hand-off views
 and their checks (20 passed) and the LEF compared with release 1.1's (die
-and every pin equal; antenna areas of 22 and 23 input pins differ).
+and every pin equal; antenna areas of 22 and 23 input pins differ). When
+the ECO stages of 1.1 and 1.2 left ``make signoff``, the comparison turned
+to release 1.0's abstract, whose die and pins 1.1 keeps; ``make
+r13-signoff-lef`` and ``make r21-signoff-lef`` pass against it (die and
+every pin equal), and ``make r13-lef-test`` fails the moved pin.
 Release 1.3's placement check on the stitch's order still reports the
 305.3 um hop that its move mends, and is reported only (README, section
 "Releases 1.3 and 2.1"). The hop check was seen to fail on a bad input:

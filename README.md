@@ -15,7 +15,8 @@ Release 1.1 adds ECO 1 to release 1.0: the error counters CRC_ERRORS,
 DESKEW_ERRORS, HEADER_ERRORS and OVERRUNS hold at 0xFFFF instead of
 wrapping. It is made as a scripted stage on 1.0's routed database (section
 "Release 1.1" below). Release 1.0 stays as it was, and make still rebuilds
-its database.
+its database; the ECO stages of releases 1.1 and 1.2 run at commit f11b994
+(section "Flow").
 
 Release 2.0 is a 100 MHz speed grade of release 1.1's function, passed
 by the sign-off command with one own check open (section "Release 2.0"
@@ -132,11 +133,9 @@ assertion on the bridges' held data (`make bench-checks`) and with a random
 extra resolution cycle in every synchroniser (`make bench-jitter`), the OCC
 and four-state reset simulations, the flow from synthesis through global placement with its
 timing, utilisation and floorplan checks, `signoff run --early` on the
-placed database, the scan shift simulation of the placed netlist, and for
-release 1.1 `signoff run signoff/iprx_eco1.toml --only lock,design,bench`
-on the patched copy with the patched model's own tests, and for release
-1.2 its lock comparison and the own tests of the recovery's report
-scripts (eco/test_eco2_scripts.sh). It also runs every bench run at six
+placed database and the scan shift simulation of the placed netlist, and
+nothing of the ECO stages of releases 1.1 and 1.2 (section "Flow"). It
+also runs every bench run at six
 pairs of rxclk and lclk periods (`make bench-periods`) and, for the 100 MHz
 speed grade, `signoff run signoff/iprx_100.toml --only lock,design,bench`
 on the grade's sources, the FIFO proof and its faulty copies, the tests of
@@ -231,16 +230,23 @@ utilisation, the routed length of every SRAM pin net and the scan hops
 against their bounds), writes the table of every clock leaf's arrival
 after the tree against its extracted arrival (`make report-clock-drift`),
 and writes the hand-off views (`make handoff`: abstract LEF
-and a timing model per mode and corner). It then builds release 1.1 and
-runs `signoff run signoff/iprx_eco1.toml` and the same own checks on the
-ECO's database (steps named eco1-*), and builds release 1.2 and runs
-`signoff run signoff/iprx_eco2.toml` and the same checks on it (steps
-named eco2-*), and builds release 2.0 and runs `signoff run
-signoff/iprx_100.toml`, the same checks at its periods, its hand-off views
-and the comparison of its LEF abstract with 1.1's (steps named
-grade100-*), the four groups side by side. `SIGNOFF_THREADS` sets the
-sign-off command's threads apart from the stages'. Its last line counts
-the steps of all four releases that passed and failed.
+and a timing model per mode and corner). It then builds release 2.0 and
+runs `signoff run signoff/iprx_100.toml`, the same checks at its periods,
+its hand-off views and the comparison of its LEF abstract with 1.0's
+(steps named grade100-*), and builds releases 1.3 and 2.1 and runs the
+same steps on each (r13-*, r21-*), the four groups side by side.
+`SIGNOFF_THREADS` sets the sign-off command's threads apart from the
+stages'. Its last line counts the steps of all four releases that passed
+and failed.
+
+The ECO stages of releases 1.1 and 1.2 (eco/: `make eco1`, `make eco2`,
+their sign-off groups eco1-* and eco2-*, and the CI steps ci-eco1 and
+ci-eco2) are not needed by the fixed releases and are outside `make
+signoff` and CI; they stay in the tree and their targets stay defined.
+They run at commit f11b994, the last at which `make signoff` built and
+signed off 1.1 and 1.2 and CI ran ci-eco1 and ci-eco2. The fixed releases
+still take release 1.1's patched sources (`make eco1-src`, eco/eco1_rtl.patch
+and the model and bench patches), which stay in the build.
 
 ## Hand-off
 
@@ -686,10 +692,11 @@ What is open in releases 1.3 and 2.1:
 * No clean-clone `make signoff` was run for the fixed releases, and release
   2.0 was not rebuilt with the present routing fix stage.
 
-Releases 1.0 to 2.0 are not withdrawn. They build and sign off as before
-and keep errata E1 to E3; a new design should take release 1.3 or 2.1. The
-ECO stages of releases 1.1 and 1.2 (eco/) are not used by the fixed
-releases and stay in the build because those releases are still built.
+Releases 1.0 to 2.0 are not withdrawn, and keep errata E1 to E3; a new
+design should take release 1.3 or 2.1. Releases 1.0 and 2.0 build and sign
+off in `make signoff` as before. The ECO stages of releases 1.1 and 1.2
+(eco/), which the fixed releases do not need, are outside `make signoff`
+and CI and run at commit f11b994 (section "Flow").
 
 ## Layout of the repository
 
@@ -703,7 +710,7 @@ releases and stay in the build because those releases are still built.
 | constraints/ | one SDC per mode, the crossing bounds, the external-tree port check |
 | flow/ | Yosys and OpenROAD scripts by stage, settings, own checks |
 | sim/ | OCC, four-state reset and scan shift simulations |
-| eco/ | patches, stages and checks of ECO 1 (release 1.1) and ECO 2 (release 1.2) |
+| eco/ | patches, stages and checks of ECO 1 (release 1.1) and ECO 2 (release 1.2); the stages run at commit f11b994, and the RTL, model and bench patches of ECO 1 feed the fixed releases |
 | grade/ | the 100 MHz speed grade: make fragment, SDC generator, design file, spare-cell groups and their checks |
 | fix/ | releases 1.3 and 2.1: RTL and bench patches on release 1.1's sources, make fragment, design files, the check of the new bench runs |
 | signoff/ | sign-off configuration, locked limits, open items |
