@@ -596,9 +596,9 @@ fix/fix_tb.patch), which `make fix-src` applies to a copy in build/fix/src.
 Each release is a new layout on the speed grade's flow, with the grade's
 spare-cell groups: `make r13-final` builds 1.3 in build/iprx_13 and `make
 r21-final` builds 2.1 in build/iprx_100_21, each pinned at 7 threads, and
-every grade100 target runs for either as r13-* or r21-*. Both keep release
-1.1's die, pins and pin order (the LEF compare finds the die and every pin
-equal); the antenna areas of input pins differ, so the chip's antenna check
+every grade100 target runs for either as r13-* or r21-*. Both keep the
+die, pins and pin order of releases 1.0 and 1.1 (the LEF compare against
+1.0's abstract finds the die and every pin equal); the antenna areas of input pins differ, so the chip's antenna check
 must read the release's own abstract. The run record is "Releases 1.3 and
 2.1" (runs/fixed_releases.rst).
 
