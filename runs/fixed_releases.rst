@@ -338,6 +338,11 @@ ns), scan shift 16 of 16, OCC 402 passed, reset 32 passed, utilisation
 checks, and the LEF compared with release 1.1's (die and every pin
 equal). Its one scan hop over the bound is that of section 4.
 
+Clean-clone CI (``.ci/run`` in a fresh clone with an empty HOME, side by
+side, about 44 minutes each): 12 of 12 steps passed at commit f11b994,
+ci-eco1 and ci-eco2 among them, and 10 of 10 at commit ac45d68, from which
+those two steps are outside CI.
+
 6. Open items
 =============
 
