@@ -257,15 +257,16 @@ cfg_rst_n      the register file returns to its          the defaults reach both
                                                          release is dropped whole
 =============  ========================================  ===========================================
 
-The configuration transfer after an rxclk or lclk reset crosses from the
-cfg_clk domain, so cfg_clk must run as well. The host must not send a ring
-packet across a cfg reset. The first cycle after the release of cfg_rst_n
-is the cfg_clk cycle that starts at the first rising edge of cfg_clk after
-the release (interface, section 4.1). Releases 1.0 to 2.0 parse a packet
-that starts in that cycle from bit 1 (erratum E3, specification, section
-11.4), so with those releases the host must start no packet before the
-second cycle after the release. In test mode the reset synchronisers are
-bypassed and each pin clears its domain directly.
+While lclk is stopped, the times given for the lclk domain count from when
+it runs again. The configuration transfer after an rxclk or lclk reset
+crosses from the cfg_clk domain, so cfg_clk must run as well. The host
+must not send a ring packet across a cfg reset. The first cycle after the
+release of cfg_rst_n is the cfg_clk cycle that starts at the first rising
+edge of cfg_clk after the release (interface, section 4.1). Releases 1.0
+to 2.0 parse a packet that starts in that cycle from bit 1 (erratum E3,
+specification, section 11.4), so with those releases the host must start
+no packet before the second cycle after the release. In test mode the
+reset synchronisers are bypassed and each pin clears its domain directly.
 
 7. Test
 =======

@@ -144,8 +144,10 @@ the release (erratum E3, specification, section 11.4).
 All registers are 16 bits wide. Bits not listed read 0 and are not
 writable. Status registers are snapshots taken in their own domain, so a
 read returns a value at most about 1 us old, counted to the cycle in which
-the node inserts the data. While lclk is stopped, reads of its status
-return the last snapshot taken before the stop.
+the node inserts the data, or the register's reset value until the first
+snapshot after cfg_rst_n. While lclk is stopped, reads of its status
+return the last snapshot taken before the stop, or 0 if cfg_rst_n has been
+asserted since, until about 1 us after lclk runs again.
 
 =======  =============  ====  ==========  ===========================================
 Address  Name           Kind  Reset       Fields

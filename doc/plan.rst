@@ -141,6 +141,9 @@ cfg_clk           The register file returns to its defaults. The defaults
                   and no packet is taken or passed.
 ================  ===========================================================
 
+While lclk is stopped, the times given for the lclk domain count from when
+it runs again.
+
 The lclk domain also learns that the write side has been in reset. The
 rxclk_rst_n pin clears a catch flop asynchronously, which is clocked by
 lclk with its input tied high, so a reset pulse of any length is seen. Its
