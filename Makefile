@@ -45,7 +45,7 @@ export TOOL_VERSIONS := $(shell $(YOSYS) -V 2>/dev/null; $(OPENROAD) -version 2>
 
 COMMON_TCL      = flow/common.tcl
 SDC_FILES       = $(sort $(wildcard constraints/*.sdc) $(FUNC_SDC) $(SHIFT_SDC) $(CAPTURE_SDC)) $(FLOW_SDC)
-VIEWS           = $(SRAM_LEF) $(SRAM_LIB) $(LAYER_RC)
+VIEWS           = $(SRAM_LEF) $(SRAM_LIB) $(LAYER_RC) $(CELL_LEF)
 
 .PHONY: all synth synth-lanes floorplan pdn gplace place cts groute route eco final \
         views ci-flow check-utilisation check-floorplan check-clocks \
@@ -76,17 +76,23 @@ image:     runs/placement.png
 # ----------------------------------------------------------------------------
 
 $(BUILD_DIR)/0.inputs.sha: FORCE
-	@$(STAMP) $@ --files flow/make_views.py $(SRAM_LEF_KIT) $(SRAM_LIB_KIT) \
+	@$(STAMP) $@ --files flow/make_views.py $(SRAM_LEF_KIT) $(SRAM_LIB_KIT) $(CELL_LEF_KIT) $(SRAM_ANTENNA) \
 	    $(RC_RULES_MAX) $(RC_RULES_NOM) $(RC_RULES_MIN) \
 	    --settings SRAM_ANTENNA_GATE_AREA
 
 $(VIEWS) &: $(BUILD_DIR)/0.inputs.sha
 	mkdir -p $(BUILD_DIR)/views
 	$(PYTHON) flow/make_views.py \
-	    --sram-lef $(SRAM_LEF_KIT) $(SRAM_LEF) --gate-area $(SRAM_ANTENNA_GATE_AREA) \
+	    --sram-lef $(SRAM_LEF_KIT) $(SRAM_LEF) --gate-area $(SRAM_ANTENNA_GATE_AREA) --sram-antenna $(SRAM_ANTENNA) \
+	    $(foreach lef,$(CELL_LEF_KIT),--cell-lef $(lef) $(BUILD_DIR)/views/$(notdir $(lef))) \
 	    --sram-lib $(SRAM_LIB_KIT) $(SRAM_LIB) \
 	    --layer-rc $(LAYER_RC) --corner ss $(RC_RULES_MAX) \
 	    --corner tt $(RC_RULES_NOM) --corner ff $(RC_RULES_MIN)
+
+# The SRAM pins' antenna areas, measured on the macro's GDS; the check
+# fails unless the committed table equals a fresh measurement
+check-sram-antenna:
+	$(PYTHON) flow/sram_antenna.py --gds $(SRAM_GDS) --tech-lef $(TECH_LEF) --check $(SRAM_ANTENNA)
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -321,6 +327,20 @@ check-sram-nets: $(FINAL_ODB)
 	$(OPENROAD) -python -exit -no_splash flow/sram_nets.py --odb $(FINAL_ODB) --master $(SRAM_MASTER) \
 	    --csv $(REPORT_DIR)/7_final_sram_nets.csv 2>&1 | tee $(REPORT_DIR)/7_final_sram_nets.txt
 
+# Antenna ratios on the final GDS, with the layout inside the SRAMs and the
+# cells (flow/gds_antenna.py), and the check's own test on a drawn bad and
+# good layout
+GDS_ANTENNA_REPORT = $(REPORT_DIR)/7_final_gds_antenna.rpt
+
+check-gds-antenna: $(FINAL_GDS)
+	$(PYTHON) flow/gds_antenna.py --gds $(FINAL_GDS) --def $(BUILD_DIR)/7_final.def \
+	    --lefs "$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" --cell-gds "$(CELL_GDS) $(SRAM_GDS)" \
+	    --tech-lef $(TECH_LEF) --layer-map $(LAYER_MAP) --margin-pct 10 --report $(GDS_ANTENNA_REPORT)
+
+test-gds-antenna:
+	$(PYTHON) flow/test_gds_antenna.py --out build/tests/gds_antenna --tech-lef $(TECH_LEF) \
+	    --cell-lef $(firstword $(CELL_LEF_KIT)) --cell-gds $(CELL_GDS) --layer-map $(LAYER_MAP)
+
 # Scan hops against their bounds, on the placed and on the routed databases
 SCAN_HOP_OPTIONS = --order $(BUILD_DIR)/scan_chains.order --chains $(SCAN_CHAIN_LIST) \
                    --bound $(SCAN_HOP_BOUND_UM) --port-bound $(SCAN_PORT_HOP_BOUND_UM) \
@@ -444,6 +464,7 @@ HANDOFF_VIEWS    = $(HANDOFF_DIR)/iprx.gds $(HANDOFF_DIR)/iprx.lef $(HANDOFF_DIR
 MODEL_CHECKS     = $(foreach mode,$(TIMING_MODES),$(foreach corner,$(CHECK_CORNERS),$(CHECK_DIR)/model_$(mode)_$(corner)/model.csv))
 NETLIST_CHECKS   = $(foreach mode,$(TIMING_MODES),$(foreach corner,$(CHECK_CORNERS),$(CHECK_DIR)/model_$(mode)_$(corner)/netlist.txt))
 
+.PHONY: check-sram-antenna check-gds-antenna test-gds-antenna signoff-gds-antenna
 .PHONY: handoff-views check-views check-views-lef check-views-readers check-views-model check-views-netlist
 
 # The views, then their checks
@@ -618,6 +639,7 @@ ci-function:
 ci-sims:
 	$(PYTHON) sim/occ_sim.py --out build/sims/occ
 	$(PYTHON) sim/reset_sim.py --out build/sims/reset
+	$(MAKE) --no-print-directory check-sram-antenna test-gds-antenna
 
 # Synthesis to global placement, with the timing, utilisation and floorplan checks
 ci-flow: $(GPLACE_ODB)
@@ -649,7 +671,7 @@ ci-eco2:
 
 SIGNOFF_DIR        = build/signoff-steps
 SIGNOFF_STEPS      = signoff-command signoff-clocks signoff-ports signoff-scan signoff-occ signoff-reset signoff-utilisation \
-                     signoff-sram-nets signoff-scan-hops signoff-clock-drift handoff
+                     signoff-sram-nets signoff-scan-hops signoff-clock-drift signoff-gds-antenna handoff
 # The groups of releases 1.1 and 1.2, outside make signoff (see CI above);
 # up to commit f11b994 make signoff ran them
 ECO1_SIGNOFF_STEPS = eco1-signoff-command eco1-check eco1-signoff-clocks eco1-signoff-ports eco1-signoff-scan \
@@ -721,6 +743,8 @@ signoff-reset:
 	$(PYTHON) sim/reset_sim.py --out build/sims/reset
 
 signoff-utilisation: check-utilisation
+
+signoff-gds-antenna: test-gds-antenna check-gds-antenna
 
 clean-flow:
 	rm -rf $(BUILD_DIR)

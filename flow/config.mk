@@ -22,7 +22,7 @@ KIT_RULES                      =  $(PDK_ROOT)/sky130A/libs.tech/openlane
 
 export SRAM_MASTER             =  sky130_sram_1kbyte_1rw1r_32x256_8
 export TECH_LEF                =  $(KIT_CELLS)/techlef/sky130_fd_sc_hd__nom.tlef
-export CELL_LEF                =  $(KIT_CELLS)/lef/sky130_fd_sc_hd.lef $(KIT_CELLS)/lef/sky130_ef_sc_hd.lef
+CELL_LEF_KIT                   =  $(KIT_CELLS)/lef/sky130_fd_sc_hd.lef $(KIT_CELLS)/lef/sky130_ef_sc_hd.lef
 export SLOW_LIB                =  $(KIT_CELLS)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 export TYPICAL_LIB             =  $(KIT_CELLS)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 export FAST_LIB                =  $(KIT_CELLS)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
@@ -35,11 +35,16 @@ export RC_RULES_MAX            =  $(KIT_RULES)/rules.openrcx.sky130A.max.calibre
 export RC_RULES_NOM            =  $(KIT_RULES)/rules.openrcx.sky130A.nom.calibre
 export RC_RULES_MIN            =  $(KIT_RULES)/rules.openrcx.sky130A.min.calibre
 
-# Run-time copies of the SRAM views, written by flow/make_views.py
+# Run-time copies of the cell LEFs and the SRAM views, written by
+# flow/make_views.py. The cell copies give an antenna diode's pin no gate
+# area, which the kit's LEF does (flow/make_views.py, cell_lef).
+export CELL_LEF                =  $(addprefix $(BUILD_DIR)/views/,$(notdir $(CELL_LEF_KIT)))
 export SRAM_LEF                =  $(BUILD_DIR)/views/$(SRAM_MASTER).lef
 export SRAM_LIB                =  $(BUILD_DIR)/views/$(SRAM_MASTER).lib
 export LAYER_RC                =  $(BUILD_DIR)/views/layer_rc.tcl
 export SRAM_ANTENNA_GATE_AREA  =  0.06
+# Antenna areas of the SRAM's pins inside the macro (flow/sram_antenna.py)
+SRAM_ANTENNA                   =  flow/sram_antenna.csv
 
 # ----------------------------------------------------------------------------
 # Synthesis

@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import csv
 import re
 import statistics
 import sys
@@ -18,21 +19,105 @@ VIAS = {"mcon": 9.3e-3, "via": 4.5e-3, "via2": 3.41e-3, "via3": 3.41e-3,
         "via4": 0.38e-3}
 
 
-def sram_lef(source, target, gate_area):
-    """Copy the LEF with an antenna gate area on every input pin."""
+def sram_lef(source, target, gate_area, table):
+    """Copy the SRAM's LEF with the antenna areas measured on its GDS.
+
+    Every pin takes the area and side area of each metal layer of its net
+    inside the macro (ANTENNAPARTIALMETALAREA and -SIDEAREA), and every
+    input pin the gate area joined to it there (ANTENNAGATEAREA), from the
+    table of flow/sram_antenna.py. An input pin without a measured gate
+    takes gate_area. Output pins get no ANTENNADIFFAREA, so the checker
+    sees no diffusion at the macro's drivers.
+    """
+    rows = {}
+    with open(table) as file:
+        lines = [line for line in file if not line.startswith("#")]
+    for row in csv.DictReader(lines):
+        rows[row["pin"]] = row
     text = open(source).read()
-    count = 0
+    counts = {"inputs": 0, "measured": 0, "pins": 0}
 
-    def add_area(match):
-        nonlocal count
-        count += 1
-        return f"{match.group(0)}\n      ANTENNAGATEAREA {gate_area} ;"
+    def add_areas(match):
+        pin = match.group(1)
+        body = match.group(0)
+        if re.search(r"USE (POWER|GROUND) ;", body):
+            return body
+        if pin not in rows:
+            sys.exit(f"make_views: {table} has no row for pin {pin}")
+        row = rows[pin]
+        counts["pins"] += 1
+        lines = []
+        if re.search(r"DIRECTION INPUT ;", body):
+            counts["inputs"] += 1
+            area = float(row["gate_area"])
+            if area > 0:
+                counts["measured"] += 1
+            else:
+                area = gate_area
+            lines.append(f"      ANTENNAGATEAREA {area:.4f} ;")
+        for metal in ("li1", "met1", "met2", "met3", "met4", "met5"):
+            if float(row[f"{metal}_area"]) > 0:
+                lines.append(f"      ANTENNAPARTIALMETALAREA {float(row[metal + '_area']):.4f} LAYER {metal} ;")
+                lines.append(f"      ANTENNAPARTIALMETALSIDEAREA {float(row[metal + '_side_area']):.4f} "
+                             f"LAYER {metal} ;")
+        direction = re.search(r"\n[ \t]*DIRECTION \w+ ;", body)
+        if not direction:
+            sys.exit(f"make_views: pin {pin} of {source} has no DIRECTION")
+        return body[:direction.end()] + "\n" + "\n".join(lines) + body[direction.end():]
 
-    text = re.sub(r"DIRECTION INPUT ;", add_area, text)
-    if count == 0:
+    text = re.sub(r"(?ms)^[ \t]*PIN (\S+)\s*$.*?^[ \t]*END \1[ \t]*$", add_areas, text)
+    if counts["inputs"] == 0:
         sys.exit(f"make_views: no input pins in {source}")
     open(target, "w").write(text)
-    print(f"make_views: {target}: antenna gate area on {count} input pins")
+    print(f"make_views: {target}: antenna areas on {counts['pins']} pins; gate area on "
+          f"{counts['inputs']} input pins, {counts['measured']} of them measured")
+
+def cell_lef(source, target, gate_area):
+    """Copy a cell LEF with the antenna areas that the layout has.
+
+    An antenna diode's pin joins only diffusion, yet the kit's LEF gives
+    sky130_fd_sc_hd__diode_2's DIODE pin an ANTENNAGATEAREA equal to its
+    ANTENNADIFFAREA. The antenna checker then counts each diode as gate
+    area, and a net's ratio falls with every diode put on it, where on the
+    GDS a diode only raises the limit. The copy drops the gate area of every
+    pin of a CLASS CORE ANTENNACELL macro. Any other input pin without an
+    ANTENNAGATEAREA takes gate_area, as the SRAM's inputs do.
+    """
+    text = open(source).read()
+    dropped = 0
+    added = 0
+    diode_cells = 0
+
+    def fix_pin(match, antenna_cell):
+        nonlocal dropped, added
+        pin = match.group(0)
+        if antenna_cell:
+            pin, count = re.subn(r"\n[ \t]*ANTENNAGATEAREA[^;]*;", "", pin)
+            dropped += count
+            return pin
+        header = re.match(r"[ \t]*PIN \S+[^\n]*\n", pin).group(0)
+        if (re.search(r"DIRECTION INPUT ;", pin) and "ANTENNAGATEAREA" not in pin
+                and not re.search(r"USE (POWER|GROUND) ;", pin)):
+            added += 1
+            return header + f"    ANTENNAGATEAREA {gate_area} ;\n" + pin[len(header):]
+        return pin
+
+    def fix_macro(match):
+        nonlocal diode_cells
+        macro = match.group(0)
+        antenna_cell = re.search(r"CLASS CORE ANTENNACELL ;", macro) is not None
+        diode_cells += antenna_cell
+        return re.sub(r"(?ms)^[ \t]*PIN (\S+)[ \t]*$.*?^[ \t]*END \1[ \t]*$",
+                      lambda pin: fix_pin(pin, antenna_cell), macro)
+
+    text, macros = re.subn(r"(?ms)^MACRO (\S+)\s*$.*?^END \1[ \t]*$", fix_macro, text)
+    if macros == 0:
+        sys.exit(f"make_views: no macros in {source}")
+    if diode_cells and dropped == 0:
+        sys.exit(f"make_views: {source}: no diode gate area found to drop")
+    open(target, "w").write(text)
+    print(f"make_views: {target}: {macros} macros, gate area dropped on {dropped} "
+          f"pins of {diode_cells} antenna cells, added on {added} input pins")
 
 
 def sram_lib(source, target):
@@ -92,13 +177,19 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--sram-lef", nargs=2, metavar=("SOURCE", "TARGET"))
     parser.add_argument("--sram-lib", nargs=2, metavar=("SOURCE", "TARGET"))
+    parser.add_argument("--cell-lef", nargs=2, action="append", default=[],
+                        metavar=("SOURCE", "TARGET"))
     parser.add_argument("--gate-area", type=float, default=0.06)
+    parser.add_argument("--sram-antenna", metavar="TABLE",
+                        help="pin antenna areas of flow/sram_antenna.py")
     parser.add_argument("--layer-rc", metavar="TARGET")
     parser.add_argument("--corner", nargs=2, action="append", default=[],
                         metavar=("NAME", "RULES"))
     args = parser.parse_args()
     if args.sram_lef:
-        sram_lef(*args.sram_lef, args.gate_area)
+        sram_lef(*args.sram_lef, args.gate_area, args.sram_antenna)
+    for source, target in args.cell_lef:
+        cell_lef(source, target, args.gate_area)
     if args.sram_lib:
         sram_lib(*args.sram_lib)
     if args.layer_rc:

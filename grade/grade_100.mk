@@ -17,7 +17,8 @@ GRADE100_LOGS       = $(GRADE100_DIR)/logs
 GRADE100_OPENROAD   = $(OPENROAD) -exit -no_init -no_splash -threads $(GRADE100_THREADS)
 GRADE100_PYTHON     = $(OPENROAD) -python -exit -no_splash
 GRADE100_VIEWS      = SRAM_LEF=$(GRADE100_DIR)/views/$(SRAM_MASTER).lef SRAM_LIB=$(GRADE100_DIR)/views/$(SRAM_MASTER).lib \
-                      LAYER_RC=$(GRADE100_DIR)/views/layer_rc.tcl
+                      LAYER_RC=$(GRADE100_DIR)/views/layer_rc.tcl \
+                      CELL_LEF="$(addprefix $(GRADE100_DIR)/views/,$(notdir $(CELL_LEF_KIT)))"
 
 # Release 1.1 keeps the die, macros and pins of 1.0
 GRADE100_OUTLINE    = build/iprx/2_floorplan.odb

@@ -33,11 +33,11 @@ GRADE100_SCAN_OUT      = build/scan/grade100_final
 GRADE100_SIGNOFF_STEPS = grade100-build grade100-signoff-command grade100-signoff-clocks grade100-signoff-ports \
                          grade100-signoff-scan grade100-signoff-occ grade100-signoff-reset \
                          grade100-signoff-utilisation grade100-signoff-sram-nets grade100-signoff-scan-hops \
-                         grade100-signoff-clock-drift grade100-handoff grade100-signoff-lef
+                         grade100-signoff-clock-drift grade100-signoff-gds-antenna grade100-handoff grade100-signoff-lef
 
 .PHONY: grade100-signoff-command grade100-signoff-clocks grade100-signoff-ports grade100-signoff-scan \
         grade100-signoff-occ grade100-signoff-reset grade100-signoff-utilisation grade100-signoff-sram-nets \
-        grade100-signoff-scan-hops grade100-signoff-clock-drift grade100-signoff-lef grade100-lef-test \
+        grade100-signoff-scan-hops grade100-signoff-clock-drift grade100-signoff-gds-antenna grade100-signoff-lef grade100-lef-test \
         grade100-spare-list grade100-handoff grade100-handoff-views grade100-check-views grade100-check-views-lef \
         grade100-check-views-readers grade100-check-views-model grade100-check-views-netlist \
         grade100-check-views-netlist-test
@@ -115,6 +115,13 @@ grade100-signoff-clock-drift: $(GRADE100_SPEF)
 # ----------------------------------------------------------------------------
 
 grade100-signoff-utilisation: grade100-utilisation
+
+grade100-signoff-gds-antenna: $(GRADE100_FINAL_GDS) test-gds-antenna
+	mkdir -p $(GRADE100_REPORTS)
+	$(PYTHON) flow/gds_antenna.py --gds $(GRADE100_FINAL_GDS) --def $(GRADE100_DIR)/7_final.def \
+	    --lefs "$(TECH_LEF) $(addprefix $(GRADE100_DIR)/views/,$(notdir $(CELL_LEF_KIT)) $(SRAM_MASTER).lef)" \
+	    --cell-gds "$(CELL_GDS) $(SRAM_GDS)" --tech-lef $(TECH_LEF) --layer-map $(LAYER_MAP) --margin-pct 10 \
+	    --report $(GRADE100_REPORTS)/7_final_gds_antenna.rpt
 
 grade100-signoff-sram-nets: $(GRADE100_FINAL_ODB)
 	mkdir -p $(GRADE100_REPORTS)

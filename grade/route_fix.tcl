@@ -7,11 +7,13 @@
 # * Antenna: the scan input of one flop in the north strip (SCD of
 #   u_store/g_bank[0].read_data[11]_reg, on l_last_line[5]) kept a met1
 #   side-area ratio of 811 against 400 through four rounds, although the
-#   rounds put seven diodes beside it. Such a scan input gets a buf_8 of
-#   its own beside its flop: the long net then ends on a gate of 0.7425 um2
-#   instead of 0.159 um2, 4.7 times the area, and only the buffer's short
-#   output net reaches the scan input. The buffer adds delay on a scan hop
-#   only, which shift hold welcomes and shift setup (40 ns) does not feel.
+#   rounds put seven diodes beside it. Each cell input that keeps an
+#   antenna miss gets a buf_8 of its own beside its cell: the long net then
+#   ends on a gate of 0.7425 um2 instead of 0.159 um2, 4.7 times the area,
+#   and only the buffer's short output net reaches the gate. On a scan
+#   input the buffer adds delay on a scan hop only, which shift hold
+#   welcomes and shift setup (40 ns) does not feel; on a data input it
+#   adds the buffer's delay to the paths through that pin.
 # * Capacitance: an SRAM data output (bank 5, dout1[22]) carried 27.92 fF
 #   against the macro's 27.56 fF, 0.98 fF of it the input of a diode that
 #   the global route's antenna repair put on the net. Most of the rest is
@@ -218,7 +220,11 @@ foreach pin $::env(FIX_HOLD_PINS) {
 }
 puts "route_fix: $delayed hold pins delayed"
 
-# Antenna gates that are scan inputs
+# Antenna gates: each gate that keeps an antenna miss after the rounds
+# gets a buf_8 of its own beside its cell, so that the long net ends on the
+# buffer's 0.7425 um2 and only the buffer's short output net reaches the
+# gate. Diodes alone do not end such a miss: a diode raises the limit by
+# the kit's 400 per um2 of its 0.4347 um2 and adds no gate area.
 set buffered 0
 set buffer_master [[ord::get_db] findMaster $::env(FIX_SCAN_BUFFER)]
 if {$buffer_master eq "NULL"} {
@@ -232,34 +238,38 @@ if {[regexp {VIOLATED} $text]} {
     dict for {name pins} [antenna_pins $::env(FIX_REPORT)] {
         incr antenna_nets
         set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "route_fix: antenna net $name is not in the design"
+        }
         foreach pin $pins {
-            if {[file tail $pin] ne "SCD"} {
-                puts "route_fix: antenna gate $pin of $name is not a scan input and is left to sign-off"
-                continue
-            }
-            set flop [$block findInst [file dirname $pin]]
-            if {$flop eq "NULL"} {
+            set cell [$block findInst [file dirname $pin]]
+            if {$cell eq "NULL"} {
                 error "route_fix: no instance for $pin"
             }
-            set scd [$flop findITerm SCD]
-            if {[$scd getNet] ne $net} {
+            set gate [$cell findITerm [file tail $pin]]
+            if {$gate eq "NULL" || [$gate getNet] ne $net} {
                 error "route_fix: $pin is not on $name"
             }
-            set buffer [odb::dbInst_create $block $buffer_master route_fix_scan_buf_$buffered]
-            set output [odb::dbNet_create $block route_fix_scan_$buffered]
-            lassign [$flop getLocation] x y
+            set master [[$cell getMaster] getName]
+            if {$master eq $::env(SRAM_MASTER) || $master eq $::env(DIODE_CELL) || ![$gate isInputSignal]} {
+                puts "route_fix: antenna gate $pin of $name ($master) is not a cell input and is left to sign-off"
+                continue
+            }
+            set buffer [odb::dbInst_create $block $buffer_master route_fix_ant_buf_$buffered]
+            set output [odb::dbNet_create $block route_fix_ant_$buffered]
+            lassign [$cell getLocation] x y
             $buffer setLocation $x $y
             $buffer setPlacementStatus PLACED
             [$buffer findITerm A] connect $net
             [$buffer findITerm X] connect $output
-            $scd disconnect
-            $scd connect $output
+            $gate disconnect
+            $gate connect $output
             puts "route_fix: $pin buffered by [$buffer getName] ([$buffer_master getName]) from $name"
             incr buffered
         }
     }
 }
-puts "route_fix: $antenna_nets antenna nets, $buffered scan inputs buffered"
+puts "route_fix: $antenna_nets antenna nets, $buffered gates buffered"
 
 # The functional edits are routed first, so that the scan edits below
 # take the channels' tracks that are left: release 2.1's detour through

@@ -31,8 +31,9 @@ sdc  = ["constraints/iprx_capture.sdc"]
 # Macros
 # ----------------------------------------------------------------------------
 
-# The run-time LEF adds an antenna gate area to every input pin, which the
-# kit's LEF lacks, so that antenna repair protects the macro inputs
+# The run-time LEF gives each pin the antenna areas measured on the
+# macro's GDS (flow/sram_antenna.py), which the kit's LEF lacks, so that
+# antenna repair sees the macro's gates and metal
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef  = "build/iprx/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"

@@ -32,9 +32,9 @@ sdc  = ["build/iprx_100_21/constraints/iprx_capture.sdc"]
 # ----------------------------------------------------------------------------
 
 # The bench and the design check need the entry to elaborate the SRAM
-# banks. The run-time LEF adds an antenna gate area to every input pin,
-# which the kit's LEF lacks, so that antenna repair protects the macro
-# inputs
+# banks. The run-time LEF gives each pin the antenna
+# areas measured on the macro's GDS (flow/sram_antenna.py), which the kit's
+# LEF lacks, so that antenna repair sees the macro's gates and metal
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef  = "build/iprx_100_21/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
