@@ -172,6 +172,9 @@ export DETOUR_BUFFER           =  sky130_fd_sc_hd__buf_4
 export DETOUR_REPEAT_UM        =  400
 export ANTENNA_MARGIN          =  30
 export DIODE_CELL              =  sky130_fd_sc_hd__diode_2
+# A buffer before a cell input that keeps an antenna miss on a net with
+# diodes (flow/eco_procs.tcl, gate_diodes): 0.7425 um2 of gate
+export ANTENNA_BUFFER          =  sky130_fd_sc_hd__buf_8
 # Each ECO round routes again (5 to 25 min). The rounds stop as soon as
 # nothing is left; run 2 still had 2 antenna nets after two rounds.
 export ECO_ROUNDS              =  4

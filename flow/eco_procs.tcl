@@ -106,14 +106,23 @@ proc antenna_pins {report} {
 }
 
 # The repair leaves nets that already carry diodes alone (GRT-0243), and
-# one net kept its miss through three rounds. Each failing gate of such a
-# net gets a diode of its own, placed on the gate's cell for legalisation
-# to move beside it.
+# one net kept its miss through three rounds. A diode adds no gate area:
+# it raises the limit by 400 per um2 of its 0.4347 um2. Each failing cell
+# input of such a net therefore gets a buffer (ANTENNA_BUFFER) of its own,
+# placed on the gate's cell for legalisation to move beside it: the long
+# net then ends on the buffer's input, and only the buffer's short output
+# net reaches the gate. A failing SRAM input gets a diode of its own, as
+# before.
 proc gate_diodes {pins round} {
     set block  [ord::get_db_block]
     set master [[ord::get_db] findMaster $::env(DIODE_CELL)]
-    set nets  0
-    set added 0
+    set buffer_master [[ord::get_db] findMaster $::env(ANTENNA_BUFFER)]
+    if {$buffer_master eq "NULL"} {
+        error "eco: no master $::env(ANTENNA_BUFFER)"
+    }
+    set nets     0
+    set added    0
+    set buffered 0
     dict for {name names} $pins {
         set net [$block findNet $name]
         if {$net eq "NULL"} {
@@ -133,8 +142,25 @@ proc gate_diodes {pins round} {
             if {$inst eq "NULL"} {
                 error "eco: no instance for the antenna pin $pin"
             }
-            set diode [odb::dbInst_create $block $master eco_diode_${round}_$added]
+            set gate [$inst findITerm [file tail $pin]]
+            if {$gate eq "NULL" || [$gate getNet] ne $net} {
+                error "eco: antenna pin $pin is not on $name"
+            }
             lassign [$inst getLocation] x y
+            set cell_master [[$inst getMaster] getName]
+            if {$cell_master ne $::env(SRAM_MASTER) && $cell_master ne $::env(DIODE_CELL) && [$gate isInputSignal]} {
+                set buffer [odb::dbInst_create $block $buffer_master eco_ant_buf_${round}_$buffered]
+                set output [odb::dbNet_create $block eco_ant_net_${round}_$buffered]
+                $buffer setLocation $x $y
+                $buffer setPlacementStatus PLACED
+                [$buffer findITerm A] connect $net
+                [$buffer findITerm X] connect $output
+                $gate disconnect
+                $gate connect $output
+                incr buffered
+                continue
+            }
+            set diode [odb::dbInst_create $block $master eco_diode_${round}_$added]
             $diode setLocation $x $y
             $diode setPlacementStatus PLACED
             [$diode findITerm DIODE] connect $net
@@ -142,7 +168,7 @@ proc gate_diodes {pins round} {
         }
         incr nets
     }
-    puts "eco: $added diodes put on the failing gates of $nets nets that carry diodes"
+    puts "eco: $buffered cell inputs buffered and $added diodes put on SRAM inputs, on $nets nets that carry diodes"
 }
 
 # Drivers of the nets with a slew or capacitance miss in a report of
