@@ -141,7 +141,8 @@ def signal_pins(block, die, layer_edges):
 # ----------------------------------------------------------------------------
 
 # A cell pin may give its area once per layer, so its largest entry is taken,
-# as the antenna checker does. The diode's gate area in the kit LEF counts too.
+# as the antenna checker does. The run-time cell LEF gives the antenna diode
+# no gate area, so a diode on a pin's net adds only diffusion area.
 def largest(entries):
     return max((area for area, _ in entries), default=0.0)
 

@@ -25,7 +25,7 @@ FIX_REPORT=$reports/6_2_antenna_fix_before.rpt FIX_SLEW_REPORT=$reports/6_2_slew
     FIX_SPEF=$work/before.spef FIX_OUT_ODB=$work/edited.odb \
     FIX_SCAN_BUFFER=sky130_fd_sc_hd__buf_8 FIX_CAP_MARGIN=0.03 \
     FIX_HOLD_PINS="${FIX_HOLD_PINS:-}" FIX_HOLD_BUFFER=sky130_fd_sc_hd__clkbuf_1 FIX_HOLD_STAGES=2 \
-    FIX_SCAN_MOVES="${FIX_SCAN_MOVES:-}" FIX_SCAN_DETOURS="${FIX_SCAN_DETOURS:-}" FIX_SCAN_FAR_UM=300 \
+    FIX_SCAN_MOVES="${FIX_SCAN_MOVES:-}" FIX_SCAN_DETOURS="${FIX_SCAN_DETOURS:-}" FIX_SCAN_DETOUR_BUFFERS=3 FIX_SCAN_FAR_UM=300 \
     FIX_SCAN_ORDER=$BUILD_DIR/scan_chains.order FIX_SCAN_ORDER_OUT=$work/scan_chains_final.order \
     $OPENROAD_RUN grade/route_fix.tcl
 

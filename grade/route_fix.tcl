@@ -661,16 +661,43 @@ foreach pin [regexp -all -inline {\S+} $::env(FIX_SCAN_DETOURS)] {
     if {$source_inst eq "NULL"} {
         error "route_fix: scan detour $pin starts at a port"
     }
+    # A hop that rides a functional net through its repeaters (release
+    # 2.0's chain 2 crossing rode l_overruns[4], which the global route
+    # took round bank 0) gets buffers of its own from the source's output,
+    # FIX_SCAN_DETOUR_BUFFERS of FIX_SCAN_BUFFER, and the functional net
+    # keeps its repeaters
+    set own 1
     if {[llength $cells] < 2} {
-        error "route_fix: scan detour $pin passes [llength $cells] buffers, not two or more"
+        set own 0
     }
     foreach cell $cells {
         if {![regexp {^sky130_fd_sc_hd__(buf|clkbuf)_\d+$} [[$cell getMaster] getName]]} {
             error "route_fix: scan detour $pin passes [$cell getName], not a buffer"
         }
         if {[fix_loads [[$cell findITerm X] getNet]] != 1} {
-            error "route_fix: scan detour $pin: [$cell getName] drives more than the hop"
+            set own 0
         }
+    }
+    if {!$own} {
+        set net [[$source_inst findITerm Q] getNet]
+        lassign [$source_inst getLocation] x y
+        set added {}
+        for {set k 0} {$k < $::env(FIX_SCAN_DETOUR_BUFFERS)} {incr k} {
+            set buffer [odb::dbInst_create $block $buffer_master route_fix_detour_buf_${scan_detours}_$k]
+            set output [odb::dbNet_create $block route_fix_detour_net_${scan_detours}_$k]
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $output
+            set net $output
+            set added [linsert $added 0 $buffer]
+        }
+        set old [$sink getNet]
+        $sink disconnect
+        $sink connect $net
+        fix_remove_dead $old
+        puts "route_fix: scan detour $pin rode [llength $cells] cells that drive more than the hop; [llength $added] buffers of its own from [$source_inst getName]/Q"
+        set cells $added
     }
     lassign [fix_point [$source_inst findITerm Q]] source_x source_y
     lassign [fix_point $sink] sink_x sink_y
