@@ -111,8 +111,8 @@ proc antenna_pins {report} {
 # input of such a net therefore gets a buffer (ANTENNA_BUFFER) of its own,
 # placed on the gate's cell for legalisation to move beside it: the long
 # net then ends on the buffer's input, and only the buffer's short output
-# net reaches the gate. A failing SRAM input gets a diode of its own, as
-# before.
+# net reaches the gate. A failing SRAM input, and a failing gate on a
+# clock net, whose delay the tree has balanced, get a diode of their own.
 proc gate_diodes {pins round} {
     set block  [ord::get_db_block]
     set master [[ord::get_db] findMaster $::env(DIODE_CELL)]
@@ -148,7 +148,8 @@ proc gate_diodes {pins round} {
             }
             lassign [$inst getLocation] x y
             set cell_master [[$inst getMaster] getName]
-            if {$cell_master ne $::env(SRAM_MASTER) && $cell_master ne $::env(DIODE_CELL) && [$gate isInputSignal]} {
+            if {$cell_master ne $::env(SRAM_MASTER) && $cell_master ne $::env(DIODE_CELL) && [$gate isInputSignal]
+                    && [$net getSigType] ne "CLOCK"} {
                 set buffer [odb::dbInst_create $block $buffer_master eco_ant_buf_${round}_$buffered]
                 set output [odb::dbNet_create $block eco_ant_net_${round}_$buffered]
                 $buffer setLocation $x $y
@@ -168,7 +169,7 @@ proc gate_diodes {pins round} {
         }
         incr nets
     }
-    puts "eco: $buffered cell inputs buffered and $added diodes put on SRAM inputs, on $nets nets that carry diodes"
+    puts "eco: $buffered cell inputs buffered and $added diodes put on SRAM and clock inputs, on $nets nets that carry diodes"
 }
 
 # Drivers of the nets with a slew or capacitance miss in a report of

@@ -255,6 +255,10 @@ if {[regexp {VIOLATED} $text]} {
                 puts "route_fix: antenna gate $pin of $name ($master) is not a cell input and is left to sign-off"
                 continue
             }
+            if {[$net getSigType] eq "CLOCK"} {
+                puts "route_fix: antenna gate $pin is on the clock net $name, whose delay the tree balanced, and is left to sign-off"
+                continue
+            }
             set buffer [odb::dbInst_create $block $buffer_master route_fix_ant_buf_$buffered]
             set output [odb::dbNet_create $block route_fix_ant_$buffered]
             lassign [$cell getLocation] x y
