@@ -35,6 +35,7 @@ export CTS_ODB       = $(BUILD_DIR)/5_cts.odb
 export GROUTE_ODB    = $(BUILD_DIR)/6_1_groute.odb
 export ROUTE_ODB     = $(BUILD_DIR)/6_route.odb
 export ECO_ODB       = $(BUILD_DIR)/6_2_eco.odb
+export SIZE_ODB      = $(BUILD_DIR)/6_2_size.odb
 export PATCH_ODB     = $(BUILD_DIR)/6_3_patch.odb
 export FINAL_ODB     = $(BUILD_DIR)/7_final.odb
 export FINAL_GDS     = $(BUILD_DIR)/7_final.gds
@@ -233,11 +234,24 @@ $(ECO_ODB): $(BUILD_DIR)/6_2.inputs.sha $(ROUTE_ODB)
 
 # The router lands on the turned macros' met4 pins through necks under the
 # minimum width; patch metal widens each landing
+# In-place repair rounds on what the repair rounds leave (flow/6_2_size.sh)
+$(BUILD_DIR)/6_2_size.inputs.sha: FORCE
+	@$(STAMP) $@ --files flow/6_2_size.sh flow/6_2_size.tcl flow/6_2_check.tcl flow/6_2_droute.tcl flow/6_2_unblock.tcl \
+	    flow/6_2_access.py flow/eco_procs.tcl $(COMMON_TCL) $(SDC_FILES) \
+	    --settings SIZE_ROUNDS SIZE_MIN_DRIVE SIZE_SEARCH_SITES SIZE_SEARCH_ROWS ANTENNA_BUFFER DIODE_CELL MIN_ROUTING_LAYER \
+	    MAX_ROUTING_LAYER MIN_CLOCK_LAYER DROUTE_END_ITER RC_RULES_MAX SRAM_MASTER PADDED_CELLS NORTH_STRIP_CELLS FILL_CELLS \
+	    DECAP_CELLS TOOL_VERSIONS
+
+$(SIZE_ODB): $(BUILD_DIR)/6_2_size.inputs.sha $(ECO_ODB)
+	SIZE_IN_ODB=$(ECO_ODB) SIZE_OUT_ODB=$@ OPENROAD_RUN="$(OPENROAD_RUN)" \
+	    OPENROAD_PYTHON="$(OPENROAD) -python -exit -no_splash" bash flow/6_2_size.sh 2>&1 | tee $(LOG_DIR)/6_2_size.log
+	test -f $@
+
 $(BUILD_DIR)/6_3.inputs.sha: FORCE
 	@$(STAMP) $@ --files flow/macro_pin_patch.py --settings SRAM_MASTER TOOL_VERSIONS
 
-$(PATCH_ODB): $(BUILD_DIR)/6_3.inputs.sha $(ECO_ODB)
-	$(OPENROAD) -python -exit -no_splash flow/macro_pin_patch.py --odb $(ECO_ODB) --out $@ \
+$(PATCH_ODB): $(BUILD_DIR)/6_3.inputs.sha $(SIZE_ODB)
+	$(OPENROAD) -python -exit -no_splash flow/macro_pin_patch.py --odb $(SIZE_ODB) --out $@ \
 	    --master $(SRAM_MASTER) --layer met4 --report $(REPORT_DIR)/6_3_patch.rpt 2>&1 | tee $(LOG_DIR)/6_3_patch.log
 
 $(BUILD_DIR)/7.inputs.sha: FORCE

@@ -178,5 +178,12 @@ export ANTENNA_BUFFER          =  sky130_fd_sc_hd__buf_8
 # Each ECO round routes again (5 to 25 min). The rounds stop as soon as
 # nothing is left; run 2 still had 2 antenna nets after two rounds.
 export ECO_ROUNDS              =  4
+# In-place rounds after them (flow/6_2_size.sh): a driver with a slew miss
+# takes at least 2 x its drive and at least SIZE_MIN_DRIVE, in a free place
+# within SIZE_SEARCH_SITES sites and SIZE_SEARCH_ROWS rows
+export SIZE_ROUNDS             =  3
+export SIZE_MIN_DRIVE          =  4
+export SIZE_SEARCH_SITES       =  60
+export SIZE_SEARCH_ROWS        =  3
 export FILL_CELLS              =  sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
 export DECAP_CELLS             =  sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_12

@@ -251,7 +251,24 @@ $(CTS_ODB): private CTS_TREE_ODB = $(GRADE100_TRIM_ODB)
 GRADE100_FIX_ODB = $(GRADE100_DIR)/6_2_fix.odb
 
 # The stage's lists of hold pins, scan moves and scan detours, empty unless
-# a release sets them
+# a release sets them.
+#
+# Release 2.0's routed layout has two scan hops over their bounds, which
+# the stage mends:
+# * chain 12 (rxclk, 300 um): from u_store/write_data[1][63] (scan_in's
+#   first flop) to u_deskew/g_lane[2].u_fifo/entry[3][8], 300.5 um pin to
+#   pin after the hold repair's legalisation (289.2 um at placement).
+#   u_deskew/g_lane[2].u_fifo/entry[3][13] follows the first flop instead:
+#   294.0 um to it, and no other hop of the chain grows past that.
+# * chain 2 (lclk, 900 um): from u_fill/overruns[4] (north strip) to
+#   u_bridge_l_cfg/held[25] south of the macro row, 1,329.9 um through the
+#   repeaters of the functional net l_overruns[4], which the global route
+#   takes round bank 0 (662.2 um direct). The hop gets buffers of its own
+#   through the channel with the shortest path.
+ifeq ($(GRADE100_DIR),build/iprx_100)
+FIX_SCAN_MOVES   ?= u_deskew/g_lane[2].u_fifo/entry[3][13]_reg>u_store/write_data[1][63]_reg
+FIX_SCAN_DETOURS ?= u_bridge_l_cfg/held[25]_reg/SCD
+endif
 export FIX_HOLD_PINS    ?=
 export FIX_SCAN_MOVES   ?=
 export FIX_SCAN_DETOURS ?=
@@ -269,8 +286,8 @@ $(GRADE100_FIX_ODB): $(GRADE100_DIR)/6_2_fix.inputs.sha $(ECO_ODB)
 	    OPENROAD_PYTHON="$(OPENROAD) -python -exit -no_splash" bash grade/route_fix.sh 2>&1 | tee $(LOG_DIR)/6_2_fix.log
 	test -f $@
 
-$(PATCH_ODB): $(GRADE100_FIX_ODB)
-$(PATCH_ODB): private ECO_ODB = $(GRADE100_FIX_ODB)
+$(SIZE_ODB): $(GRADE100_FIX_ODB)
+$(SIZE_ODB): private ECO_ODB = $(GRADE100_FIX_ODB)
 
 endif
 endif

@@ -13,9 +13,10 @@ GRADE100_FINAL_NETLIST = $(GRADE100_DIR)/7_final.v
 GRADE100_EXTRACT_DIR   = $(GRADE100_DIR)/spef
 GRADE100_SPEF          = $(foreach corner,$(HANDOFF_CORNERS),$(GRADE100_EXTRACT_DIR)/$(corner).spef)
 GRADE100_CHAINS        = $(GRADE100_DIR)/scan_chains.txt
-# The chains' order on the final layout: the stitch's, or the one that the
-# routing fix stage writes where a release moves scan flops (GRADE100_FINAL_ORDER)
-GRADE100_FINAL_ORDER  ?= $(GRADE100_DIR)/scan_chains.order
+# The chains' order on the final layout, which the routing fix stage
+# writes: the stitch's, with the scan flops that a release moves in their
+# new places
+GRADE100_FINAL_ORDER  ?= $(GRADE100_DIR)/scan_chains_final.order
 GRADE100_FUNC_SDC      = $(GRADE100_SDC_DIR)/iprx_func.sdc
 GRADE100_VIEW_FILES    = $(GRADE100_DIR)/views/$(SRAM_MASTER).lef $(GRADE100_DIR)/views/$(SRAM_MASTER).lib \
                          $(GRADE100_DIR)/views/layer_rc.tcl

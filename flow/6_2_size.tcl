@@ -1,0 +1,322 @@
+# ============================================================================
+# 6_2_size.tcl    One in-place repair round on the routed database
+# ============================================================================
+#
+# The repair rounds of flow/6_2_eco.sh legalise the whole design after each
+# edit, and every cell that legalisation moves has its nets routed again.
+# In the north strip's dense index logic such reroutes took short nets
+# round their neighbours (three to five pins within 40 um on 210 to 255 um
+# of wire in release 1.0), so each round ended with other slew misses than
+# it mended. This round moves no other cell:
+# * the driver of a net with a slew or capacitance miss takes the smallest
+#   drive of its function of at least 2 x its own and at least SIZE_MIN_DRIVE,
+#   in its place if the wider cell fits there, else in the nearest free
+#   place of its row or the rows beside it;
+# * a gate with an antenna miss whose island has no diffusion (limit 400)
+#   gets a diode beside it; any other failing cell input gets an
+#   ANTENNA_BUFFER of its own (a diode where no buffer fits), and a gate on
+#   a clock net or an SRAM input a diode, each in the nearest free place
+#   beside the gate.
+# A free place keeps two sites clear of every other cell on each side, the
+# padding of the north strip's cells on both. Only
+# the nets of the edited cells are routed again. ECO_IN, ECO_OUT and
+# ECO_ROUND name the databases and the round; the reports are those of the
+# check step of the same round.
+
+source flow/common.tcl
+read_db $::env(ECO_IN)
+set_cell_rules
+load_parasitics
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+pad_cells
+source flow/eco_procs.tcl
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [$block getDefUnits]
+set round $::env(ECO_ROUND)
+remove_fillers
+set before [net_pins]
+global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# Free places
+# ----------------------------------------------------------------------------
+
+set rows {}
+foreach row [$block getRows] {
+    lassign [$row getOrigin] x y
+    set box [$row getBBox]
+    lappend rows [list $y [$box xMin] [$box xMax] [$row getOrient] [[$row getSite] getWidth]]
+}
+set rows [lsort -integer -index 0 $rows]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+# Placed cells by row
+set occupied [dict create]
+proc index_cells {} {
+    global occupied block
+    set occupied [dict create]
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "NONE"} {
+            continue
+        }
+        set box [$inst getBBox]
+        for {set y [$box yMin]} {$y < [$box yMax]} {incr y $::row_height} {
+            dict lappend occupied $y [list [$box xMin] [$box xMax] [$inst getName]]
+        }
+    }
+}
+index_cells
+
+proc spot_free {y x0 x1 skip site} {
+    global occupied
+    if {![dict exists $occupied $y]} {
+        return 1
+    }
+    foreach entry [dict get $occupied $y] {
+        lassign $entry a b name
+        if {$name eq $skip} {
+            continue
+        }
+        if {$a < $x1 + 2 * $site && $b > $x0 - 2 * $site} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# The nearest free place for a cell of the given width and height in rows,
+# from x in the row at y and the rows beside it; returns x, y and orient,
+# or an empty list
+proc free_place {x y width skip} {
+    global rows
+    set best {}
+    foreach row $rows {
+        lassign $row row_y row_x0 row_x1 orient site
+        if {abs($row_y - $y) > $::env(SIZE_SEARCH_ROWS) * $::row_height} {
+            continue
+        }
+        set start [expr {$row_x0 + round(double($x - $row_x0) / $site) * $site}]
+        for {set step 0} {$step <= $::env(SIZE_SEARCH_SITES)} {incr step} {
+            foreach left [list [expr {$start + $step * $site}] [expr {$start - $step * $site}]] {
+                if {$left < $row_x0 || $left + $width > $row_x1} {
+                    continue
+                }
+                if {[spot_free $row_y $left [expr {$left + $width}] $skip $site]} {
+                    set cost [expr {abs($left - $x) + abs($row_y - $y)}]
+                    if {$best eq "" || $cost < [lindex $best 0]} {
+                        set best [list $cost $left $row_y $orient]
+                    }
+                    break
+                }
+            }
+            if {$best ne "" && [lindex $best 0] <= $step * $site} {
+                break
+            }
+        }
+    }
+    if {$best eq ""} {
+        return {}
+    }
+    return [lrange $best 1 end]
+}
+
+proc occupy {inst} {
+    global occupied
+    set box [$inst getBBox]
+    for {set y [$box yMin]} {$y < [$box yMax]} {incr y $::row_height} {
+        if {[dict exists $occupied $y]} {
+            set kept {}
+            foreach entry [dict get $occupied $y] {
+                if {[lindex $entry 2] ne [$inst getName]} {
+                    lappend kept $entry
+                }
+            }
+            dict set occupied $y $kept
+        }
+        dict lappend occupied $y [list [$box xMin] [$box xMax] [$inst getName]]
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Drivers of the slew and capacitance misses
+# ----------------------------------------------------------------------------
+
+set report $::env(BUILD_DIR)/reports/6_2_slew_$round.rpt
+set file [open $report]
+set pins {}
+while {[gets $file line] >= 0} {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+        lappend pins $pin
+    }
+}
+close $file
+set done [dict create]
+set sized 0
+set unsized 0
+foreach pin $pins {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL"} {
+        set iterm [$block findITerm [string map {[ \\[ ] \\]} $pin]]
+    }
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "size: no pin $pin in the design"
+    }
+    foreach other [[$iterm getNet] getITerms] {
+        if {![$other isOutputSignal]} {
+            continue
+        }
+        set inst [$other getInst]
+        if {[dict exists $done [$inst getName]]} {
+            continue
+        }
+        dict set done [$inst getName] 1
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_(\d+)$} $master -> base drive]} {
+            puts "size: [$inst getName] ($master) has no drive strengths, left as it is"
+            incr unsized
+            continue
+        }
+        set target [expr {max(2 * $drive, $::env(SIZE_MIN_DRIVE))}]
+        set next ""
+        set largest ""
+        foreach size {1 2 4 6 8 12 16} {
+            if {$size > $drive && [$db findMaster ${base}_$size] ne "NULL"} {
+                set largest ${base}_$size
+                if {$next eq "" && $size >= $target} {
+                    set next ${base}_$size
+                }
+            }
+        }
+        if {$next eq ""} {
+            set next $largest
+        }
+        if {$next eq ""} {
+            puts "size: [$inst getName] ($master) is at its largest drive"
+            incr unsized
+            continue
+        }
+        set width [[$db findMaster $next] getWidth]
+        lassign [$inst getLocation] x y
+        set place [free_place $x $y $width [$inst getName]]
+        if {$place eq ""} {
+            puts "size: no free place for [$inst getName] as $next"
+            incr unsized
+            continue
+        }
+        replace_cell [$inst getName] $next
+        set inst [$block findInst [$inst getName]]
+        lassign $place left bottom orient
+        $inst setOrient $orient
+        $inst setLocation $left $bottom
+        $inst setPlacementStatus PLACED
+        occupy $inst
+        puts [format "size: %s %s -> %s at (%.2f, %.2f)" [$inst getName] $master $next \
+            [expr {double($left) / $dbu}] [expr {double($bottom) / $dbu}]]
+        incr sized
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Antenna gates
+# ----------------------------------------------------------------------------
+
+set report $::env(BUILD_DIR)/reports/6_2_antenna_$round.rpt
+set file [open $report]
+set text [read $file]
+close $file
+set buffered 0
+set diodes 0
+# The limit that each failing pin missed: 400 where no diffusion joins its
+# island, which a diode beside the gate ends
+set limits [dict create]
+set pin ""
+foreach line [split $text "\n"] {
+    if {[regexp {^\s+Pin:\s+(\S+) } $line -> pin]} {
+    } elseif {[regexp {Required ratio:\s+([0-9.]+) \(Side area\) \(VIOLATED\)} $line -> limit] && $pin ne ""} {
+        dict lappend limits $pin $limit
+    }
+}
+if {[regexp {VIOLATED} $text]} {
+    set buffer_master [$db findMaster $::env(ANTENNA_BUFFER)]
+    set diode_master  [$db findMaster $::env(DIODE_CELL)]
+    dict for {name names} [antenna_pins $report] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "size: antenna net $name is not in the design"
+        }
+        foreach pin $names {
+            set cell [$block findInst [file dirname $pin]]
+            if {$cell eq "NULL"} {
+                error "size: no instance for the antenna pin $pin"
+            }
+            set gate [$cell findITerm [file tail $pin]]
+            if {$gate eq "NULL" || [$gate getNet] ne $net} {
+                error "size: antenna pin $pin is not on $name"
+            }
+            lassign [$gate getAvgXY] found x y
+            if {!$found} {
+                lassign [$cell getLocation] x y
+            }
+            set cell_master [[$cell getMaster] getName]
+            set bare 1
+            if {[dict exists $limits $pin]} {
+                foreach limit [dict get $limits $pin] {
+                    if {$limit > 400.0} {
+                        set bare 0
+                    }
+                }
+            }
+            set buffer [expr {!$bare && $cell_master ne $::env(SRAM_MASTER) && $cell_master ne $::env(DIODE_CELL)
+                              && [$gate isInputSignal] && [$net getSigType] ne "CLOCK"}]
+            set master [expr {$buffer ? $buffer_master : $diode_master}]
+            set place [free_place $x $y [$master getWidth] ""]
+            if {$place eq "" && $buffer} {
+                set buffer 0
+                set master $diode_master
+                set place [free_place $x $y [$master getWidth] ""]
+            }
+            if {$place eq ""} {
+                puts "size: no free place beside $pin"
+                continue
+            }
+            lassign $place left bottom orient
+            if {$buffer} {
+                set new [odb::dbInst_create $block $master size_ant_buf_${round}_$buffered]
+                set output [odb::dbNet_create $block size_ant_net_${round}_$buffered]
+                [$new findITerm A] connect $net
+                [$new findITerm X] connect $output
+                $gate disconnect
+                $gate connect $output
+                incr buffered
+            } else {
+                set new [odb::dbInst_create $block $master size_diode_${round}_$diodes]
+                [$new findITerm DIODE] connect $net
+                incr diodes
+            }
+            $new setOrient $orient
+            $new setLocation $left $bottom
+            $new setPlacementStatus PLACED
+            occupy $new
+            puts [format "size: %s of %s gets %s at (%.2f, %.2f)" $pin $name [$new getName] \
+                [expr {double($left) / $dbu}] [expr {double($bottom) / $dbu}]]
+        }
+    }
+}
+puts "size: round $round: $sized drivers sized, $unsized left, $buffered antenna buffers, $diodes diodes"
+
+# Legalisation should move nothing: every edit took a free place
+check_placement
+set nets [changed_nets $before]
+destroy_wires $nets
+puts "size: [llength $nets] nets routed again in round $round: [lmap net $nets {$net getName}]"
+global_route -end_incremental -allow_congestion
+filler_placement [concat $::env(DECAP_CELLS) $::env(FILL_CELLS)]
+global_connect
+
+write_stage $::env(ECO_OUT)
