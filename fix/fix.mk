@@ -191,7 +191,12 @@ R13_SCAN_MOVES   = u_fill/fill_data[32]_reg>u_bridge_cfg_l/u_up_sync/stage2_reg 
                    u_bridge_cfg_rx/bring_up_step[0]_reg>u_reset_cfg/stage2_reg
 R13_SCAN_DETOURS = u_bridge_l_cfg/held[23]_reg/SCD
 
+# Release 1.3's repair rounds after the first rerouted the north strip's
+# nets round their neighbours: the counts of rounds 1 to 4 were 2, 0, 4
+# and 7 antenna nets with 4, 14, 68 and 218 slew misses. One round runs,
+# and the in-place rounds (flow/6_2_size.sh) mend what it leaves.
 R13_SETTINGS = $(call FIX_SETTINGS,$(R13_DIR),$(R13_CONFIG),$(R13_DESIGN),$(R13_RXCLK_NS)) \
+               ECO_ROUNDS=1 \
                FIX_SCAN_MOVES="$(R13_SCAN_MOVES)" FIX_SCAN_DETOURS="$(R13_SCAN_DETOURS)" \
                GRADE100_FINAL_ORDER=$(R13_DIR)/scan_chains_final.order GRADE100_PLACE_HOPS=report \
                GRADE100_THREADS=$(R13_THREADS) GRADE100_SRC_MAKER=fix-src GRADE100_SRC_RTL= \
