@@ -11,7 +11,9 @@
 # * the driver of a net with a slew or capacitance miss takes the smallest
 #   drive of its function of at least 2 x its own and at least SIZE_MIN_DRIVE,
 #   in its place if the wider cell fits there, else in the nearest free
-#   place of its row or the rows beside it;
+#   place of its row or the rows beside it; a driver at its largest drive
+#   keeps its cell, and the loads with a miss hang on an ANTENNA_BUFFER of
+#   their own in a free place at their centre;
 # * a gate with an antenna miss whose island has no diffusion (limit 400)
 #   gets a diode beside it; any other failing cell input gets an
 #   ANTENNA_BUFFER of its own (a diode where no buffer fits), and a gate on
@@ -159,6 +161,7 @@ close $file
 set done [dict create]
 set sized 0
 set unsized 0
+set split 0
 foreach pin $pins {
     set iterm [$block findITerm $pin]
     if {$iterm eq "NULL"} {
@@ -197,8 +200,58 @@ foreach pin $pins {
             set next $largest
         }
         if {$next eq ""} {
-            puts "size: [$inst getName] ($master) is at its largest drive"
-            incr unsized
+            # At its largest drive: the loads with a miss hang on a buffer
+            # of their own in a free place at their centre
+            set net [$other getNet]
+            set loads {}
+            set sum_x 0
+            set sum_y 0
+            foreach load [$net getITerms] {
+                set load_name "[[$load getInst] getName]/[[$load getMTerm] getName]"
+                if {[$load isInputSignal] && ([lsearch -exact $pins $load_name] >= 0
+                        || [lsearch -exact $pins [string map {\\ ""} $load_name]] >= 0)} {
+                    lassign [$load getAvgXY] found x y
+                    if {!$found} {
+                        lassign [[$load getInst] getLocation] x y
+                    }
+                    lappend loads $load
+                    incr sum_x $x
+                    incr sum_y $y
+                }
+            }
+            if {![llength $loads]} {
+                puts "size: [$inst getName] ($master) is at its largest drive and no load of its net has a miss"
+                incr unsized
+                continue
+            }
+            set buffer_master [$db findMaster $::env(ANTENNA_BUFFER)]
+            set place [free_place [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}] \
+                [$buffer_master getWidth] ""]
+            if {$place eq ""} {
+                puts "size: [$inst getName] ($master) is at its largest drive and no free place is at its loads"
+                incr unsized
+                continue
+            }
+            lassign $place left bottom orient
+            set buffer [odb::dbInst_create $block $buffer_master size_split_buf_${round}_$split]
+            set output [odb::dbNet_create $block size_split_net_${round}_$split]
+            if {[$net getSigType] eq "CLOCK"} {
+                $output setSigType CLOCK
+            }
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $output
+            foreach load $loads {
+                $load disconnect
+                $load connect $output
+            }
+            $buffer setOrient $orient
+            $buffer setLocation $left $bottom
+            $buffer setPlacementStatus PLACED
+            occupy $buffer
+            puts [format "size: %s (%s) is at its largest drive; %d loads of %s hang on %s at (%.2f, %.2f)" \
+                [$inst getName] $master [llength $loads] [$net getName] [$buffer getName] \
+                [expr {double($left) / $dbu}] [expr {double($bottom) / $dbu}]]
+            incr split
             continue
         }
         set width [[$db findMaster $next] getWidth]
@@ -308,7 +361,7 @@ if {[regexp {VIOLATED} $text]} {
         }
     }
 }
-puts "size: round $round: $sized drivers sized, $unsized left, $buffered antenna buffers, $diodes diodes"
+puts "size: round $round: $sized drivers sized, $split nets split, $unsized left, $buffered antenna buffers, $diodes diodes"
 
 # Legalisation should move nothing: every edit took a free place
 check_placement
