@@ -12,8 +12,9 @@
 #   drive of its function of at least 2 x its own and at least SIZE_MIN_DRIVE,
 #   in its place if the wider cell fits there, else in the nearest free
 #   place of its row or the rows beside it; a driver at its largest drive
-#   keeps its cell, and the loads with a miss hang on an ANTENNA_BUFFER of
-#   their own in a free place at their centre;
+#   keeps its cell, and the loads with a miss hang on a SIZE_SPLIT_BUFFER
+#   of their own in a free place near their centre (three times the
+#   search window);
 # * a gate with an antenna miss whose island has no diffusion (limit 400)
 #   gets a diode beside it; any other failing cell input gets an
 #   ANTENNA_BUFFER of its own (a diode where no buffer fits), and a gate on
@@ -95,16 +96,16 @@ proc spot_free {y x0 x1 skip site} {
 # The nearest free place for a cell of the given width and height in rows,
 # from x in the row at y and the rows beside it; returns x, y and orient,
 # or an empty list
-proc free_place {x y width skip} {
+proc free_place {x y width skip {reach 1}} {
     global rows
     set best {}
     foreach row $rows {
         lassign $row row_y row_x0 row_x1 orient site
-        if {abs($row_y - $y) > $::env(SIZE_SEARCH_ROWS) * $::row_height} {
+        if {abs($row_y - $y) > $reach * $::env(SIZE_SEARCH_ROWS) * $::row_height} {
             continue
         }
         set start [expr {$row_x0 + round(double($x - $row_x0) / $site) * $site}]
-        for {set step 0} {$step <= $::env(SIZE_SEARCH_SITES)} {incr step} {
+        for {set step 0} {$step <= $reach * $::env(SIZE_SEARCH_SITES)} {incr step} {
             foreach left [list [expr {$start + $step * $site}] [expr {$start - $step * $site}]] {
                 if {$left < $row_x0 || $left + $width > $row_x1} {
                     continue
@@ -224,9 +225,9 @@ foreach pin $pins {
                 incr unsized
                 continue
             }
-            set buffer_master [$db findMaster $::env(ANTENNA_BUFFER)]
+            set buffer_master [$db findMaster $::env(SIZE_SPLIT_BUFFER)]
             set place [free_place [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}] \
-                [$buffer_master getWidth] ""]
+                [$buffer_master getWidth] "" 3]
             if {$place eq ""} {
                 puts "size: [$inst getName] ($master) is at its largest drive and no free place is at its loads"
                 incr unsized

@@ -185,5 +185,6 @@ export SIZE_ROUNDS             =  3
 export SIZE_MIN_DRIVE          =  4
 export SIZE_SEARCH_SITES       =  60
 export SIZE_SEARCH_ROWS        =  3
+export SIZE_SPLIT_BUFFER       =  sky130_fd_sc_hd__buf_4
 export FILL_CELLS              =  sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
 export DECAP_CELLS             =  sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_12
