@@ -310,8 +310,13 @@ if {[regexp {VIOLATED} $text]} {
                 error "size: no instance for the antenna pin $pin"
             }
             set gate [$cell findITerm [file tail $pin]]
-            if {$gate eq "NULL" || [$gate getNet] ne $net} {
-                error "size: antenna pin $pin is not on $name"
+            if {$gate eq "NULL"} {
+                error "size: no antenna pin $pin"
+            }
+            if {[$gate getNet] ne $net} {
+                # A split above moved it to a buffer's output net
+                puts "size: antenna pin $pin left $name in this round and is counted again in the next"
+                continue
             }
             lassign [$gate getAvgXY] found x y
             if {!$found} {
