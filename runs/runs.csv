@@ -67,3 +67,5 @@ Release 2.1 routed layout with the hold pins delayed (flow of c860e73; signoff F
 "Scan attempt 3 (free rows of the face strip): release 1.3 0 0 0; release 2.1 7 slew misses as in attempt 1",6_2_fix,,,,,,,
 "Release 1.3 layout of record (make r13-final at 7 threads, flow of b6aa9e2, scan edits routed after the functional ones; signoff --record: SIGNOFF PASS iprx-13; every own check passes, scan hops 0 over)",7_final,1.151,0.000,0.027,0,0,409380,
 "Release 2.1 layout of record (make r21-final at 7 threads, flow of b6aa9e2; signoff --record: SIGNOFF PASS iprx-100-21; every own check passes, scan hops 0 over)",7_final,1.085,0.000,0.001,0,0,412103,
+"Release 1.0 with the antenna views (make final at 8 threads, flow of edcd230, in-place rounds; signoff --record: SIGNOFF PASS iprx; own GDS antenna check 0 over)",7_final,1.072,0.000,0.043,0,0,397979,42656
+"Release 2.0 with the antenna views (make grade100-final at 8 threads, flow of edcd230, one scan move and one detour; signoff --record: SIGNOFF PASS iprx-100; own GDS antenna check 0 over; scan hops 0 over)",7_final,0.899,0.000,0.001,0,0,402631,42953

@@ -2,36 +2,36 @@ name,figure,value
 iprx,bench_fill_cycles_per_line,57
 iprx,bench_payload_bits_per_rxclk,64
 iprx,bench_pi_latency_cycles,5
-iprx,cell_area_um2,397371
+iprx,cell_area_um2,397979
 iprx,core_area_um2,4.19307e+06
 iprx,die_area_um2,4.29457e+06
-iprx,excepted_endpoints,7788
+iprx,excepted_endpoints,7802
 iprx,exceptions,47
-iprx,hold_slack_ns,0.040818
+iprx,hold_slack_ns,0.042646
 iprx,max_delays_ns,179.393
 iprx,period_ns,12.121
-iprx,power_mw,97.6153
-iprx,setup_slack_ns,1.08375
+iprx,power_mw,97.639
+iprx,setup_slack_ns,1.07217
 iprx,synth_cells,34164
-iprx,timed_endpoints,34531
-iprx,wire_length_um,1.90397e+06
+iprx,timed_endpoints,34538
+iprx,wire_length_um,1.909e+06
 iprx-100,bench_fill_cycles_per_line,57
 iprx-100,bench_payload_bits_per_rxclk,64
 iprx-100,bench_pi_latency_cycles,5
-iprx-100,cell_area_um2,402118
+iprx-100,cell_area_um2,402631
 iprx-100,core_area_um2,4.19307e+06
 iprx-100,die_area_um2,4.29457e+06
 iprx-100,excepted_endpoints,7746
 iprx-100,exceptions,47
-iprx-100,hold_slack_ns,0.002384
+iprx-100,hold_slack_ns,0.001147
 iprx-100,max_delays_ns,165.151
 iprx-100,payload_gbps,6.4
 iprx-100,period_ns,10
-iprx-100,power_mw,107.142
-iprx-100,setup_slack_ns,0.965155
+iprx-100,power_mw,107.178
+iprx-100,setup_slack_ns,0.899402
 iprx-100,synth_cells,34354
 iprx-100,timed_endpoints,34942
-iprx-100,wire_length_um,1.88713e+06
+iprx-100,wire_length_um,1.88884e+06
 iprx-100-21,bench_fill_cycles_per_line,57
 iprx-100-21,bench_payload_bits_per_rxclk,64
 iprx-100-21,bench_pi_latency_cycles,5
