@@ -506,6 +506,13 @@ ring_data_out, ring_frame_out,           met2     18  diffusion 0.3406
 scan_out (out)
 =======================================  =====  ====  ==========================
 
+From commit 283f495 on, the flow reads run-time cell LEFs in which the
+antenna diode's pin has no gate area (its layout has none), so on the
+layouts that the present flow builds a diode on an input pin's net adds
+ANTENNADIFFAREA to that pin and no gate area; the abstract's areas still
+come from the final database and its check (check_views_antenna) still
+compares them with it.
+
 The input gates are small, so a short top-level wire can exceed the ratio.
 In the view check of the closure layout (run record "Hand-off views",
 section "Antenna areas and supply netlist") a straight 100 um wire on the

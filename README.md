@@ -11,6 +11,49 @@ on the fill bus at lclk. A register ring configures it. rxclk runs at
 
 ![Routed layout](runs/layout.png)
 
+## Layouts of the present flow
+
+From commit 283f495 on, the flow reads antenna views taken from the
+layout (section "Flow"): the antenna diode's pin has no gate area, and
+each SRAM pin carries the gate and metal areas measured on the macro's
+GDS. Every release's layout that `make` builds therefore differs from its
+layout of record from the global route on, and the flow adds in-place
+repair rounds (stage 6_2_size) and an own antenna check on the final GDS
+(`make check-gds-antenna`). The layouts of record named in the release
+sections below were made by earlier flows: their antenna figures are the
+sign-off command's, which reads the LEF views. Measured on the GDS with
+the macros' and cells' layout, the layouts that commit f970e41 builds
+break the rule on two nets (release 1.0), one net (2.0) and one net
+(2.1); that measurement was not repeated here, and those layouts were not
+rebuilt. Run record "Antenna views
+from the layout" (runs/antenna_views.rst) gives the cause, the repair and
+the layouts below, each built in one session from an empty build folder.
+
+| Figure | Release 1.0 | Release 2.0 | Release 1.3 | Release 2.1 |
+|---|---|---|---|---|
+| Antenna violations at the global route's first check / diodes and jumpers of its repair | 434 / 979 and 188 | 469 / 937 and 199 | 460 / 1,039 and 195 | 437 / 1,002 and 164 |
+| Repair rounds, antenna nets, slew and capacitance misses per count | 23 4 0, 1 17 0, 0 15 0, 0 17 0, 1 8 0 | 39 0 0, 4 0 0, 0 0 0 | 34 6 0, 2 4 0 (one round) | 30 9 0, 2 5 0, 0 3 0, 0 3 0, 0 3 0 |
+| Routing fix stage, count after it | | 0 0 0 (one scan move, one detour) | 2 7 0 | 0 16 0 |
+| In-place rounds, count per round | 1 8 0, 0 0 0 | 0 0 0 | 2 7 0, 2 3 0, 0 2 0, then running | 0 16 0, 1 2 0, 0 4 0, 0 1 0 |
+| Antenna islands over the limit on the GDS (own check) / within 10% below it | 0 / 1 (met3, 377 against 400) | 0 / 0 | not measured | 0 / 0 |
+| Sign-off command (`--record`) | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 29 passed | not run | SIGNOFF FAIL on electrical (the slew miss below) |
+| Setup, worst (ns, ss) | +1.072 (func, fill_data[108]) | +0.899 (func, fe_pi_code[9]) | | |
+| Hold, worst (ns, ff) | +0.043 (shift) | +0.0011 (shift) | | |
+| Scan hops on the final layout (own, bounds 300 um, lclk 900 um) | 0 over | 0 over (chain 2 812.2 um, chain 12 294.0 um) | not run | not run |
+| Other own scripts | pass: trees at ss rxclk 2.894 / 0.410 ns, lclk 3.242 / 0.443 ns, cfg_clk 2.773 / 0.195 ns (insertion / skew); port hold at ff fe +0.096, fill +0.165 ns; scan shift 16 of 16 chains; OCC 402 passed; reset 32 passed; utilisation; SRAM nets 0 over; hand-off views and their checks | pass: trees at ss rxclk 2.950 / 0.452 ns, lclk 3.218 / 0.397 ns, cfg_clk 2.834 / 0.224 ns; port hold at ff fe +0.119, fill +0.150 ns; scan shift 16 of 16; OCC 402; reset 32; utilisation 42.23%; SRAM nets 0 over; hand-off views and their checks; LEF equal to 1.0's in die and pins | not run | not run |
+
+Releases 1.0 and 2.0 on these layouts pass the sign-off command and
+every own script, and the own GDS check finds no antenna island over its
+limit: they are signed off by the project's rule on the development
+build (a clean-clone `make signoff` was not run). Release 2.0's layout
+now mends its two scan hops in the routing fix stage. Release 2.1's
+layout has no antenna island over its limit on the GDS, but the flow's
+count after the in-place rounds keeps one slew miss
+(size_split_buf_size_2_0/A, 0.85 ns against 0.75 ns at ss). Release 1.3's
+in-place rounds were still running when this record was written, so its
+layout was neither finished nor checked. Until both are, `make signoff`
+is not expected to pass.
+
 Release 1.1 adds ECO 1 to release 1.0: the error counters CRC_ERRORS,
 DESKEW_ERRORS, HEADER_ERRORS and OVERRUNS hold at 0xFFFF instead of
 wrapping. It is made as a scripted stage on 1.0's routed database (section
@@ -116,7 +159,8 @@ The project needs the machine's `signoff` command, which is its sign-off:
 it judges the bench, mutants, constraints, timing, layout, power, DRC and
 LVS. It also needs Yosys (with read_slang), SymbiYosys with Yices (the
 grade's FIFO proof), OpenROAD and OpenSTA,
-Verilator, Icarus Verilog, KLayout, Python 3 and make, and the sky130A PDK
+Verilator, Icarus Verilog, KLayout and its Python module (klayout.db, which
+`.ci/run` installs from PyPI where python3 lacks it), Python 3 and make, and the sky130A PDK
 under `$PDK_ROOT` (default /opt/pdk).
 
 ## Tests
@@ -131,7 +175,9 @@ generation (`make check-vectors`), runs the reference model's self-test,
 --only lock,design,bench,coverage,mutants`, the bench runs again with an
 assertion on the bridges' held data (`make bench-checks`) and with a random
 extra resolution cycle in every synchroniser (`make bench-jitter`), the OCC
-and four-state reset simulations, the flow from synthesis through global placement with its
+and four-state reset simulations, the comparison of the SRAM antenna table
+with a fresh measurement of the macro's GDS and the GDS antenna check's
+test, the flow from synthesis through global placement with its
 timing, utilisation and floorplan checks, `signoff run --early` on the
 placed database and the scan shift simulation of the placed netlist, and
 nothing of the ECO stages of releases 1.1 and 1.2 (section "Flow"). It
@@ -157,6 +203,18 @@ fix-bench-periods` run the fixed bench.
 
 ## Flow
 
+Every stage reads run-time views that flow/make_views.py writes under
+build/iprx/views from the kit's files: copies of the cell LEFs in which
+the antenna diode's pin (sky130_fd_sc_hd__diode_2, DIODE) has no
+ANTENNAGATEAREA, since its layout has diffusion and no gate, so that a
+diode raises a net's antenna limit and adds no gate area; a copy of the
+SRAM's LEF whose pins carry the antenna areas measured on the macro's GDS
+by flow/sram_antenna.py (the table flow/sram_antenna.csv, which `make
+check-sram-antenna` compares with a fresh measurement: gate area 0.6 um2
+on the address, data, mask and select inputs and 0.222 um2 on the clocks,
+and the metal of each pin's net inside the macro); the SRAM's Liberty
+view without its 0.04 ns pin transition limit; and the layer parasitics.
+
 `make` builds from synthesis to the clock tree, one stage at a time
 (`make synth`, `floorplan`, `pdn`, `gplace`, `place`, `cts`, `groute`,
 `route`, `eco`, `final`), each stage writing a database under build/iprx. A stage
@@ -173,7 +231,8 @@ is redone when the content of its inputs or settings changes.
 | 5.2 | flow/5_2_hold.tcl | hold repair under the shift-mode constraints |
 | 6.1 | flow/6_1_groute.tcl | global route, timing repair and a second repair on the repair's own routes, channels kept clear, scan inputs reattached, SRAM input diodes beside their pins, antenna repair, repeaters along short nets that the routes take round a bank, fill |
 | 6.2 | flow/6_route.tcl | detailed route |
-| 6.3 | flow/6_2_eco.sh with 6_2_check.tcl, 6_2_repair.tcl, 6_2_access.py, 6_2_droute.tcl, 6_2_unblock.tcl | up to four repair rounds on the routed wires, each step in a process of its own: antenna, slew and capacitance counts on extracted wires, diodes for the failing gates and a larger driver for each slew miss, an access point check before the router that takes up kept wires ending on a pin at a worker's edge, reroute of the nets whose pins changed, and where the router still finds a pin without access, its neighbours' wires taken up |
+| 6.3 | flow/6_2_eco.sh with 6_2_check.tcl, 6_2_repair.tcl, 6_2_access.py, 6_2_droute.tcl, 6_2_unblock.tcl | up to four repair rounds on the routed wires, each step in a process of its own: antenna, slew and capacitance counts on extracted wires, the antenna repair, a buf_8 before each failing cell input of a net that already carries diodes (a diode before a failing SRAM input) and a larger driver for each slew miss, an access point check before the router that takes up kept wires ending on a pin at a worker's edge, reroute of the nets whose pins changed, and where the router still finds a pin without access, its neighbours' wires taken up |
+| 6.3 size | flow/6_2_size.sh with 6_2_size.tcl, 6_2_check.tcl, 6_2_access.py, 6_2_droute.tcl | up to three in-place rounds on what the repair rounds (on the grade's flow, the routing fix stage) leave, moving no other cell: the driver of a slew or capacitance miss at twice its drive and at least drive 4 in a free place beside it, a driver at its largest drive handing its failing loads to a buf_4 at their centre, a diode or a buf_8 beside a gate with an antenna miss; only the edited nets are routed again |
 | 6.4 | flow/macro_pin_patch.py | patch metal at the router's landings on the SRAM pins |
 | 7 | flow/7_finish.tcl, flow/stream_gds.py | supplies, router check, DEF, netlist, GDS |
 
@@ -216,7 +275,7 @@ the base stages and these stages of its own:
 | 4.1 spares | grade/spare_cells.tcl | 41 spare-cell groups by domain |
 | 4.1 channels | grade/channel_clear.tcl | channels and their ends cleared of logic; the north strip's index cells spread (STRIP_SPREAD_UM) |
 | 5.1 trim | grade/tree_trim.tcl | root delay stages taken off while the latest sink is past the insertion cap |
-| 6.3 fix | grade/route_fix.sh, grade/route_fix.tcl | after the repair rounds: a buf_8 before each scan input that keeps an antenna miss, and each SRAM output net over the macro's load limit less 3% shortened by moving its buffer beside the pin, its diodes taken off; access check, reroute and a last count |
+| 6.3 fix | grade/route_fix.sh, grade/route_fix.tcl | after the repair rounds and before the in-place rounds: a buf_8 before each cell input that keeps an antenna miss (clock nets left alone), and each SRAM output net over the macro's load limit less 3% shortened by moving its buffer beside the pin, its diodes taken off; access check, reroute and a last count |
 
 `make eco2-drift`, `make eco2-chain-masters` and `make eco2-estimate` write
 the analysis of the run record; the estimate reads the activity of a 1.1
@@ -226,8 +285,8 @@ sign-off run in the same build.
 signoff/iprx.toml`, the own checks that the command does not make (clock
 insertion and skew on extracted parasitics, port registers against the
 partners' trees, scan shift of the final netlist, OCC, four-state reset,
-utilisation, the routed length of every SRAM pin net and the scan hops
-against their bounds), writes the table of every clock leaf's arrival
+utilisation, the routed length of every SRAM pin net, the scan hops
+against their bounds, and the antenna ratios on the final GDS), writes the table of every clock leaf's arrival
 after the tree against its extracted arrival (`make report-clock-drift`),
 and writes the hand-off views (`make handoff`: abstract LEF
 and a timing model per mode and corner). It then builds release 2.0 and
@@ -235,6 +294,20 @@ runs `signoff run signoff/iprx_100.toml`, the same checks at its periods,
 its hand-off views and the comparison of its LEF abstract with 1.0's
 (steps named grade100-*), and builds releases 1.3 and 2.1 and runs the
 same steps on each (r13-*, r21-*), the four groups side by side.
+The antenna step (`make check-gds-antenna`, flow/gds_antenna.py, and
+grade100-/r13-/r21-signoff-gds-antenna) measures the final GDS with the
+cells' and the SRAMs' own layout: for each metal layer it extracts the
+layout as it stands when that layer is etched, and compares each
+island's side area of the layer over the gate area it joins with the
+technology LEF's ANTENNADIFFSIDEAREARATIO at the island's diffusion
+area, so a driver or diode counts only where the metals up to that layer
+join it. It fails on any island over the limit and also lists those
+within 10% below it. It stands in for what the sign-off command's antenna
+check cannot see: that check reads the kit's cell LEF, which gives the
+antenna diode a gate area, and sees no metal or gate inside a macro but
+what the macro's LEF states. `make test-gds-antenna` (run in CI and ahead
+of each antenna step) shows the check failing on a drawn inverter with a
+600 um met1 wire on its input and passing a 20 um one.
 `SIGNOFF_THREADS` sets the sign-off command's threads apart from the
 stages'. Its last line counts the steps of all four releases that passed
 and failed.
@@ -545,8 +618,9 @@ shortened by moving its buffer beside the pin.
 
 What is open in release 2.0:
 
-* Scan hops. Two hops exceed the project's own bounds on the routed
-  layout. In chain 2 the hop from the north strip to the bridge flops
+* Scan hops (the layout of record; the present flow's layout of release
+  2.0 mends both hops, section "Layouts of the present flow"). Two hops
+  exceed the project's own bounds on the routed layout. In chain 2 the hop from the north strip to the bridge flops
   south of the macro row rides the functional net l_overruns[4], whose
   repeaters take it round bank 0 through the west gap (1,330 um through
   them, 662 um direct, against the lclk bound of 900 um). In chain 12 a
@@ -615,10 +689,13 @@ into free rows of the face strip of the channel with the shortest path. It
 routes the scan edits after the functional ones, and writes the chains'
 order on the final layout to scan_chains_final.order, which the scan shift
 simulation and the final hop check read. Release 1.3 lists two moves and
-one detour, release 2.1 one detour (fix/fix.mk, with the reasons). Release
-2.0's stage lists nothing, so its edits are those it was signed off with;
-its layout was not built again with this stage (run record "Releases 1.3
-and 2.1", section 4).
+one detour, release 2.1 one detour (fix/fix.mk, with the reasons), and
+release 2.0 one move and one detour (grade/grade_100.mk): chain 12's
+first hop (300.5 um against 300 um) and chain 2's crossing, which rode the
+repeaters of the functional net l_overruns[4] round bank 0 (1,329.9 um
+against 900 um) and now has buffers of its own through the channel with
+the shortest path. A detour whose hop rides a functional net's repeaters
+gets three buf_8 of its own from the source flop.
 
 The fixes: the ring node registers its pins as the first of its eight
 stages, so a packet whose frame rises in the first cycle after cfg_rst_n's
@@ -689,8 +766,8 @@ What is open in releases 1.3 and 2.1:
 * Test patterns: each release's netlist differs from 1.1's (the hold
   registers, and in 2.1 the FIFO heads), so release 1.1's patterns do not
   apply and none are part of the hand-off, as for release 2.0.
-* No clean-clone `make signoff` was run for the fixed releases, and release
-  2.0 was not rebuilt with the present routing fix stage.
+* No clean-clone `make signoff` was run for the layouts of the present
+  flow (section "Layouts of the present flow").
 
 Releases 1.0 to 2.0 are not withdrawn, and keep errata E1 to E3; a new
 design should take release 1.3 or 2.1. Releases 1.0 and 2.0 build and sign
