@@ -237,9 +237,10 @@ $(ECO_ODB): $(BUILD_DIR)/6_2.inputs.sha $(ROUTE_ODB)
 # In-place repair rounds on what the repair rounds leave (flow/6_2_size.sh)
 $(BUILD_DIR)/6_2_size.inputs.sha: FORCE
 	@$(STAMP) $@ --files flow/6_2_size.sh flow/6_2_size.tcl flow/6_2_check.tcl flow/6_2_droute.tcl flow/6_2_unblock.tcl \
-	    flow/6_2_access.py flow/eco_procs.tcl $(COMMON_TCL) $(SDC_FILES) \
+	    flow/6_2_access.py flow/eco_procs.tcl flow/guide_paths.tcl $(COMMON_TCL) $(SDC_FILES) \
 	    --settings SIZE_ROUNDS SIZE_MIN_DRIVE SIZE_SEARCH_SITES SIZE_SEARCH_ROWS SIZE_SPLIT_BUFFER ANTENNA_BUFFER DIODE_CELL MIN_ROUTING_LAYER \
 	    MAX_ROUTING_LAYER MIN_CLOCK_LAYER DROUTE_END_ITER RC_RULES_MAX SRAM_MASTER PADDED_CELLS NORTH_STRIP_CELLS FILL_CELLS \
+	    DETOUR_BUFFER DETOUR_REPEAT_UM CHANNEL_FACE_UM CHANNEL_MOUTH_UM \
 	    DECAP_CELLS TOOL_VERSIONS
 
 $(SIZE_ODB): $(BUILD_DIR)/6_2_size.inputs.sha $(ECO_ODB)

@@ -8,7 +8,16 @@
 # round their neighbours (three to five pins within 40 um on 210 to 255 um
 # of wire in release 1.0), so each round ended with other slew misses than
 # it mended. This round moves no other cell:
-# * the driver of a net with a slew or capacitance miss takes the smallest
+# * a net with a slew or capacitance miss whose guides run round a bank
+#   (the rule of the global-route stage: more than twice its pins' extent
+#   plus 300 um) gets DETOUR_BUFFER repeaters spaced evenly along its
+#   guides, at most DETOUR_REPEAT_UM apart, each in the nearest free place
+#   outside the channels' bands and mouths (three times the search window),
+#   and its far loads hang on the last of them; a stage that routes a net
+#   again (the routing fix stage, a repair round) can send it round a bank
+#   where a channel's tracks are taken, and no drive meets the slew limit
+#   over such a wire;
+# * the driver of any other net with a slew or capacitance miss takes the smallest
 #   drive of its function of at least 2 x its own and at least SIZE_MIN_DRIVE,
 #   in its place if the wider cell fits there, else in the nearest free
 #   place of its row or the rows beside it; a driver at its largest drive
@@ -37,6 +46,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 pad_cells
 source flow/eco_procs.tcl
+source flow/guide_paths.tcl
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -76,6 +86,43 @@ proc index_cells {} {
 }
 index_cells
 
+# The SRAMs, and the channels' bands and mouths that clear_channels keeps
+# free of repair cells (flow/common.tcl), as boxes
+set sram_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::env(SRAM_MASTER)} {
+        set box [$inst getBBox]
+        lappend sram_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+if {![llength $sram_boxes]} {
+    error "size: no $::env(SRAM_MASTER) in the design"
+}
+set channel_boxes {}
+set face   [expr {round($::env(CHANNEL_FACE_UM) * $dbu)}]
+set mouth  [expr {round($::env(CHANNEL_MOUTH_UM) * $dbu)}]
+set macros [lsort -integer -index 0 $sram_boxes]
+set bottom [lindex $macros 0 1]
+set top    [lindex $macros 0 3]
+set west   [[$block getCoreArea] xMin]
+foreach macro [concat $macros [list [list [[$block getCoreArea] xMax]]]] {
+    set east [lindex $macro 0]
+    lappend channel_boxes [list [expr {$west + $face}] $bottom [expr {$east - $face}] $top] \
+        [list $west [expr {$bottom - $mouth}] $east $bottom] [list $west $top $east [expr {$top + $mouth}]]
+    if {[llength $macro] > 1} {
+        set west [lindex $macro 2]
+    }
+}
+proc in_channel {x y} {
+    foreach box $::channel_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1 && $y >= $y0 && $y <= $y1} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc spot_free {y x0 x1 skip site} {
     global occupied
     if {![dict exists $occupied $y]} {
@@ -96,7 +143,7 @@ proc spot_free {y x0 x1 skip site} {
 # The nearest free place for a cell of the given width and height in rows,
 # from x in the row at y and the rows beside it; returns x, y and orient,
 # or an empty list
-proc free_place {x y width skip {reach 1}} {
+proc free_place {x y width skip {reach 1} {open 0}} {
     global rows
     set best {}
     foreach row $rows {
@@ -108,6 +155,9 @@ proc free_place {x y width skip {reach 1}} {
         for {set step 0} {$step <= $reach * $::env(SIZE_SEARCH_SITES)} {incr step} {
             foreach left [list [expr {$start + $step * $site}] [expr {$start - $step * $site}]] {
                 if {$left < $row_x0 || $left + $width > $row_x1} {
+                    continue
+                }
+                if {$open && [in_channel [expr {$left + $width / 2}] [expr {$row_y + $::row_height / 2}]]} {
                     continue
                 }
                 if {[spot_free $row_y $left [expr {$left + $width}] $skip $site]} {
@@ -163,14 +213,135 @@ set done [dict create]
 set sized 0
 set unsized 0
 set split 0
-foreach pin $pins {
-    set iterm [$block findITerm $pin]
+
+proc miss_iterm {pin} {
+    set iterm [$::block findITerm $pin]
     if {$iterm eq "NULL"} {
-        set iterm [$block findITerm [string map {[ \\[ ] \\]} $pin]]
+        set iterm [$::block findITerm [string map {[ \\[ ] \\]} $pin]]
     }
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
         error "size: no pin $pin in the design"
     }
+    return $iterm
+}
+
+# Nets with a miss that the route takes round a bank: repeaters along the
+# guides, as in the global-route stage, and the driver keeps its cell
+set repeat_master [$db findMaster $::env(DETOUR_BUFFER)]
+if {$repeat_master eq "NULL"} {
+    error "size: no master $::env(DETOUR_BUFFER)"
+}
+set repeat_step [expr {$::env(DETOUR_REPEAT_UM) * $dbu}]
+set repeaters 0
+set detoured 0
+set miss_nets [dict create]
+foreach pin $pins {
+    set net [[miss_iterm $pin] getNet]
+    dict set miss_nets [$net getName] $net
+}
+dict for {name net} $miss_nets {
+    set boxes  {}
+    set length 0
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        incr length [expr {max([$box dx], [$box dy])}]
+    }
+    set driver ""
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+        lassign [point_of $iterm] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    if {$driver eq "" || [llength $boxes] == 0 || [llength $xs] < 2} {
+        continue
+    }
+    set extent [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$length <= 2 * $extent + 300 * $dbu} {
+        continue
+    }
+    set origin [point_of $driver]
+    set far      {}
+    set farthest {}
+    foreach iterm [$net getITerms] {
+        if {$iterm eq $driver} {
+            continue
+        }
+        set point [point_of $iterm]
+        set path  [guide_path $boxes $origin $point]
+        if {[llength $path] == 0} {
+            continue
+        }
+        set along [path_length $path]
+        if {$along > 2 * [manhattan $origin $point] + 300 * $dbu} {
+            lappend far $iterm
+            if {$farthest eq "" || $along > [path_length $farthest]} {
+                set farthest $path
+            }
+        }
+    }
+    set driver_inst [[$driver getInst] getName]
+    if {[llength $far] == 0} {
+        continue
+    }
+    set along [path_length $farthest]
+    set count [expr {int(ceil(double($along) / $repeat_step)) - 1}]
+    if {$count < 1} {
+        continue
+    }
+    # Every repeater needs a free place, or the net is left to the sizing
+    set places {}
+    set width  [$repeat_master getWidth]
+    for {set k 1} {$k <= $count} {incr k} {
+        lassign [off_macros [path_point $farthest [expr {$along * $k / ($count + 1)}]]] x y
+        set place [free_place $x $y $width "" 3 1]
+        if {$place eq ""} {
+            break
+        }
+        lappend places $place
+        # Held while the next place is searched
+        dict lappend occupied [lindex $place 1] [list [lindex $place 0] [expr {[lindex $place 0] + $width}] held_$k]
+    }
+    if {[llength $places] < $count} {
+        puts [format "size: %s takes %.0f um of guides for %.0f um between its pins; no free place for repeater %d of %d" \
+            $name [expr {$length / double($dbu)}] [expr {$extent / double($dbu)}] [llength $places] $count]
+        index_cells
+        continue
+    }
+    set input $net
+    set placed {}
+    foreach place $places {
+        lassign $place left bottom orient
+        set inst [odb::dbInst_create $block $repeat_master size_detour_${round}_$repeaters]
+        [$inst findITerm A] connect $input
+        set input [odb::dbNet_create $block size_detour_net_${round}_$repeaters]
+        [$inst findITerm X] connect $input
+        $inst setOrient $orient
+        $inst setLocation $left $bottom
+        $inst setPlacementStatus PLACED
+        dict set done [$inst getName] 1
+        lappend placed [format "%s (%.2f, %.2f)" [$inst getName] [expr {double($left) / $dbu}] [expr {double($bottom) / $dbu}]]
+        incr repeaters
+    }
+    foreach iterm $far {
+        $iterm disconnect
+        $iterm connect $input
+    }
+    index_cells
+    dict set done $driver_inst 1
+    incr detoured
+    puts [format "size: %s takes %.0f um of guides for %.0f um between its pins; %d far loads hang on %d repeaters: %s" \
+        $name [expr {$length / double($dbu)}] [expr {$extent / double($dbu)}] [llength $far] $count [join $placed ", "]]
+}
+
+foreach pin $pins {
+    set iterm [miss_iterm $pin]
     foreach other [[$iterm getNet] getITerms] {
         if {![$other isOutputSignal]} {
             continue
@@ -367,7 +538,7 @@ if {[regexp {VIOLATED} $text]} {
         }
     }
 }
-puts "size: round $round: $sized drivers sized, $split nets split, $unsized left, $buffered antenna buffers, $diodes diodes"
+puts "size: round $round: $detoured detoured nets with $repeaters repeaters, $sized drivers sized, $split nets split, $unsized left, $buffered antenna buffers, $diodes diodes"
 
 # Legalisation should move nothing: every edit took a free place
 check_placement

@@ -167,7 +167,9 @@ export DROUTE_END_ITER         =  14
 # A buf_4 drives about 650 um of average met1 to met4 wire to 0.6 ns at ss,
 # the slew limit less the repair's 20% margin
 export MAX_WIRE_LENGTH_UM      =  650
-# Repeaters along a short net that the global route takes round a bank
+# Repeaters along a short net that the global route takes round a bank (the
+# global-route stage), and along a net with a slew or capacitance miss that
+# a later stage's route takes round a bank (the in-place rounds)
 export DETOUR_BUFFER           =  sky130_fd_sc_hd__buf_4
 export DETOUR_REPEAT_UM        =  400
 export ANTENNA_MARGIN          =  30
