@@ -10,13 +10,18 @@
 # it mended. This round moves no other cell:
 # * a net with a slew or capacitance miss whose guides run round a bank
 #   (the rule of the global-route stage: more than twice its pins' extent
-#   plus 300 um) gets DETOUR_BUFFER repeaters spaced evenly along its
+#   plus 300 um) gets ANTENNA_BUFFER repeaters spaced evenly along its
 #   guides, at most DETOUR_REPEAT_UM apart, each in the nearest free place
 #   outside the channels' bands and mouths (three times the search window),
 #   and its far loads hang on the last of them; a stage that routes a net
 #   again (the routing fix stage, a repair round) can send it round a bank
 #   where a channel's tracks are taken, and no drive meets the slew limit
-#   over such a wire;
+#   over such a wire. The repeater is the buf_8 because each piece ends on
+#   its input: 400 um of met1 or met2 has about 280 um2 of side area
+#   (0.35 um thick), 377 times the buf_8's 0.7425 um2 of gate against the
+#   limit of 400 where no diffusion joins the island, and 1,131 times a
+#   buf_4's 0.2475 um2 (release 2.1's first trial with buf_4 repeaters
+#   kept two of their inputs over the limit through two diodes each);
 # * the driver of any other net with a slew or capacitance miss takes the smallest
 #   drive of its function of at least 2 x its own and at least SIZE_MIN_DRIVE,
 #   in its place if the wider cell fits there, else in the nearest free
@@ -227,9 +232,9 @@ proc miss_iterm {pin} {
 
 # Nets with a miss that the route takes round a bank: repeaters along the
 # guides, as in the global-route stage, and the driver keeps its cell
-set repeat_master [$db findMaster $::env(DETOUR_BUFFER)]
+set repeat_master [$db findMaster $::env(ANTENNA_BUFFER)]
 if {$repeat_master eq "NULL"} {
-    error "size: no master $::env(DETOUR_BUFFER)"
+    error "size: no master $::env(ANTENNA_BUFFER)"
 }
 set repeat_step [expr {$::env(DETOUR_REPEAT_UM) * $dbu}]
 set repeaters 0

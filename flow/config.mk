@@ -168,8 +168,8 @@ export DROUTE_END_ITER         =  14
 # the slew limit less the repair's 20% margin
 export MAX_WIRE_LENGTH_UM      =  650
 # Repeaters along a short net that the global route takes round a bank (the
-# global-route stage), and along a net with a slew or capacitance miss that
-# a later stage's route takes round a bank (the in-place rounds)
+# global-route stage; the in-place rounds put ANTENNA_BUFFER repeaters at
+# the same spacing along a net with a miss that a later route takes round)
 export DETOUR_BUFFER           =  sky130_fd_sc_hd__buf_4
 export DETOUR_REPEAT_UM        =  400
 export ANTENNA_MARGIN          =  30

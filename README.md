@@ -232,7 +232,7 @@ is redone when the content of its inputs or settings changes.
 | 6.1 | flow/6_1_groute.tcl | global route, timing repair and a second repair on the repair's own routes, channels kept clear, scan inputs reattached, SRAM input diodes beside their pins, antenna repair, repeaters along short nets that the routes take round a bank, fill |
 | 6.2 | flow/6_route.tcl | detailed route |
 | 6.3 | flow/6_2_eco.sh with 6_2_check.tcl, 6_2_repair.tcl, 6_2_access.py, 6_2_droute.tcl, 6_2_unblock.tcl | up to four repair rounds on the routed wires, each step in a process of its own: antenna, slew and capacitance counts on extracted wires, the antenna repair, a buf_8 before each failing cell input of a net that already carries diodes (a diode before a failing SRAM input) and a larger driver for each slew miss, an access point check before the router that takes up kept wires ending on a pin at a worker's edge, reroute of the nets whose pins changed, and where the router still finds a pin without access, its neighbours' wires taken up |
-| 6.3 size | flow/6_2_size.sh with 6_2_size.tcl, 6_2_check.tcl, 6_2_access.py, 6_2_droute.tcl | up to three in-place rounds on what the repair rounds (on the grade's flow, the routing fix stage) leave, moving no other cell: the driver of a slew or capacitance miss at twice its drive and at least drive 4 in a free place beside it, a driver at its largest drive handing its failing loads to a buf_4 at their centre, a diode or a buf_8 beside a gate with an antenna miss; only the edited nets are routed again |
+| 6.3 size | flow/6_2_size.sh with 6_2_size.tcl, guide_paths.tcl, 6_2_check.tcl, 6_2_access.py, 6_2_droute.tcl | up to three in-place rounds on what the repair rounds (on the grade's flow, the routing fix stage) leave, moving no other cell: a net with a slew or capacitance miss whose guides run round a bank (more than twice its pins' extent plus 300 um) gets buf_8 repeaters along its guides at most 400 um apart, in free places outside the channels, its far loads on the last; the driver of any other miss at twice its drive and at least drive 4 in a free place beside it, a driver at its largest drive handing its failing loads to a buf_4 at their centre; a diode or a buf_8 beside a gate with an antenna miss; only the edited nets are routed again |
 | 6.4 | flow/macro_pin_patch.py | patch metal at the router's landings on the SRAM pins |
 | 7 | flow/7_finish.tcl, flow/stream_gds.py | supplies, router check, DEF, netlist, GDS |
 
@@ -275,7 +275,7 @@ the base stages and these stages of its own:
 | 4.1 spares | grade/spare_cells.tcl | 41 spare-cell groups by domain |
 | 4.1 channels | grade/channel_clear.tcl | channels and their ends cleared of logic; the north strip's index cells spread (STRIP_SPREAD_UM) |
 | 5.1 trim | grade/tree_trim.tcl | root delay stages taken off while the latest sink is past the insertion cap |
-| 6.3 fix | grade/route_fix.sh, grade/route_fix.tcl | after the repair rounds and before the in-place rounds: a buf_8 before each cell input that keeps an antenna miss (clock nets left alone), and each SRAM output net over the macro's load limit less 3% shortened by moving its buffer beside the pin, its diodes taken off; access check, reroute and a last count |
+| 6.3 fix | grade/route_fix.sh, grade/route_fix.tcl | after the repair rounds and before the in-place rounds: each SRAM output net over the macro's load limit less 3% shortened by moving its buffer beside the pin, its diodes taken off; a gate with a slew miss on a buffered net moved to the buffer's input net; the release's listed hold pins delayed; a buf_8 before each cell input that keeps an antenna miss (clock nets left alone); the release's listed scan moves and detours; the functional edits routed before the scan edits; access check, reroute and a last count |
 
 `make eco2-drift`, `make eco2-chain-masters` and `make eco2-estimate` write
 the analysis of the run record; the estimate reads the activity of a 1.1
