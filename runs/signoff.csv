@@ -35,36 +35,36 @@ iprx-100,wire_length_um,1.88884e+06
 iprx-100-21,bench_fill_cycles_per_line,57
 iprx-100-21,bench_payload_bits_per_rxclk,64
 iprx-100-21,bench_pi_latency_cycles,5
-iprx-100-21,cell_area_um2,412103
+iprx-100-21,cell_area_um2,412961
 iprx-100-21,core_area_um2,4.19307e+06
 iprx-100-21,die_area_um2,4.29457e+06
-iprx-100-21,excepted_endpoints,7772
+iprx-100-21,excepted_endpoints,7802
 iprx-100-21,exceptions,47
-iprx-100-21,hold_slack_ns,0.00077
+iprx-100-21,hold_slack_ns,0.00308
 iprx-100-21,max_delays_ns,165.151
 iprx-100-21,payload_gbps,6.4
 iprx-100-21,period_ns,10
-iprx-100-21,power_mw,108.204
-iprx-100-21,setup_slack_ns,1.08538
+iprx-100-21,power_mw,108.216
+iprx-100-21,setup_slack_ns,1.07913
 iprx-100-21,synth_cells,34847
-iprx-100-21,timed_endpoints,36673
-iprx-100-21,wire_length_um,1.90328e+06
+iprx-100-21,timed_endpoints,36688
+iprx-100-21,wire_length_um,1.90755e+06
 iprx-13,bench_fill_cycles_per_line,57
 iprx-13,bench_payload_bits_per_rxclk,64
 iprx-13,bench_pi_latency_cycles,5
-iprx-13,cell_area_um2,409380
+iprx-13,cell_area_um2,410032
 iprx-13,core_area_um2,4.19307e+06
 iprx-13,die_area_um2,4.29457e+06
-iprx-13,excepted_endpoints,7904
+iprx-13,excepted_endpoints,7966
 iprx-13,exceptions,47
-iprx-13,hold_slack_ns,0.026712
+iprx-13,hold_slack_ns,0.001561
 iprx-13,max_delays_ns,179.393
 iprx-13,period_ns,12.121
-iprx-13,power_mw,98.7793
-iprx-13,setup_slack_ns,1.15054
+iprx-13,power_mw,98.8061
+iprx-13,setup_slack_ns,1.156
 iprx-13,synth_cells,34612
-iprx-13,timed_endpoints,36281
-iprx-13,wire_length_um,1.93205e+06
+iprx-13,timed_endpoints,36312
+iprx-13,wire_length_um,1.93496e+06
 iprx-eco1,bench_fill_cycles_per_line,57
 iprx-eco1,bench_payload_bits_per_rxclk,64
 iprx-eco1,bench_pi_latency_cycles,5
