@@ -34,6 +34,14 @@ pin straps of each net (VDD from y = 38.08 to 1,177.85 um, VSS from 24.48
 to 1,164.25 um) were read from its database and are the same. Every
 figure that involves the SRAMs is an estimate (section 10).
 
+The layouts that the present flow builds read antenna views taken from
+the layout, so from the global route on they differ from the closure
+layout; their die, pins, pin order, macro row and power grid are the
+same. Their sign-off and own-check figures, release by release, are in
+the README, section "Targets and results", from run record "Sign-off of
+the present flow's layouts". A figure below that names the closure layout
+is of that layout.
+
 2. Pins
 =======
 
@@ -579,18 +587,20 @@ own constraints.
 12. Open items
 ==============
 
-Release 1.0 is signed off on the closure layout: the sign-off command's
-release run passed every check, and every own check of the same make
-signoff passed (run record "Closure run 5"). signoff/pending holds no open
-row. The following points remain for the chip team.
+The sign-off status of each release on the layout that the present flow
+builds, and the open items of the project, are in the README (sections
+"Releases", "Targets and results" and "Open items"). The closure layout
+of release 1.0 was signed off by run record "Closure run 5". The
+following points remain for the chip team.
 
-* lclk's skew (0.438 ns against 0.6 ns) is set by the drift between the
+* lclk's skew (0.438 ns against 0.6 ns in the closure layout) is set by the drift between the
   tree's hubs from placement estimates to extracted parasitics, which
   spread over 0.297 ns in the closure layout, more than the 0.26 ns that
   the flow's balance window was sized for. A new layout of the block can
   come out closer to the limit.
-* The net u_fill/_0768_ has guides of 535 um for 64 um of pin extent, and
-  its driver was sized up twice by the ECO stage to meet the slew limit.
+* In the closure layout the net u_fill/_0768_ has guides of 535 um for
+  64 um of pin extent, and its driver was sized up twice by the ECO stage
+  to meet the slew limit.
 
 * The timing models carry no derates, so the chip adds them (section
   11.2), and they assume ideal port slews (section 11).

@@ -279,7 +279,7 @@ r13-signoff-lef`` and ``make r21-signoff-lef`` pass against it (die and
 every pin equal), and ``make r13-lef-test`` fails the moved pin.
 Release 1.3's placement check on the stitch's order still reports the
 305.3 um hop that its move mends, and is reported only (README, section
-"Releases 1.3 and 2.1"). The hop check was seen to fail on a bad input:
+"Release notes"). The hop check was seen to fail on a bad input:
 run on 1.3's final layout with the stitch's order in place of the final
 one, it stops with ``scan_hops: FAIL u_fill/fill_data\[41\]_reg/SCD is fed
 from u_fill/fill_data\[32\]_reg, chain order gives
