@@ -179,9 +179,84 @@ in-place stage of every release and be signed off from a clean clone.
 6. make signoff in a clean clone
 ================================
 
-CLEAN_SECTION
+``make signoff SIGNOFF_THREADS=4`` started at 01:01 in a fresh clone of
+commit 4426226 with an empty build folder and an empty HOME, at the
+pinned thread counts (releases 1.0 and 2.0 at 8, 1.3 and 2.1 at 7), while
+the development builds of section 3 and CI shared the machine. At 02:20,
+while release 1.0 was in its repair rounds, the clone was brought forward
+to commit cce9129 (the buf_8 repeaters: flow/6_2_size.tcl, a comment of
+flow/config.mk and the README changed). make runs a stage's stamp when it
+first reaches the stage, so the top-level make had stamped release 1.0's
+in-place stage with the script of 4426226, and the stage then ran the
+script of cce9129; the sub-make that follows the layout in `make signoff`
+found the stamp changed and ran 1.0's in-place stage, patch and finish again (03:33
+to 03:57). No other input changed on the way, and every stage of the
+grade's three layouts, which began at 03:57, ran on the inputs of
+cce9129.
+
+Release 1.0's group passed all 12 of its steps:
+
+.. code-block:: text
+
+   SIGNOFF PASS iprx: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   signoff-command, signoff-clocks, signoff-ports, signoff-scan, signoff-occ,
+   signoff-reset, signoff-utilisation, signoff-sram-nets, signoff-scan-hops,
+   signoff-clock-drift, signoff-gds-antenna, handoff: passed
+
+The record check compared the run with runs/signoff.csv and passed (18
+of 18 items). Release 1.0's final DEF and netlist are byte-identical to
+those of the development build of run record "Antenna views from the
+layout", and every figure of the README's table for 1.0 is the same in
+both: setup +1.072 ns, hold +0.0426 ns, trees at ss rxclk 2.894 /
+0.410 ns and lclk 3.242 / 0.443 ns, the own GDS check 0 islands over the
+limit and 1 within 10% below it.
+
+The repair rounds' counts of the grade's three layouts in the clean run
+equal those of the development builds as far as they ran: release 2.0
+39 0 0, 4 0 0, 0 0 0, then 0 0 0 after the fix stage; release 1.3 34 6 0,
+2 4 0, then 2 7 0 after the fix stage; release 2.1 30 9 0, 2 5 0.
+
+Release 2.0's group: the layout step and the sign-off command passed,
+
+.. code-block:: text
+
+   SIGNOFF PASS iprx-100: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+with the record compared, and so did the trees (rxclk 2.950 / 0.452 ns,
+lclk 3.218 / 0.397 ns), ports, scan shift (16 of 16), OCC (402), reset
+(32), utilisation (42.23%), SRAM nets (0 over), scan hops (0 over), clock
+drift and the GDS antenna step (0 over, 0 within 10%).
+runs/present_flow_1_0_summary.txt and runs/present_flow_2_0_summary.txt
+(with their _paths files) are flow/run_excerpts.py's excerpts of the two
+sign-off runs. Its hand-off
+views with their checks and its LEF comparison with 1.0's abstract were
+still running when this record was written. Its final DEF is
+byte-identical to the development build's.
+
+Release 1.3's layout step passed (in-place counts 2 7 0, 1 0 0, 0 0 0, as
+in section 3), and its final DEF and netlist are byte-identical to those
+of the development build of section 3, on which section 4's sign-off ran;
+its sign-off command was running when this record was written. Release
+2.1's layout was in its routing fix stage.
+
+Under this load (three grade layouts side by side after 1.0, with 1.0's
+sign-off steps beside them), the grade's layouts took over three hours
+each, so the run could not end within the session in which it started;
+the processes end with the session. No `make signoff` has therefore run
+to its end on the present flow, and the run's last lines were not
+reached.
 
 7. Open
 =======
 
-OPEN_SECTION
+* Release 1.3's chain 2 hop: 2,319.3 um against the own lclk bound of
+  900 um (section 4). It stands in signoff/pending as a project row, and
+  release 1.3 is not signed off by the project's rule. The trial of
+  section 5 is the next attempt.
+* `make signoff` from a clean clone has not run to its end on the present
+  flow (section 6), so the design is not signed off by the project's
+  rule, whatever the development builds give.
+* On the development builds of 1.3 and 2.1 the hand-off views and their
+  checks were not made, and release 2.1's `--release` run was not made.
+* flow/guide_paths.tcl copies the path procedures of the global-route
+  stage, which keeps its own copy so that its stamp and results stay.

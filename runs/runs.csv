@@ -74,3 +74,5 @@ Release 2.1 routed layout with the hold pins delayed (flow of c860e73; signoff F
 "Release 2.1 on the present flow (development build, make r21-final at 7 threads, flow of cce9129, buf_8 repeaters; counts 0 16 0, 0 0 0; signoff --record: SIGNOFF PASS iprx-100-21; own GDS antenna check 0 over; every own check run passes)",7_final,1.079,0.000,0.003,0,0,412961,43759
 "Release 1.3 on the present flow (development build, make r13-final at 7 threads, flow of cce9129, buf_8 repeaters; counts 2 7 0, 1 0 0, 0 0 0; signoff --record and --release: SIGNOFF PASS iprx-13; own GDS antenna check 0 over; own scan hops: chain 2 2,319.3 um over 900 um)",7_final,1.156,0.000,0.002,0,0,410032,43492
 "Release 1.3 trial: in-place round with the detoured net's repeater on the straight path and the incremental route's layer adjustments at 0.9 (scratch copy, not in the flow; count 0 0 0 after one round; chain 2 longest hop 839.5 um)",6_2_size,,,,,,,
+"Release 1.0 in make signoff in a clean clone of cce9129 (8 threads; SIGNOFF PASS iprx, 30 passed, record compared; all 12 steps of its group pass; DEF and netlist byte-identical to the development build)",7_final,1.072,0.000,0.043,0,0,397979,42656
+"Release 2.0 in make signoff in a clean clone of cce9129 (8 threads; SIGNOFF PASS iprx-100, 30 passed; own steps pass, hand-off still running at the end of the session)",7_final,0.899,0.000,0.001,0,0,402631,42953

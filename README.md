@@ -31,35 +31,42 @@ rebuilds every layout from a clean checkout to GDS, gives SIGNOFF PASS at
 every level, and every own script passes.
 
 The design is not signed off: release 1.3's final layout has one scan hop
-over the project's own bound (chain 2, 2,319.3 um against 900 um;
-section "Open items" and signoff/pending). On the development builds of
-the present flow (run records "Antenna views from the layout" and
-"Sign-off of the present flow's layouts") every release gives SIGNOFF
-PASS and every other own script that was run passes (the hand-off views
-of 1.3 and 2.1 were not made there). `make signoff` in a clean clone
-of commit cce9129 was running when this was written (run record "Sign-off
-of the present flow's layouts", section 6).
+over the project's own bound (chain 2, 2,319.3 um against 900 um; section
+"Open items" and signoff/pending), and no `make signoff` from a clean
+clone has yet run to its end on the present flow. In `make signoff` in a
+clean clone of commit cce9129 (run record "Sign-off of the present flow's
+layouts", section 6), release 1.0's group passed all 12 of its steps with
+`SIGNOFF PASS iprx: 30 passed`, and release 2.0's gave `SIGNOFF PASS
+iprx-100: 30 passed` and passed every own step that had ended
+(its hand-off views with their checks and its LEF comparison with
+1.0's abstract were still running); the groups of releases 1.3 and 2.1 had not ended when this
+was written. Release 1.3's layout from that run is byte-identical (DEF
+and netlist) to its development build, on which `signoff run --release`
+gives `SIGNOFF PASS iprx-13: 30 passed`; release 2.1's development build
+gives `SIGNOFF PASS iprx-100-21: 29 passed` with `--record`. On both, every
+other own script that was run passes (their hand-off views were not made
+there).
 
 ## Targets and results
 
 The table compares the specification's targets with the figures of the
-layouts that `make` builds, all from the development builds of the present flow: releases 1.0 and 2.0 from run
-record "Antenna views from the layout" (the present flow's in-place rounds
-make the same edits on them), releases 1.3 and 2.1 from run record
-"Sign-off of the present flow's layouts", sections 3 and 4, where the
-hand-off views of 1.3 and 2.1 were not made. Sign-off figures are
+layouts that `make` builds, all from these runs: releases 1.0 and 2.0 from `make signoff` in a clean clone of
+commit cce9129, releases 1.3 and 2.1 from their development builds of the
+same flow (run record "Sign-off of the present flow's layouts", sections
+3, 4 and 6). Sign-off figures are
 the sign-off command's (check named); own figures come from the project's
 scripts (make step named). Power, IR drop and every figure that involves
 the SRAMs rest on the macro's typical-only view and are estimates.
 
 | Target | Limit | 1.0 | 2.0 | 1.3 | 2.1 | Source |
 |---|---|---|---|---|---|---|
+| Run of the figures | | clean clone of cce9129, make signoff | clean clone of cce9129, make signoff | development build, flow of cce9129 (layout byte-identical to the clean run's) | development build, flow of cce9129 | |
 | rxclk period |  | 12.121 ns | 10.000 ns | 12.121 ns | 10.000 ns | design file |
 | Payload per rxclk (bench workload) | at least 64 bits | 64 | 64 | 64 | 64 | sign-off bench |
 | Fill cycles per line | at most 57 | 57 | 57 | 57 | 57 | sign-off bench |
 | Phase loop latency | at most 5 cycles | 5 | 5 | 5 | 5 | sign-off bench |
 | Mutants caught, all / control | 85% / 70% | 93.3% / 90% | 96.7% / 90% | 93.3% / 90% | 96.7% / 90% | sign-off mutants |
-| RTL coverage, lines / branches | 90% / 90% | 98.5% / 96.9% | 98.5% / 97.1% | 98.5% / 97.0% | 98.6% / 97.1% | sign-off coverage |
+| RTL coverage, lines / branches | 90% / 90% | 98.5% / 96.9% | 98.5% / 97.1% | 98.4% / 96.7% | 98.6% / 97.1% | sign-off coverage |
 | Synthesised cells | about 36,000 | 34,164 | 34,354 | 34,612 | 34,847 | sign-off figures |
 | Die area | at most 4,300,000 um2 | 4,294,574 um2 | 4,294,574 um2 | 4,294,574 um2 | 4,294,574 um2 | sign-off figures |
 | Setup slack, worst mode and corner | at least 0 | +1.072 ns | +0.899 ns | +1.156 ns | +1.079 ns | sign-off slack |
@@ -82,8 +89,8 @@ the SRAMs rest on the macro's typical-only view and are estimates.
 | Scan shift, every chain of the final netlist at 25 MHz | every bit | 16 of 16 | 16 of 16 | 16 of 16 | 16 of 16 | own, signoff-scan |
 | OCC, 200 trigger phases per OCC | two full pulses, no runt | 402 passed | 402 passed | 402 passed | 402 passed | own, signoff-occ |
 | Outputs after each domain's reset, four-state | no X | 32 passed | 32 passed | 32 passed | 32 passed | own, signoff-reset |
-| Hand-off views and their checks |  | pass | pass, LEF equal to 1.0's in die and pins | not run | not run | own, handoff |
-| Sign-off command | SIGNOFF PASS | PASS, 29 passed | PASS, 29 passed | PASS, 29 passed | PASS, 29 passed | signoff run |
+| Hand-off views and their checks |  | pass | still running in the clean run; pass on the development build | not made | not made | own, handoff |
+| Sign-off command | SIGNOFF PASS | PASS, 30 passed | PASS, 30 passed | PASS, 30 passed (--release; 29 with --record) | PASS, 29 passed (--record) | signoff run |
 
 ## Open items
 
@@ -285,7 +292,10 @@ of each antenna step) shows the check failing on a drawn inverter with a
 600 um met1 wire on its input and passing a 20 um one.
 `SIGNOFF_THREADS` sets the sign-off command's threads apart from the
 stages'. Its last line counts the steps of all four releases that passed
-and failed.
+and failed. Release 1.0 is built first, alone; the three grade layouts
+then build side by side beside 1.0's steps, and in the clean clone of run
+record "Sign-off of the present flow's layouts" (15 cores) they took over
+three hours each, so a whole run takes more than six hours.
 
 The ECO stages of releases 1.1 and 1.2 (eco/: `make eco1`, `make eco2`,
 their sign-off groups eco1-* and eco2-*, and the CI steps ci-eco1 and
@@ -359,8 +369,8 @@ spare-cell groups. `make grade100-fifo-proof` proves by k-induction that
 the FIFO's read data equal release 1.1's in every cycle but the first of
 a reset, and two faulty copies fail it (`make
 grade100-fifo-proof-faults`). The grade's LEF abstract has 1.1's die and
-every pin in place; input pins carry other antenna areas, so the chip's
-antenna check must read 2.0's own abstract. The grade's line time at full
+every pin in place; its input pins may carry other antenna areas than
+1.1's, so the chip's antenna check must read 2.0's own abstract. The grade's line time at full
 rate and its limits on lclk stalls are given beside the base grade's in
 the specification, section 11.3.
 
