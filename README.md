@@ -104,6 +104,11 @@ the SRAMs rest on the macro's typical-only view and are estimates.
   congestion set aside, gave 839.5 um and no slew miss on one round, but
   is not in the flow (run record "Sign-off of the present flow's
   layouts", sections 4 and 5). The row stands in signoff/pending.
+* No `make signoff` from a clean clone has run to its end on the present
+  flow: the run of commit cce9129 ended with its session before the
+  groups of releases 1.3 and 2.1 had ended, and before release 2.0's
+  hand-off step had ended. The hand-off views of 1.3 and 2.1 on the
+  present layouts have not been made or checked.
 * The sign-off command's antenna check cannot see the faults that the
   own check on the final GDS finds (section "Flow"), so the own check
   stands in for it; the own check does not check via cut ratios or li1,
